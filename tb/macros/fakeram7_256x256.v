@@ -1,0 +1,37 @@
+// fakeram7_256x256 simulation model
+module fakeram7_256x256 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]   addr_in,
+  input      [255:0] wd_in,
+  output reg [255:0] rd_out
+);
+
+  reg [255:0] mem [0:255];
+  integer i;
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b0) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+
+    // Write the word, or spoil every word on an unknown address or enable
+    if (ce_in === 1'b1 && we_in === 1'b1) begin
+      if (^addr_in === 1'bx) begin
+        for (i = 0; i < 256; i = i + 1) begin
+          mem[i] <= {256{1'bx}};
+        end
+      end else begin
+        mem[addr_in] <= wd_in;
+      end
+    end else if (ce_in !== 1'b0 && we_in !== 1'b0) begin
+      for (i = 0; i < 256; i = i + 1) begin
+        mem[i] <= {256{1'bx}};
+      end
+    end
+  end
+
+endmodule
