@@ -1,0 +1,787 @@
+Rosestone-POLC specification
+============================
+
+Rosestone-POLC is the pseudo-open-loop (POL) slope synthesis and
+reconstruction block of one channel of an adaptive-optics controller. Each
+frame brings 256 residual slopes from four wavefront sensors. The block adds
+the slopes that its previous commands are predicted to cause, reconstructs
+128 actuator values from these POL slopes, and integrates them with a leak
+into the mirror commands. It also accumulates the covariance of a chosen set
+of 64 POL slopes, which the host reads back for its tomographic fit.
+
+The block is built in ASAP7 for a 1.1 GHz core clock. It is one top level,
+``polc_top``, holding four instances of one hardened partition,
+``polc_partition``. Partition p serves sensor p (slopes 64p to 64p+63) and
+actuators 32p to 32p+31. The top holds the link, the sequencing, the
+integrator and the covariance engine, and broadcasts each POL slope and each
+command to all four partitions.
+
+You will need the interface specification alongside this document. It gives
+the ports, the packet formats, the arithmetic and the outcome of each
+request. This document describes how the block produces that behaviour, and
+how it is laid out and clocked.
+
+Function
+--------
+
+A frame goes through three steps. The prediction of each slope, computed from
+D and the previous frame's commands, is added to the residual to give the POL
+slope. Each POL slope is multiplied into R to give one reconstructor sum per
+actuator. The integrator then combines these sums with the stored states into
+new states and commands. The exact definitions are in the interface
+specification, section Arithmetic.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Largest magnitude
+     - At the limit
+   * - Residual r, command c, POL slope s
+     - 16-bit signed, integer
+     - 2^15
+     - s and c saturate
+   * - Interaction matrix D
+     - 16-bit signed, 12 fraction bits
+     - 2^15
+     - n/a
+   * - Reconstructor R
+     - 16-bit signed, 15 fraction bits
+     - 2^15
+     - n/a
+   * - Gain g
+     - 16-bit unsigned, the fraction g/65,536
+     - 65,535
+     - n/a
+   * - Prediction sum
+     - 40-bit signed, 12 fraction bits
+     - 128 x 2^15 x 2^15 = 2^37
+     - Cannot overflow
+   * - Stored prediction p
+     - 28-bit signed, integer
+     - 2^25
+     - Cannot overflow
+   * - Reconstructor sum u
+     - 40-bit signed, 15 fraction bits
+     - 256 x 2^15 x 2^15 = 2^38
+     - Cannot overflow
+   * - u >> 7
+     - 33-bit signed, 8 fraction bits
+     - 2^31
+     - Cannot overflow
+   * - Update sum before saturation
+     - 33-bit signed, 8 fraction bits
+     - 2^32
+     - Saturates to 32 bits
+   * - Integrator state x
+     - 32-bit signed, 8 fraction bits
+     - 2^31
+     - Saturated
+   * - Rounding sum x + 128
+     - 33-bit signed, 8 fraction bits
+     - 2^31 + 128
+     - Cannot overflow
+   * - Covariance entry
+     - 64-bit signed, integer
+     - 2^30 added a frame
+     - Wraps after 2^33 frames at full scale
+
+A product of two 16-bit values is at most 2^30 in magnitude. The prediction
+sum over 128 commands therefore stays within 2^37 and the reconstructor sum
+over 256 slopes within 2^38, and both fit the 40-bit accumulators with room
+to spare. The shift by 12 removes the fraction bits of D. A prediction is
+then at most 2^25 and fits its 28-bit store with a factor of four in hand. The
+shift by 7 brings u from the 15 fraction bits of R to the 8 fraction bits of
+the state.
+
+Each term of the state update is a value of at most 2^31 scaled by a factor
+of at most 1. Their sum fits 33 bits and only the final saturation to 32
+bits can limit it. The rounding add before the command is 33 bits wide,
+because x = 2^31 - 1 is reachable and x + 128 would wrap in 32 bits. A
+command saturates once the state passes 2^23 in magnitude.
+
+A frame adds at most 2^30 to a covariance entry, and an entry can wrap only
+after 2^33 frames of full-scale slopes. That is more than five hours at one
+frame every 2,400 cycles.
+
+Frame schedule
+--------------
+
+The lanes of the four partitions work through three phases for each frame.
+The sizing parameter ``LANES`` is 8 (see section Lanes), and the figures
+below are given for 8 lanes, with 4 lanes in the budget table.
+
+R pass
+   Each slope beat (eight slopes) goes down to its owning partition, which
+   adds its stored predictions and returns eight POL slopes. The top
+   broadcasts one POL slope every 4 cycles to all four partitions. For slope j
+   each partition reads four 128-bit R words, one for each group q of eight
+   actuators, and lane l adds into the sums of actuators 32p+8q+l.
+
+Final step
+   After slope 255 the top drains the 32 sums of each partition, two a cycle,
+   partition 0 first. The integrator latches the frame gain from the active
+   gain as the step begins, reads one state pair for each pair of sums,
+   computes the new commands and sends the frame header and 16 command beats.
+
+Prediction pass
+   The top broadcasts commands c_0 to c_127 eight times. In round g (0 to 7)
+   lane l accumulates row 8g+l of the partition's D rows on a fifth
+   accumulator, which leaves the R sums intact. During the first round the
+   sums are drained again, and the integrator recomputes the new states with
+   the same frame gain and writes them into the other half of the state SRAM.
+   Each round's eight predictions are written to the prediction SRAM as the
+   round ends.
+
+The states are written in the prediction pass rather than in the final step
+because the state SRAM has one port, which the final step keeps busy with
+reads. Writing there would lengthen the latency path.
+
+Cycle budgets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, core cycles
+     - Required
+     - 8 lanes
+     - 4 lanes
+   * - R pass
+     - n/a
+     - 1,024
+     - 2,048
+   * - Final step
+     - n/a
+     - about 70
+     - about 70
+   * - Prediction pass
+     - n/a
+     - 1,024
+     - 2,048
+   * - Frame period
+     - 2,400 (4,800 at 4 lanes)
+     - about 2,160
+     - about 4,230
+   * - Latency, last slope beat to last command beat
+     - 128 (160 at 4 lanes)
+     - 117
+     - 149
+   * - Covariance update of one frame
+     - below the frame period
+     - 2,048
+     - 2,048
+
+Each partition reads one 128-bit coefficient word a cycle. A slope needs four
+R words. It takes 4 cycles, and the R pass takes 256 x 4 = 1,024 cycles. A
+slope beat then lasts 8 x 4 = 32 cycles, which is the rate at which the
+sensors send them. The R pass therefore keeps pace with the input and costs
+no time beyond its pipeline.
+
+The final step drains 16 pairs from each of four partitions in 64 cycles, and
+the state reads run alongside. About four cycles of multiply and output bring
+it to about 70 cycles.
+
+The prediction pass broadcasts 128 commands in each of 8 rounds, one a cycle,
+which is 8 x 128 = 1,024 cycles.
+
+The three phases add up to about 2,120 cycles, and the pipeline at the pass
+boundaries brings the frame period to about 2,160 cycles. That is 240 cycles
+(10%) below the required 2,400. At 4 lanes each D or R word feeds the lanes
+for two cycles. Both passes double, and each lane keeps eight R sums. The
+frame period becomes about 4,230 cycles against 4,800.
+
+Slope beats of the next frame that arrive during the prediction pass wait in
+the input FIFO. It holds 32 beats and a frame is 33 beats with its header.
+The link is backpressured for the remainder.
+
+The covariance engine computes 64 x 64 = 4,096 products for each captured
+frame on two lanes, which takes 2,048 cycles. That is 112 cycles below the
+planned frame period, and the engine keeps up with frames sent back to back.
+Frames captured while the engine sends a reply wait in the snapshot ring of
+16 frames. A reply can therefore be held up by output backpressure for about
+16 frame periods before a frame is skipped.
+
+Memory port use
+~~~~~~~~~~~~~~~
+
+The SRAMs have a single port, except the FIFO register files, which have a
+write port on ``clk_link`` and a read port on ``clk_core`` and see one write
+and one read for each beat in any phase. The table gives the accesses of the
+other partition and top SRAMs. No macro is asked for more than one access a
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - R pass
+     - Final step
+     - Prediction pass
+     - Outside the passes
+   * - D, ``u_d_ram_0`` to ``u_d_ram_3``
+     - none
+     - none
+     - Round g reads ``u_d_ram_(g/2)``, one word a cycle
+     - WRITE_D words, at most one a cycle
+   * - Active R bank
+     - Slopes 64m to 64m+63 read ``u_rB_ram_m``, one word a cycle
+     - none
+     - none
+     - none
+   * - Shadow R bank
+     - WRITE_R words, at most one a cycle
+     - WRITE_R words
+     - WRITE_R words
+     - WRITE_R words
+   * - Prediction, ``u_prediction_ram``
+     - Eight reads for each residual beat
+     - none
+     - Eight writes at the end of each round
+     - 64 writes to zero after a core reset
+   * - State, ``u_state_ram``
+     - none
+     - 64 reads of the current half
+     - 64 reads of the current half and 64 writes to the other, in the first
+       round
+     - 128 writes to zero after a core reset
+
+Here B is the active bank and m is 0 to 3. The R words of slope j lie in
+macro j/64 and the D words of round g in macro g/2. Only one macro of a
+matrix is read at a time.
+
+The covariance SRAMs work independently of the phases. A snapshot update reads
+and writes each covariance word once, which is 256 reads and 256 writes for
+each of the four macros in 2,048 cycles. Each port is busy a quarter of the
+time. A clear writes 256 words to each macro, a reply reads 256 words from
+each, and the zeroing after a core reset takes 256 cycles. The snapshot ring
+takes four words when a captured frame ends and returns them when its update
+starts.
+
+Latency path
+~~~~~~~~~~~~
+
+The latency runs from the moment a frame's last slope beat is taken on the
+input link to the moment its last command beat is sent. The bound holds for a
+frame whose first slope beat arrives after the previous prediction pass has
+ended, and which no configuration packet precedes within its frame period.
+Such a frame finds the lanes idle. R words and predictions are read ahead of
+the broadcast and of the residual beat, so the coefficient read path is not on
+this path.
+
+.. list-table:: Latency path (planned; measured figures in the testbench report)
+   :header-rows: 1
+
+   * - Stage
+     - 8 lanes
+     - 4 lanes
+   * - Link input register and FIFO write, two ``clk_link`` cycles
+     - 3
+     - 3
+   * - Write pointer synchronizer and its sampling
+     - 3
+     - 3
+   * - FIFO read and decode
+     - 2
+     - 2
+   * - Down bus and prediction add
+     - 3
+     - 3
+   * - POL return, gather and broadcast
+     - 3
+     - 3
+   * - R pass of the last eight slopes
+     - 32
+     - 64
+   * - MAC pipeline
+     - 3
+     - 3
+   * - Final step (64 state reads, multiply and output)
+     - 68
+     - 68
+   * - Total
+     - 117
+     - 149
+
+The margin is 11 cycles at either lane count. Any register stage that the
+RTL places on this path must appear in the table.
+
+Order of requests
+-----------------
+
+The interface specification, section Packet rules, fixes the outcome wherever
+a request meets a running pass or another request. The block meets those
+rules with the mechanisms below. The common aim is that a sequence of packets
+gives the same results whatever the gaps between them, and that no request
+waits for input that lies behind it in the FIFO.
+
+The decoder takes packets only between frames. A header that arrives before
+the 32nd slope beat of a frame abandons the frame. The decoder counts the
+frames that it completes, and this count (modulo 2^16) orders the requests
+against the frames.
+
+COMMIT waits until no R pass and no final step runs. Both finish without
+further input, which keeps COMMIT from holding up the link. WRITE_R writes the
+shadow bank at once and GAIN replaces the staged gain at once. Neither waits.
+
+WRITE_D waits until the prediction pass of every frame completed before it has
+ended. A later frame cannot start until the WRITE_D packet has been taken, so
+no prediction pass can start while D is being written. New D words first
+affect the prediction pass that follows the next frame.
+
+The covariance run flag lives in the decoder and changes as each COV_CONTROL
+packet is taken. A SUBSET packet is accepted or dropped by this flag, which
+already reflects all earlier packets. An accepted table is staged and loaded
+into the engine once the current R pass has ended. A frame thus sees one
+table only. The flag also travels with each frame to the engine and decides
+whether the frame is captured.
+
+COV_CONTROL and COV_READ enter the engine's four-entry queue together with the
+number of frames completed before them. The engine executes a command once it
+has dealt with exactly that many frames (accumulated, skipped because the ring
+was full, or passed over as not captured), and before it deals with any later
+frame. If you send a clear right after a frame's last slope beat, it still
+clears that frame, and a read sent there still contains it. At most 16 frames
+wait in the ring and one is in capture, which keeps the count modulo 2^16
+free of ambiguity.
+
+One STATUS reply can be pending at a time. The command output sends it whole
+between other replies, and samples its fields as its header goes out. A
+further STATUS that finds one pending is dropped and counted. Only command
+beats interleave with a reply.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+     - Macros
+   * - top
+     - Link receiver (``u_link_receiver``)
+     - Input register on ``clk_link``, the 32-beat two-clock FIFO with Gray
+       pointers, reset of both FIFO sides
+     - ``u_fifo_ram_0`` to ``u_fifo_ram_2``
+   * - top
+     - Packet decoder
+     - Headers, routing of slope beats and matrix words to the down bus, staged
+       gain, subset table, covariance run flag and command push, status
+       counters
+     - none
+   * - top
+     - Sequencer
+     - Phases, frame boundary, partition control, COMMIT and WRITE_D waits,
+       zeroing after a core reset
+     - none
+   * - top
+     - POL gather
+     - Return mux from the four partitions, a 16-entry buffer, the broadcast
+       register, the slope stream to the covariance engine
+     - none
+   * - top
+     - Integrator (``u_integrator``)
+     - Frame gain, two update datapaths, state SRAM
+     - ``u_state_ram``
+   * - top
+     - Covariance engine (``u_covariance``)
+     - Subset capture, snapshot ring, two 16x16 lanes with 64-bit
+       accumulation, command queue, clear and readback
+     - ``u_cov_ram_0`` to ``u_cov_ram_3``, ``u_snapshot_ram``
+   * - top
+     - Command output
+     - Frame header and command beats first, replies between them
+     - none
+   * - partition
+     - Coefficient read path (``u_coef_read``)
+     - One 128-bit word a cycle from 12 macros, a registered 4:1 pre-mux per
+       macro channel (``u_channel_0`` to ``u_channel_3``), then a final mux
+     - ``u_d_ram_0`` to ``u_d_ram_3``, ``u_r0_ram_0`` to ``u_r0_ram_3``,
+       ``u_r1_ram_0`` to ``u_r1_ram_3``
+   * - partition
+     - Lanes
+     - ``LANES`` 16x16 multipliers into 40-bit accumulators, four R sums and
+       one prediction sum per lane
+     - none
+   * - partition
+     - Prediction unit (``u_prediction``)
+     - Prediction SRAM, add and saturate, POL return
+     - ``u_prediction_ram``
+   * - partition
+     - Partition control
+     - Pass counters, drain, ``rpass_done`` and ``ppass_done``, zeroing of
+       the predictions after reset
+     - none
+
+SRAMs, clock gates and synchronizers are instantiated only through wrappers
+in ``rtl/common``, and each wrapper names its macro instance ``u_macro``. The
+layout scripts find the macros by these instance names.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Level
+     - Count
+     - Contents and word layout
+   * - ``fakeram_256x128``
+     - partition
+     - 4
+     - D. Word w (interface specification, section WRITE_D and WRITE_R) lies
+       in ``u_d_ram_(w[9:8])`` at address w[7:0]
+   * - ``fakeram_256x128``
+     - partition
+     - 8
+     - R banks 0 and 1. Word w of bank b lies in ``u_rb_ram_(w[9:8])`` at
+       address w[7:0]
+   * - ``fakeram7_64x28``
+     - partition
+     - 1
+     - Address i holds the prediction of slope 64p+i in bits 27 to 0
+   * - ``fakeram7_256x256``
+     - top
+     - 4
+     - Covariance. Word n (0 to 1,023) holds entries 4n to 4n+3, entry 4n+i in
+       bits 64i+63 to 64i, and lies in ``u_cov_ram_(n mod 4)`` at address n/4
+   * - ``fakeram7_64x256``
+     - top
+     - 1
+     - Snapshot ring of 16 slots. Word 4s+m holds subset entries 16m to 16m+15
+       of slot s, entry e in bits 16(e mod 16)+15 to 16(e mod 16)
+   * - ``fakeram7_128x64``
+     - top
+     - 1
+     - States in two halves of 64 words. Word 64h+n holds the state of
+       actuator 2n in bits 31 to 0 and of actuator 2n+1 in bits 63 to 32
+   * - ``fakeregfile_32x46``
+     - top
+     - 3
+     - Input FIFO. An entry holds one beat, 2 type bits and 128 data bits,
+       across the three register files (8 bits unused)
+
+A partition holds 13 SRAMs and the top 9, which makes 61. The halves of the
+state SRAM alternate frame by frame. The final step of a frame reads the half
+that the prediction pass after the previous frame wrote.
+
+The kit ships no simulation model for some of these macros, and its
+``fakeram`` model ORs a write into the old word. The testbench therefore uses
+a model of each macro type written for the project. A read returns the word
+one cycle after the read edge, and the output is undefined after a write or
+an idle cycle. The design uses the output only in the cycle after a read.
+
+The timing models of the kit's macros are single characterizations with a
+flat 218 ps access time and 50 ps setup. Timing through the SRAMs is therefore
+an estimate at all corners.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Registers
+   * - ``clk_core``
+     - 909 ps
+     - 10 ns
+     - Everything but the link side
+   * - ``clk_link``
+     - 1,250 ps, asynchronous to ``clk_core``
+     - 10 ns
+     - Link input register, FIFO write side and write pointer
+
+Data crosses between the clocks only through the input FIFO. Its Gray-coded
+pointers pass through two-stage synchronizers (``polc_sync``), and the entries
+are read only after the synchronized write pointer shows them. The reset
+synchronizers are the only other crossing. Clock gates are instances of
+``polc_clock_gate``, built on the integrated clock gate of the kit.
+
+Resets
+~~~~~~
+
+What each reset does, and its minimum length, are given in the interface
+specification, section Resets. Each reset port is synchronized by two
+flip-flops (``polc_reset_sync``) in each of the two domains, and only these
+flip-flops see the raw reset. All other control registers reset
+synchronously, because the kit's scan flip-flops have no asynchronous reset.
+Datapath pipeline registers carry no reset.
+
+Assertion is seen two edges after the reset pin falls, and it must then be
+held long enough for all handshakes to clear. That is why the minimum length
+counts cycles of both clocks, which must run during reset.
+
+A clock gate opens while the reset of its domain is asserted (the gate enable
+is the functional enable or the reset), because a gated register would
+otherwise miss the synchronous reset. The FIFO is emptied from both sides by
+either reset. Its link side sees either reset synchronized in ``clk_link``,
+and its core side either reset synchronized in ``clk_core``.
+
+After a core reset the sequencer zeroes both halves of the state SRAM, the
+partitions zero their predictions and the covariance engine zeroes its
+matrix. The block takes no packet until all three are done. The D and R SRAMs
+are not cleared.
+
+Test
+~~~~
+
+Scan is muxed-D, with chains by clock domain as given in the interface
+specification, section Scan chains. Each partition has four chains, all on
+``clk_core``. The number of chains is fixed at scan insertion and
+frozen with the scan-inserted netlists, which both layout revisions share.
+
+Clock gates take ``scan_en`` on their test input and are open during shift.
+Synchronizer stages, of the resets and of the FIFO pointers, are kept off the
+chains. The kit's scan flip-flop has only an inverted output, so a
+chain may invert its data, and the scan shift simulation allows for that.
+
+Floorplan and clocking
+----------------------
+
+Utilization is the area of all placed instances (cells, taps and macros) over
+the core area, as the placer and sign-off report it.
+
+Partition
+~~~~~~~~~
+
+.. list-table:: Partition area
+   :header-rows: 1
+
+   * - Item
+     - Area, um2
+   * - 12 ``fakeram_256x128``, 16.72 x 84.0 um each
+     - 16,854
+   * - ``fakeram7_64x28``, 14.63 x 6.0 um
+     - 88
+   * - Standard cells, about 26,000
+     - about 4,000
+   * - Tap cells, and hold buffers in front of about 1,700 SRAM inputs
+     - about 750
+   * - Placed instance area
+     - about 21,700
+   * - Core area at 46% utilization
+     - about 47,100
+
+A core of 234 by 202 um (47,268 um2) gives 45.9%. The outline is set again
+from the instance area of the first placement.
+
+The twelve coefficient macros stand in six columns of two, 168 um tall. Each
+column turns its pin edge towards one of four vertical channels, which hold
+the logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Position
+     - Macros
+   * - 0
+     - Outer edge, one column
+     - ``u_d_ram_0``, ``u_d_ram_1``
+   * - 1
+     - Between columns, two columns
+     - ``u_d_ram_2``, ``u_d_ram_3``, ``u_r0_ram_0``, ``u_r0_ram_1``
+   * - 2
+     - Between columns, two columns
+     - ``u_r0_ram_2``, ``u_r0_ram_3``, ``u_r1_ram_0``, ``u_r1_ram_1``
+   * - 3
+     - Inner edge, one column
+     - ``u_r1_ram_2``, ``u_r1_ram_3``
+
+Each channel holds its registered pre-mux (``u_coef_read.u_channel_c``) and
+the write repeaters for its macros. Channel 3 also holds the lanes, the final
+mux, the prediction SRAM and all partition pins. Bands about 17 um high above
+and below the macros carry the words between channels, which gives the height
+of 168 + 2 x 17 = 202 um.
+
+The 218 ps access leaves a macro most of a cycle to reach the pre-mux register
+in its own channel. The registered word then has a whole cycle to reach the
+final mux in channel 3, up to about 200 um away.
+
+Top level
+~~~~~~~~~
+
+The top is a 2 by 2 array of partitions around a vertical spine about 94 um
+wide, which holds all top logic and top SRAMs. The west partitions are placed
+R0 and the east ones MY. The pin edge of each partition then faces the spine
+across a gap of at most 12 um. The north and south partitions are 10 um apart.
+Partitions 0 and 1 are placed south-west and north-west, partitions 2 and 3
+south-east and north-east.
+
+The die is then 2 x 234 + 2 x 12 + 94 um plus a few microns at the edges,
+about 594 um wide, and 2 x 202 + 10 um plus the edges, about 424 um high. Its
+width is 1.40 times its height.
+
+The spine (about 39,900 um2) holds 13,400 um2 of SRAMs and about 2,500 um2 of
+cells for the 16,000 cells of the top. The covariance SRAMs stand two at each
+end of the spine. The FIFO sits at mid-height on the west side of the spine,
+near the link pins, and the integrator and command output on the east side,
+near the command pins.
+
+.. list-table:: Top-level pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``clk_link``, ``rst_link_n``, ``link_data``, ``link_type``,
+       ``link_valid``, ``link_ready``
+     - West
+     - M6
+     - Centred on mid-height
+   * - ``cmd_data``, ``cmd_type``, ``cmd_valid``, ``cmd_ready``
+     - East
+     - M6
+     - Centred on mid-height
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - North
+     - M7
+     - Over the spine
+   * - ``clk_core``, ``rst_core_n``
+     - South
+     - M7
+     - At the west corner
+
+The pins use M6 and M7, because their wires run over the partitions, which
+route on M1 to M5. Each partition has 273 pins, all on its inner edge.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the south-west corner. The top tree runs along the
+south edge to the foot of the spine (about 290 um), up the spine to mid-height
+(about 210 um), and from there as an H-tree to the four partition clock pins,
+which lie at mid-height of the inner edges (about 60 um across and 105 um up
+or down). That is about 670 um at the top. Inside a partition the tree runs
+up to 234 um across and 101 um along the inner edge, about 360 um with its
+branches.
+
+All four partitions thus see the same top insertion delay and the same
+broadcast distance. The partition diagonal to the clock corner, which would
+otherwise see both the longest broadcast and the latest clock, has no worse
+path than the others.
+
+The path of about 1,030 um takes about 490 ps at the slow corner with LVT
+buffers and about 640 ps with RVT buffers, against the 595 ps limit. The trees
+therefore use LVT or SLVT buffers, and the top trunk runs on M6 and M7. The
+registers of the top are balanced to the insertion delay inside the
+partitions, so that the skew across the hierarchy stays within 100 ps.
+
+Power grid
+~~~~~~~~~~
+
+The static IR drop is limited to 3% per rail for a cell inside a partition,
+which sees the drop of the top's grid at the partition's supply pins plus the
+drop of its own grid. The drops of the two levels add, and each level is
+given 1.5%.
+
+The top's grid carries the current of the four partitions as well as its own.
+The SRAMs of one partition draw 12 x 3 + 1 = 37 mW, which is 148 mW for four,
+against 17 mW for the SRAMs of the top (4 x 3 + 1 + 1 + 3 x 1). The top's grid
+is therefore sized and checked with all four partitions as loads. Each is
+modelled as a macro drawing its SRAM power plus its measured logic and clock
+power.
+
+Strip revision
+~~~~~~~~~~~~~~
+
+The strip revision keeps the die width and cedes a strip of 4% of the height,
+along the north edge, to the neighboring block. The height becomes about
+407 um. All four partitions take one new shape of 234 by about 193 um
+(45,200 um2). The macro columns keep their 168 um, the bands shrink to about
+13 um, and utilization rises to about 48%,
+within the 54% allowed. The width is then 1.46 times the height.
+
+The west, east and south pins and the clock pin keep their coordinates, and
+the north scan pins move down with the edge. The scan-inserted netlists are
+the same as in the first revision, and only the layout changes.
+
+Levels and limits
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Layers
+     - Estimated cells
+     - IR-drop share
+   * - Partition
+     - ``polc_partition``
+     - ``u_partition_0`` to ``u_partition_3``
+     - M1 to M5
+     - 26,000
+     - 1.5%
+   * - Top
+     - ``polc_top``
+     - one
+     - M1 to M7
+     - 16,000
+     - 1.5%
+
+Both levels are timed in the functional and shift modes. The clock
+insertion delay, the skew, the utilization, the Vt mix and flat timing across
+the hierarchy are measured by scripts of the project.
+
+.. list-table:: Timing targets
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Setup corner
+     - SS, 0.63 V, 100 C
+   * - Hold corners
+     - SS and FF
+   * - Setup uncertainty
+     - 27 ps
+   * - Hold uncertainty
+     - 8 ps
+   * - Input and output delay on ``link_`` ports
+     - 560 ps
+   * - Input and output delay on ``cmd_`` ports
+     - 365 ps
+   * - ``clk_core`` insertion delay
+     - at most 595 ps
+   * - ``clk_core`` skew across the hierarchy
+     - at most 100 ps
+   * - SLVT cells
+     - at most 35%
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing between the top and a partition is registered on both sides.
+Each partition input is registered in channel 3 and each partition output
+comes from a register there. On the top, the down bus, the broadcast and the
+control signals leave registers in the spine, and the POL return and the sums
+are registered as they arrive. A crossing thus has a whole clock cycle for
+the wire between spine and partition, shared between the two levels. The
+input and output delays that follow, with their derivation, stand in the
+partition's functional constraints.
+
+Lanes
+-----
+
+``LANES`` is the number of multiply-accumulate lanes in a partition. It is
+planned at 8, and 4 to 8 is acceptable. Only 8 lanes meet a frame every 2,400
+cycles, since at 4 lanes the frame period is about 4,230 cycles and the
+latency 149 cycles, which meet only the doubled figures of 4,800 and 160. The
+estimate at 8 lanes is 26,000 cells a partition and 16,000 at the top, about
+120,000 in all. The cell counts from synthesis are recorded in the README's
+table of results.
