@@ -382,8 +382,9 @@ request. No rule makes the block wait for input that lies behind the request.
        frame completed before the packet has been accumulated or skipped, and
        before any later frame.
    * - COV_READ
-     - The reply holds the sums of exactly the frames completed before the
-       packet and after the last clear before it.
+     - The reply holds the sums of exactly the frames captured (completed
+       with the run flag set) before the packet and after the last clear
+       before it.
    * - COV_CONTROL or COV_READ with four commands queued
      - Dropped and counted in ``cov_commands_dropped``. The run flag is not
        changed.
