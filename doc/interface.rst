@@ -139,7 +139,8 @@ Input packets
 -------------
 
 Every packet starts with a header beat. Bits 7 to 0 hold the opcode. Fields
-that an opcode does not use are ignored.
+that an opcode does not use are ignored. A COV_CONTROL with only the start
+or the stop bit set still takes a place in the covariance command queue.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +231,8 @@ entry e holds e.
 Output packets
 --------------
 
-Each frame produces one header beat and 16 command beats.
+Each frame produces one header beat and 16 command beats. Header bits that
+no field below uses are 0.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +323,7 @@ reply's header is sent. Counters wrap at 2^16 and clear on a core reset only.
      - Bit 0 the active R bank, bit 1 the covariance run flag, others 0
    * - 13
      - ``cov_frames``
-     - Frames accumulated since the last clear
+     - Frames accumulated since the last clear, low 16 bits
    * - 14, 15
      - none
      - 0
@@ -372,7 +374,8 @@ request. No rule makes the block wait for input that lies behind the request.
        ended, then writes. The new D first affects the prediction pass that
        follows the next frame to complete.
    * - SUBSET while the covariance run flag is set
-     - Dropped and counted in ``subset_dropped``.
+     - Dropped and counted in ``subset_dropped`` when its header is taken.
+       Its four payload beats are still taken as its own and are not stray.
    * - SUBSET while the run flag is clear
      - Loads the table once the current R pass has ended. Frames completed
        after the SUBSET use the new table.
@@ -402,6 +405,10 @@ request. No rule makes the block wait for input that lies behind the request.
        backpressures.
    * - Type 3 beat anywhere
      - Dropped and counted in ``beats_type3``. A packet or frame around it
+       continues.
+   * - A payload beat inside a frame, or a slope beat inside a WRITE_D,
+       WRITE_R or SUBSET packet
+     - Dropped and counted in ``beats_stray``. The frame or packet around it
        continues.
 
 The covariance run flag, the subset table and the queue order are judged in
