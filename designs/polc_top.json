@@ -1,0 +1,29 @@
+{
+  "top": "polc_top",
+  "files": ["rtl/common/*.v", "rtl/partition/*.v", "rtl/top/*.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk_link", "period_ns": 1.25, "target_ns": 1.25}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_link_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "polc_tb",
+    "files": ["tb/polc_tb_pkg.sv", "tb/polc_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=latency", "+test=vectors", "+test=resets", "+test=rules", "+test=replies", "+test=xcheck"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/polc_model.py",
+  "macros": ["polc_partition", "fakeram_256x128", "fakeram7_64x28", "fakeram7_256x256", "fakeram7_64x256", "fakeram7_128x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/settings.tcl", "sdc": ["constraints/polc_top.func.sdc", "constraints/polc_top.shift.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
