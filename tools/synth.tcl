@@ -79,6 +79,9 @@ set standard_area 0.0
 set macro_area 0.0
 foreach cell [get_cells *] {
     set area [get_property $cell area]
+    if {$area eq ""} {
+        continue
+    }
     if {[get_property $cell is_macro]} {
         set macro_area [expr {$macro_area + $area}]
         continue
