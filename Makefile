@@ -1,0 +1,95 @@
+# Rosestone-POLC build
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+-include tb/bench.mk
+
+.DEFAULT_GOAL := synth
+THREADS ?= 4
+SIGNOFF ?= signoff
+
+COMMON_RTL := $(wildcard rtl/common/*.v)
+PARTITION_RTL := $(wildcard rtl/partition/*.v)
+TOP_RTL := $(wildcard rtl/top/*.v)
+
+# Layout results that the flow provides
+PARTITION_PLACED_DEF ?= build/pnr/polc_partition/2_place.def
+PARTITION_PLACED_NETLIST ?= build/pnr/polc_partition/2_place.v
+
+.PHONY: synth synth-partition synth-top eq-partition early early-partition early-top \
+        ci-bench ci-bench-partition ci-bench-top ci signoff signoff-partition signoff-top
+
+# Synthesis
+synth: synth-partition synth-top
+synth-partition: build/synth/polc_partition/synth.v
+synth-top: build/synth/polc_top/synth.v
+
+build/synth/polc_partition/synth.v: $(SYNTH_SCRIPT) constraints/polc_partition.func.sdc $(COMMON_RTL) $(PARTITION_RTL)
+	@echo "== synthesis of polc_partition"
+	$(SYNTH) $(SYNTH_SCRIPT) polc_partition build/synth/polc_partition $(THREADS)
+
+build/synth/polc_top/synth.v: $(SYNTH_SCRIPT) constraints/polc_top.func.sdc $(COMMON_RTL) $(TOP_RTL) rtl/partition/polc_partition.v
+	@echo "== synthesis of polc_top"
+	$(SYNTH) $(SYNTH_SCRIPT) polc_top build/synth/polc_top $(THREADS)
+
+# Equivalence of the partition with its RTL
+EQ_NETLIST ?= build/synth/polc_partition/synth.v
+eq-partition: $(EQ_NETLIST)
+	@echo "== equivalence of $(EQ_NETLIST) with the partition RTL"
+	$(EQUIV_SCRIPT) polc_partition $(EQ_NETLIST) build/eq/polc_partition build/synth/polc_partition/stages $(THREADS)
+
+# Constraints and taps before routing
+early: early-partition early-top
+early-partition: $(PARTITION_PLACED_DEF)
+	@echo "== early sign-off of polc_partition on $(PARTITION_PLACED_DEF)"
+	$(SIGNOFF) run signoff/polc_partition.toml -j $(THREADS) --early $(PARTITION_PLACED_DEF) --out build/signoff-early-partition
+
+early-top: build/synth/polc_top/synth.v
+	@echo "== early sign-off of polc_top on its synthesized netlist"
+	$(SIGNOFF) run signoff/polc_top.toml -j $(THREADS) --early build/synth/polc_top/synth.v --out build/signoff-early-top
+
+# Testbench checks of both levels
+BENCH_CHECKS ?= lock,design,bench
+ci-bench: ci-bench-partition ci-bench-top
+ci-bench-partition:
+	@echo "== $(BENCH_CHECKS) of polc_partition"
+	$(SIGNOFF) run signoff/polc_partition.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff-bench-partition
+
+ci-bench-top:
+	@echo "== $(BENCH_CHECKS) of polc_top"
+	$(SIGNOFF) run signoff/polc_top.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff-bench-top
+
+# Continuous integration
+# Run every step even after a failure, so that one run reports them all.
+CI_STEPS := ci-bench-partition ci-bench-top synth-partition place-partition eq-partition-placed \
+            synth-top early-partition early-top floorplan-check
+
+.PHONY: eq-partition-placed
+eq-partition-placed:
+	$(MAKE) --no-print-directory eq-partition EQ_NETLIST=$(PARTITION_PLACED_NETLIST)
+
+ci:
+	@passed=0; failed=0; failures=""; began=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    echo "== ci: $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); result=passed; \
+	    else \
+	        failed=$$((failed + 1)); result=FAILED; failures="$$failures $$step"; \
+	    fi; \
+	    echo "== ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failures" ]; then echo "== ci: failed:$$failures"; fi; \
+	echo "== ci: $$(( $$(date +%s) - began )) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off of every level, the partition first
+signoff: signoff-partition signoff-top
+signoff-partition:
+	$(SIGNOFF) run signoff/polc_partition.toml -j $(THREADS)
+
+signoff-top: signoff-partition
+	$(SIGNOFF) run signoff/polc_top.toml -j $(THREADS)
