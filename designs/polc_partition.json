@@ -20,7 +20,7 @@
   "model": "model/polc_model.py",
   "macros": ["fakeram_256x128", "fakeram7_64x28"],
   "platform": "asap7",
-  "flow": {"config": "flow/partition/settings.tcl", "sdc": ["constraints/polc_partition.func.sdc", "constraints/polc_partition.shift.sdc"]},
+  "flow": {"config": "flow/partition/settings.tcl", "sdc": ["constraints/polc_partition.func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -23,7 +23,7 @@
   "model": "model/polc_model.py",
   "macros": ["polc_partition", "fakeram_256x128", "fakeram7_64x28", "fakeram7_256x256", "fakeram7_64x256", "fakeram7_128x64", "fakeregfile_32x46"],
   "platform": "asap7",
-  "flow": {"config": "flow/top/settings.tcl", "sdc": ["constraints/polc_top.func.sdc", "constraints/polc_top.shift.sdc"]},
+  "flow": {"config": "flow/top/settings.tcl", "sdc": ["constraints/polc_top.func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
