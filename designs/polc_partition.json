@@ -1,6 +1,6 @@
 {
   "top": "polc_partition",
-  "files": ["rtl/common/*.v", "rtl/partition/*.v"],
+  "files": ["rtl/common/polc_clock_gate.v", "rtl/common/polc_sram_256x128.v", "rtl/common/polc_sram_64x28.v", "rtl/partition/*.v"],
   "inc": [],
   "clocks": [
     {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909}
@@ -8,7 +8,8 @@
   "reset": {"port": "rst_core_n", "active": "low", "sync": true},
   "bench": {
     "top": "polc_tb",
-    "files": ["rtl/top/*.v", "tb/polc_tb_pkg.sv", "tb/polc_tb.sv"],
+    "files": ["rtl/common/polc_regfile_32x46.v", "rtl/common/polc_reset_sync.v", "rtl/common/polc_sram_128x64.v", "rtl/common/polc_sram_256x256.v",
+              "rtl/common/polc_sram_64x256.v", "rtl/common/polc_sync.v", "rtl/top/*.v", "tb/polc_tb_pkg.sv", "tb/polc_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",

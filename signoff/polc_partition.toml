@@ -16,6 +16,23 @@ model = ["tb/macros/fakeram_256x128.v"]
 name = "fakeram7_64x28"
 model = ["tb/macros/fakeram7_64x28.v"]
 
+# The top's SRAMs, for the testbench in which the partition stands
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.v"]
+
 # Modes
 [[mode]]
 name = "func"
