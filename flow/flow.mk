@@ -1,0 +1,65 @@
+# Layout flow
+
+PARTITION_NETLIST ?= build/synth/polc_partition/synth.v
+TOP_NETLIST ?= build/synth/polc_top/synth.v
+PARTITION_PNR := build/pnr/polc_partition
+TOP_PNR := build/pnr/polc_top
+
+FLOW_COMMON := flow/setup.tcl flow/checks.tcl
+PARTITION_SETTINGS := flow/partition/settings.tcl constraints/polc_partition.func.sdc
+TOP_SETTINGS := flow/top/settings.tcl constraints/polc_top.func.sdc
+
+.PHONY: floorplan-partition place-partition floorplan-top place-top floorplan-check \
+        floorplan-check-partition floorplan-check-top pictures
+
+# Run one step of the router, keeping its log and printing the flow's own lines
+# $(1) script, $(2) log, then NAME=VALUE pairs for the environment
+define run_step
+	@mkdir -p $(dir $(2))
+	@echo "== $(1), log in $(2)"
+	@env THREADS=$(THREADS) $(3) $(PNR) -exit $(1) > $(2) 2>&1; status=$$?; \
+	grep -E '^(floorplan|place|check|check_floorplan|worst slack|tns|Design area):? ' $(2); \
+	if [ $$status -ne 0 ]; then tail -n 20 $(2); echo "== $(1) failed"; fi; \
+	exit $$status
+endef
+
+# Partition
+floorplan-partition: $(PARTITION_PNR)/1_floorplan.odb
+place-partition: $(PARTITION_PNR)/2_place.odb
+
+$(PARTITION_PNR)/1_floorplan.odb: $(PARTITION_NETLIST) flow/partition/floorplan.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
+	$(call run_step,flow/partition/floorplan.tcl,$(PARTITION_PNR)/1_floorplan.log,NETLIST=$(PARTITION_NETLIST))
+
+$(PARTITION_PNR)/2_place.odb: $(PARTITION_PNR)/1_floorplan.odb flow/partition/place.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
+	$(call run_step,flow/partition/place.tcl,$(PARTITION_PNR)/2_place.log)
+
+$(PARTITION_PNR)/2_place.def $(PARTITION_PNR)/2_place.v $(PARTITION_PNR)/polc_partition.lef $(PARTITION_PNR)/polc_partition.lib: $(PARTITION_PNR)/2_place.odb ;
+
+# Top
+floorplan-top: $(TOP_PNR)/1_floorplan.odb
+place-top: $(TOP_PNR)/2_place.odb
+
+$(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(PARTITION_PNR)/2_place.odb flow/top/floorplan.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
+	$(call run_step,flow/top/floorplan.tcl,$(TOP_PNR)/1_floorplan.log,NETLIST=$(TOP_NETLIST))
+
+$(TOP_PNR)/2_place.odb: $(TOP_PNR)/1_floorplan.odb flow/top/place.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
+	$(call run_step,flow/top/place.tcl,$(TOP_PNR)/2_place.log)
+
+$(TOP_PNR)/2_place.def $(TOP_PNR)/2_place.v: $(TOP_PNR)/2_place.odb ;
+
+# Floorplan and scan targets on the placed layouts
+floorplan-check: floorplan-check-partition floorplan-check-top
+
+floorplan-check-partition: $(PARTITION_PNR)/2_place.def
+	$(call run_step,flow/check_floorplan.tcl,$(PARTITION_PNR)/check_floorplan.log,LEVEL=polc_partition DEF=$<)
+
+floorplan-check-top: $(TOP_PNR)/2_place.def
+	$(call run_step,flow/check_floorplan.tcl,$(TOP_PNR)/check_floorplan.log,LEVEL=polc_top DEF=$<)
+
+# Layout pictures for the documents
+pictures: doc/images/polc_partition.png doc/images/polc_top.png
+
+doc/images/%.png: build/pnr/%/2_place.def flow/pictures.tcl
+	@mkdir -p doc/images
+	env LEVEL=$* DEF=$< OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/pictures.tcl > build/pnr/$*/pictures.log 2>&1
+	@echo "== wrote $@"

@@ -1,0 +1,101 @@
+# Partition layout settings
+
+set design polc_partition
+set build_dir build/pnr/polc_partition
+set macro_masters {fakeram_256x128 fakeram7_64x28}
+
+# Floorplan
+# Die and core sit on a 0.432 um grid, the least step shared by the site width and the M1, M4 and M5 track pitches,
+# so mirrored copies at the top keep their pins on track. The core is 748 rows of 0.27 um.
+set die_width 235.008
+set die_height 203.04
+set core_margin 0.54
+# The utilization target counts the hold buffers and the clock tree still to come, about 1.6 points of the core,
+# so the placed design may read up to two points below it.
+set target_utilization 46.0
+set utilization_tolerance 2.0
+
+# Macro columns
+# Each column holds two fakeram_256x128 and faces one channel with its pin edge. The kit puts the pins on the
+# macro's west edge, so R0 faces west and MY faces east.
+set macro_bottom 17.28
+set macro_halo 2.16
+set columns {
+    A 12.96  R0 {u_d_ram_0 u_d_ram_1}
+    B 29.68  MY {u_d_ram_2 u_d_ram_3}
+    C 62.64  R0 {u_r0_ram_0 u_r0_ram_1}
+    D 79.36  MY {u_r0_ram_2 u_r0_ram_3}
+    E 112.32 R0 {u_r1_ram_0 u_r1_ram_1}
+    F 129.04 MY {u_r1_ram_2 u_r1_ram_3}
+}
+
+# Channels
+# Core x ranges between the columns. Channel 3 is the inner edge and holds the lanes, the final mux,
+# the prediction SRAM and all pins.
+set channels {
+    0 {0.54 12.96}
+    1 {46.40 62.64}
+    2 {96.08 112.32}
+    3 {145.76 234.468}
+}
+set channel_macros {
+    0 {u_d_ram_0 u_d_ram_1}
+    1 {u_d_ram_2 u_d_ram_3 u_r0_ram_0 u_r0_ram_1}
+    2 {u_r0_ram_2 u_r0_ram_3 u_r1_ram_0 u_r1_ram_1}
+    3 {u_r1_ram_2 u_r1_ram_3}
+}
+
+# Pre-mux guides
+# Each channel's pre-mux registers are held to a strip 2.16 um wide over the macros' height: mid-channel where
+# macros face it from both sides, and close to column F in channel 3. The rest of each channel stays open to the
+# mux gates, write repeaters and hold buffers.
+set premux_strips {
+    0 {5.67 7.83}
+    1 {53.46 55.62}
+    2 {103.14 105.30}
+    3 {150.12 152.28}
+}
+
+# Prediction SRAM
+# Pins face west to the prediction adder, close to the POL return pins.
+set prediction_location {200.016 60.48}
+set prediction_orientation R0
+
+# Pins
+# Every signal pin is on the east edge on M4, grouped by interface from north to south, with the clock at mid-height.
+set pin_layer M4
+set pin_edge right
+set clock_pin clk_core
+set pin_groups {
+    down    {105.0 198.0} {down_valid down_kind* down_addr* down_data*}
+    reset   {98.0 101.0}  {rst_core_n}
+    control {88.0 97.0}   {ctl_*}
+    bcast   {76.0 87.0}   {bcast_*}
+    pol     {64.0 75.0}   {pol_* rpass_done ppass_done}
+    sums    {16.0 63.0}   {sum_*}
+    scan    {4.0 15.0}    {scan_*}
+}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+# M1 and M2 rails, M5 straps over cells and macros, and the M5 straps as the partition's supply pins.
+set supply_pin_layer M5
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.08
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M5
+
+# Placement
+set place_density 0.60
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*}
+
+# Timing
+set sdc_file constraints/polc_partition.func.sdc

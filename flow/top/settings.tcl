@@ -1,0 +1,75 @@
+# Top layout settings
+
+set design polc_top
+set build_dir build/pnr/polc_top
+set partition_dir build/pnr/polc_partition
+set macro_masters {fakeram7_256x256 fakeram7_64x256 fakeram7_128x64 fakeregfile_32x46}
+
+# Floorplan
+# The die is 1.4 times as wide as it is high, on the same 0.432 um grid as the partition. Rows exist only in the
+# spine, so the core is the spine and the channels around the partitions stay plain.
+set die_width 592.704
+set die_height 423.36
+set target_aspect_ratio 1.4
+set spine {249.264 0.54 343.44 422.82}
+set max_channel_width 12.0
+
+# Partitions
+# West partitions are placed R0 and east ones MY, so each partition's pin edge faces the spine.
+set partition_master polc_partition
+set partitions {
+    u_partition_0 {3.456 3.456}    R0
+    u_partition_1 {3.456 216.864}  R0
+    u_partition_2 {354.24 3.456}   MY
+    u_partition_3 {354.24 216.864} MY
+}
+
+# Spine macros
+# The kit puts the pins on the macro's west edge, so R0 faces west and MY faces east. The covariance SRAMs stand
+# two at each end, the FIFO at mid-height on the west side and the integrator state on the east side.
+set macro_halo 2.16
+set spine_macros {
+    u_covariance.u_cov_ram_0.u_macro        {249.264 0.576}   MY
+    u_covariance.u_cov_ram_1.u_macro        {310.19 0.576}    R0
+    u_covariance.u_cov_ram_2.u_macro        {249.264 338.784} MY
+    u_covariance.u_cov_ram_3.u_macro        {310.19 338.784}  R0
+    u_covariance.u_snapshot_ram.u_macro     {249.264 88.896}  MY
+    u_link_receiver.u_fifo_ram_0.u_macro    {249.264 186.48}  MY
+    u_link_receiver.u_fifo_ram_1.u_macro    {249.264 203.28}  MY
+    u_link_receiver.u_fifo_ram_2.u_macro    {249.264 220.08}  MY
+    u_integrator.u_state_ram.u_macro        {326.72 200.88}   R0
+}
+
+# Pins
+# West and east pins are on M6 and north and south pins on M7, so that they run over the partitions.
+set pin_groups {
+    link  left   M6 {166.68 256.68} {clk_link rst_link_n link_*}
+    cmd   right  M6 {166.68 256.68} {cmd_*}
+    scan  top    M7 {262.0 331.0}   {scan_*}
+    clock bottom M7 {6.0 30.0}      {clk_core rst_core_n}
+}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+# M1 and M2 rails and M5 straps in the spine, M6 straps across the die and M7 straps as the top's supply pins.
+# M6 straps over a partition land on its M5 pins.
+set supply_pin_layer M7
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 1.08}
+set m6_strap {0.288 0.096 5.4 2.7}
+set m7_strap {0.544 0.128 10.8 2.7}
+set m6_m7_cut_pitch 0.078
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Placement
+set place_density 0.60
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*}
+
+# Timing
+set sdc_file constraints/polc_top.func.sdc
