@@ -9,8 +9,7 @@ FLOW_COMMON := flow/setup.tcl flow/checks.tcl
 PARTITION_SETTINGS := flow/partition/settings.tcl constraints/polc_partition.func.sdc
 TOP_SETTINGS := flow/top/settings.tcl constraints/polc_top.func.sdc
 
-.PHONY: floorplan-partition place-partition floorplan-top place-top floorplan-check \
-        floorplan-check-partition floorplan-check-top pictures
+.PHONY: floorplan-check floorplan-check-partition floorplan-check-top pictures
 
 # Run one step of the router, keeping its log and printing the flow's own lines
 # $(1) script, $(2) log, then NAME=VALUE pairs for the environment
@@ -23,29 +22,8 @@ define run_step
 	exit $$status
 endef
 
-# Partition
-floorplan-partition: $(PARTITION_PNR)/1_floorplan.odb
-place-partition: $(PARTITION_PNR)/2_place.odb
-
-$(PARTITION_PNR)/1_floorplan.odb: $(PARTITION_NETLIST) flow/partition/floorplan.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
-	$(call run_step,flow/partition/floorplan.tcl,$(PARTITION_PNR)/1_floorplan.log,NETLIST=$(PARTITION_NETLIST))
-
-$(PARTITION_PNR)/2_place.odb: $(PARTITION_PNR)/1_floorplan.odb flow/partition/place.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
-	$(call run_step,flow/partition/place.tcl,$(PARTITION_PNR)/2_place.log)
-
-$(PARTITION_PNR)/2_place.def $(PARTITION_PNR)/2_place.v $(PARTITION_PNR)/polc_partition.lef $(PARTITION_PNR)/polc_partition.lib: $(PARTITION_PNR)/2_place.odb ;
-
-# Top
-floorplan-top: $(TOP_PNR)/1_floorplan.odb
-place-top: $(TOP_PNR)/2_place.odb
-
-$(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(PARTITION_PNR)/2_place.odb flow/top/floorplan.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
-	$(call run_step,flow/top/floorplan.tcl,$(TOP_PNR)/1_floorplan.log,NETLIST=$(TOP_NETLIST))
-
-$(TOP_PNR)/2_place.odb: $(TOP_PNR)/1_floorplan.odb flow/top/place.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
-	$(call run_step,flow/top/place.tcl,$(TOP_PNR)/2_place.log)
-
-$(TOP_PNR)/2_place.def $(TOP_PNR)/2_place.v: $(TOP_PNR)/2_place.odb ;
+include flow/partition/rules.mk
+include flow/top/rules.mk
 
 # Floorplan and scan targets on the placed layouts
 floorplan-check: floorplan-check-partition floorplan-check-top
