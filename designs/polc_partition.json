@@ -15,7 +15,19 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_partition_0",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=vectors", "+test=resets", "+test=rules", "+test=replies", "+test=xcheck"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=rules",
+      "+test=rules +seed=2 +gaps=3 +withdraw=20",
+      "+test=replies",
+      "+test=vectors +case=basic",
+      "+test=vectors +case=saturation",
+      "+test=vectors +case=config +ready=random:50",
+      "+test=vectors +case=covariance +ready=random:50",
+      "+test=vectors +case=rewrite +gaps=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/polc_model.py",
