@@ -50,7 +50,7 @@ early-top: build/synth/polc_top/synth.v
 	$(SIGNOFF) run signoff/polc_top.toml -j $(THREADS) --early build/synth/polc_top/synth.v --out build/signoff-early-top
 
 # Testbench checks of both levels
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 ci-bench: ci-bench-partition ci-bench-top
 ci-bench-partition:
 	@echo "== $(BENCH_CHECKS) of polc_partition"
@@ -88,8 +88,11 @@ ci:
 
 # Sign-off of every level, the partition first
 signoff: signoff-partition signoff-top
-signoff-partition:
+PARTITION_VIEWS := build/pnr/polc_partition/views/polc_partition.lef \
+                   $(foreach corner,SS TT FF,build/pnr/polc_partition/views/polc_partition_$(corner).lib)
+
+signoff-partition: build/synth/polc_partition/synth.v build/pnr/polc_partition/6_final.def build/pnr/polc_partition/6_final.gds
 	$(SIGNOFF) run signoff/polc_partition.toml -j $(THREADS)
 
-signoff-top: signoff-partition
+signoff-top: signoff-partition build/synth/polc_top/synth.v build/pnr/polc_top/6_final.def build/pnr/polc_top/6_final.gds $(PARTITION_VIEWS)
 	$(SIGNOFF) run signoff/polc_top.toml -j $(THREADS)

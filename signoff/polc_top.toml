@@ -35,9 +35,9 @@ model = ["tb/macros/fakeregfile_32x46.v"]
 # Hardened partition
 [[macro]]
 name = "polc_partition"
-lef = "build/pnr/polc_partition/polc_partition.lef"
+lef = "build/pnr/polc_partition/views/polc_partition.lef"
 gds = "build/pnr/polc_partition/6_final.gds"
-lib = { slow = "build/pnr/polc_partition/polc_partition_slow.lib", typical = "build/pnr/polc_partition/polc_partition_typical.lib", fast = "build/pnr/polc_partition/polc_partition_fast.lib" }
+lib = { slow = "build/pnr/polc_partition/views/polc_partition_SS.lib", typical = "build/pnr/polc_partition/views/polc_partition_TT.lib", fast = "build/pnr/polc_partition/views/polc_partition_FF.lib" }
 
 # Modes
 [[mode]]
