@@ -1001,10 +1001,57 @@ module polc_tb;
       check_status($sformatf("after %s", what));
     endtask
 
+    // Reset while a complete frame is worked on: pass 0 the R pass, 1 the final step, 2 the prediction pass
+    task reset_in_pass(bit core, bit link, int pass, int number);
+      longint handshakes;
+      bit [15:0] gain;
+      string pass_names [3];
+      string what;
+      pass_names = '{"the R pass", "the final step", "the prediction pass"};
+      wait_quiet();
+      what = $sformatf("%s in %s, offset %0.3f ns", reset_name(core, link), pass_names[pass], reset_offset(number));
+      void'(offer_frame());
+      wait_link_idle();
+      case (pass)
+        1: wait_presented(OP_FRAME);
+        2: begin
+          wait_output_idle();
+          wait_core(300);
+        end
+        default: ;
+      endcase
+      #(reset_offset(number));
+      gain = 16'h3400 + 16'(number * 16'h0200);
+      handshakes = link_handshakes;
+      note(what);
+      if (core) begin
+        pulse_reset(core, link, item_of(gain_header(gain)));
+        recover(core, handshakes, what);
+        void'(offer_frame());
+      end else begin
+        pulse_reset(core, link, item_of(frame_header(new_tag())));
+        recover(core, handshakes, what);
+        offer_slopes(0, 32);
+      end
+      wait_output_idle();
+      check_status($sformatf("after %s", what));
+    endtask
+
+    // A core reset returns every counter, gain and flag to 0
+    task reset_then_status();
+      longint handshakes;
+      wait_quiet();
+      handshakes = link_handshakes;
+      note("rst_core_n, then STATUS");
+      pulse_reset(1'b1, 1'b0, item_of(header(OP_STATUS)));
+      expect_taken_after_reset(handshakes, "rst_core_n");
+      wait_output_idle();
+    endtask
+
     // Each reset alone and both together, in mid-traffic, at the minimum length and swept over clock phases
     task test_resets();
       int number;
-      cycle_limit = 400000;
+      cycle_limit = 500000;
       reset_start();
       load_matrices(1'b0, 1'b1, 16'h5000);
       void'(offer_frame());
@@ -1020,6 +1067,9 @@ module polc_tb;
       reset_mid_reply(1'b1, 1'b0, number++);
       repeat (4) reset_mid_frame(1'b1, 1'b1, number++);
       reset_mid_packet(1'b1, 1'b1, number++);
+      for (int pass = 0; pass < 3; pass++) reset_in_pass(1'b1, 1'b0, pass, number++);
+      for (int pass = 1; pass < 3; pass++) reset_in_pass(1'b0, 1'b1, pass, number++);
+      reset_in_pass(1'b1, 1'b1, 2, number++);
     endtask
 
     // Configuration rules that timing decides
@@ -1072,11 +1122,16 @@ module polc_tb;
       void'(offer_frame());
       wait_output_idle();
 
-      // A header inside a frame abandons it and is then processed
-      note("header inside a frame");
+      // A header inside a frame abandons it and is then processed, also right behind a running frame
+      note("headers inside frames");
       wait_quiet();
       void'(offer_frame(20));
       offer(commit_header(1'b1, 1'b0, junk()));
+      void'(offer_frame());
+      void'(offer_frame(31));
+      void'(offer_frame(0));
+      void'(offer_frame(1));
+      offer(gain_header(16'h3800, junk()));
       void'(offer_frame());
       wait_output_idle();
 
@@ -1127,6 +1182,7 @@ module polc_tb;
       void'(offer_frame());
       wait_output_idle();
       check_status("at the end");
+      reset_then_status();
     endtask
 
     function void offer_subset(bit [7:0] table_entries [64]);
@@ -1238,6 +1294,7 @@ module polc_tb;
       sb.status_mask = '1;
       offer(cov_control_header(1'b1, 1'b0, 1'b1));
       check_status("at the end");
+      reset_then_status();
     endtask
 
     // Four-state check that control outputs are known after reset
