@@ -60,7 +60,7 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
 
 # Link and core crossings
-# Bound the FIFO's Gray pointers to one core period between the domains, so that the far side samples at most one changing bit. The clocks are asynchronous, so hold is not checked.
+# Bound the FIFO's Gray pointers and the reset flags beside them to one core period between the domains, so that the far side samples at most one changing pointer bit. The clocks are asynchronous, so hold is not checked.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]

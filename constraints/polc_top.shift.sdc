@@ -41,7 +41,7 @@ set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 3000 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 
-# Link ports
+# Link and command ports at the scan budget
 set link_inputs [get_ports {link_data* link_type* link_valid}]
 set_input_delay {*}$link_clock -max 3000 $link_inputs
 set_input_delay {*}$link_clock -min 0 $link_inputs
@@ -58,7 +58,7 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
 
 # Link and core crossings
-# Bound the FIFO's Gray pointers to one core period between the domains, as in the functional mode. The two shift clocks come from separate pins, so hold is not checked across them.
+# Bound the FIFO's Gray pointers and the reset flags beside them to one core period between the domains, as in the functional mode. The two shift clocks come from separate pins, so hold is not checked across them.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
