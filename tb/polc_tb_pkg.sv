@@ -140,7 +140,6 @@ package polc_tb_pkg;
     longint    cov_sum [4096];
     bit [31:0] cov_frames;
     bit        cov_exact;
-    int        cov_captured;
 
     bit [15:0] counter [10];
     bit [15:0] status_mask;
@@ -155,7 +154,6 @@ package polc_tb_pkg;
     // Drops that timing decides, announced by the test
     int drop_cov_commands;
     int drop_status;
-    int skip_snapshots;
 
     expected_t frame_out [$];
     expected_t reply_out [$];
@@ -182,8 +180,6 @@ package polc_tb_pkg;
       subset_dropped = 0;
       cov_run = 0;
       cov_clear();
-      cov_exact = 1;
-      cov_captured = 0;
       foreach (counter[f]) counter[f] = 0;
       status_mask = '1;
       opcode = 0;
@@ -193,7 +189,6 @@ package polc_tb_pkg;
       tag = 0;
       drop_cov_commands = 0;
       drop_status = 0;
-      skip_snapshots = 0;
     endfunction
 
     function void cov_clear();
@@ -390,15 +385,7 @@ package polc_tb_pkg;
         frame_out.push_back(exact(data_beat(TYPE_DATA, data)));
       end
 
-      if (cov_run) begin
-        cov_captured++;
-        if (skip_snapshots > 0) begin
-          skip_snapshots--;
-          counter[FIELD_SNAPSHOTS_SKIPPED]++;
-        end else begin
-          accumulate();
-        end
-      end
+      if (cov_run) accumulate();
     endfunction
 
     function void accumulate();
