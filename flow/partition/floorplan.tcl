@@ -22,7 +22,7 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $di
     [expr {$core_right - $core_margin}] [expr {$core_top - $core_margin}]]
 
 # Place the macro columns
-# The lower macro of each column sits on the band's edge and the upper one on top of it.
+# The lower macro of each column sits on the band's edge and the upper one a small gap above it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach {column x orientation names} $columns {
@@ -31,11 +31,29 @@ foreach {column x orientation names} $columns {
         set macro [find_macro u_coef_read.$name.u_macro]
         place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation -exact
         $macro setPlacementStatus FIRM
-        set y [expr {$y + [[$macro getMaster] getHeight] / double($dbu)}]
+        set macro_top [expr {$y + [[$macro getMaster] getHeight] / double($dbu)}]
+        set y [expr {$macro_top + $macro_gap}]
     }
     puts "floorplan: column $column at x $x ($orientation): $names"
+
+    # Close the gap to routing
+    # Only the pins' edge stays open, where the lowest pin of the upper macro leaves. Elsewhere the global
+    # router would count the gap's tracks as a way across the column that no wire can take.
+    set width [expr {[[$macro getMaster] getWidth] / double($dbu)}]
+    if {$orientation eq "R0"} {
+        set left [expr {$x + $gap_pin_clearance}]
+        set right [expr {$x + $width}]
+    } else {
+        set left $x
+        set right [expr {$x + $width - $gap_pin_clearance}]
+    }
+    set gap_bottom [expr {$macro_bottom + [[$macro getMaster] getHeight] / double($dbu)}]
+    foreach layer {M1 M2 M3 M4} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [expr {round($left * $dbu)}] [expr {round($gap_bottom * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round(($gap_bottom + $macro_gap) * $dbu)}]
+    }
 }
-set macro_top $y
 
 # Place the prediction SRAM
 set macro [find_macro u_prediction.u_prediction_ram.u_macro]

@@ -15,11 +15,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 puts "place: global placement at density $place_density"
 global_placement -timing_driven -density $place_density
 
+# Buffer the ports
+# Every port meets the logic through a buffer. The port buffering passes over scan_en, which the functional
+# constraints hold constant, so it gets its buffer by name and repair then fans it out.
+puts "place: port buffers"
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+insert_buffer -buffer_cell $port_buffer -net scan_en -buffer_name scan_en_buffer -net_name scan_en_buffered
+
 # Repair slew, load and setup, then legalize
 # Pins are not swapped, so the placed netlist keeps the synthesized logic and stays quick to prove equal to the RTL.
 puts "place: repair"
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -skip_pin_swap
 puts "place: legalize and check"
 detailed_placement

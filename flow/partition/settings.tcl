@@ -18,7 +18,12 @@ set utilization_tolerance 2.0
 # Macro columns
 # Each column holds two fakeram_256x128 and faces one channel with its pin edge. The kit puts the pins on the
 # macro's west edge, so R0 faces west and MY faces east.
+# The two macros of a column stand two M4 pitches apart, since their M4 obstructions count as wide metal and
+# need 0.072 um between them. Abutted, the lowest pin of the upper macro also lies too close to the lower
+# macro's obstruction for its wire to keep that spacing.
 set macro_bottom 17.28
+set macro_gap 0.096
+set gap_pin_clearance 0.2
 set macro_halo 2.16
 set columns {
     A 12.96  R0 {u_d_ram_0 u_d_ram_1}
@@ -95,7 +100,30 @@ set max_routing_layer M5
 
 # Placement
 set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*}
+
+# Clock tree
+# SLVT buffers keep the insertion delay short. Clock wires are estimated on M5, the layer that carries the trunks
+# over the macro columns, whose resistance is well under the platform's figure for clock wires.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_wire_layer M5
+set min_clock_layer M4
+set clock_max_slew 50
+
+# Repair after the tree
+# Hold is repaired at the slow and fast corners with a margin for the difference between estimated and
+# extracted wires.
+set hold_margin 10
+
+# Routing
+set route_adjustment 0.25
+set route_seed 1
+
+# Finish
+# Each threshold's rows take fillers of the same implant.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Timing
 set sdc_file constraints/polc_partition.func.sdc
