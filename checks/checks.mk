@@ -1,0 +1,64 @@
+# Own sign-off checks
+
+# Sign-off runs of both levels
+PARTITION_SIGNOFF_OUT ?= build/signoff/polc_partition
+TOP_SIGNOFF_OUT ?= build/signoff/polc_top
+CHECKS_DIR ?= build/checks
+CHECKS_THREADS ?= 2
+CHECKS_TIMEOUT ?= 1800
+
+# The specification's limits
+MAX_INSERTION_PS := 595
+MAX_SKEW_PS := 100
+MAX_SLVT_PCT := 35
+UTILIZATION_PCT := 46
+
+# The final layout holds the tree and the hold buffers that the placed design still lacks, so it is held
+# to one point of the target, half the floorplan check's band.
+UTILIZATION_TOLERANCE_PCT := 1
+
+TIMING_MODES := func shift
+CHECK_CORNERS := SS FF
+
+.PHONY: own-checks flat-timing clock-tree vt-mix utilization
+
+# Run one session of the router's timer, keeping its log and printing its progress
+# $(1) check, $(2) script, $(3) log, $(4) NAME=VALUE pairs for the environment
+define check_session
+mkdir -p $(dir $(3)); \
+echo "== $(2), log in $(3)"; \
+timeout $(CHECKS_TIMEOUT) env THREADS=$(CHECKS_THREADS) CHECK_DIR=$(patsubst %/,%,$(dir $(3))) PARTITION_OUT=$(PARTITION_SIGNOFF_OUT) \
+    TOP_OUT=$(TOP_SIGNOFF_OUT) $(4) $(PNR) -exit $(2) > $(3) 2>&1; status=$$?; \
+grep -E '^$(1): ' $(3); \
+if [ $$status -ne 0 ]; then grep -E '^Error' $(3) || tail -n 3 $(3); echo "== $(2) failed with status $$status"; failed=$$((failed + 1)); fi
+endef
+
+# Run every check even after a failure, so that one run reports them all
+own-checks:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k flat-timing clock-tree vt-mix utilization
+
+flat-timing:
+	@failed=0; \
+	for mode in $(TIMING_MODES); do \
+	    for corner in $(CHECK_CORNERS); do \
+	        $(call check_session,flat_timing,checks/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/$${mode}_$${corner}.log,MODE=$$mode CORNER=$$corner); \
+	    done; \
+	done; \
+	test $$failed -eq 0
+
+clock-tree:
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    $(call check_session,clock_tree,checks/clock_tree.tcl,$(CHECKS_DIR)/clock_tree/$$corner.log,CORNER=$$corner MAX_INSERTION_PS=$(MAX_INSERTION_PS) MAX_SKEW_PS=$(MAX_SKEW_PS)); \
+	done; \
+	test $$failed -eq 0
+
+vt-mix:
+	@echo "== checks/vt_mix.py"
+	@timeout $(CHECKS_TIMEOUT) python3 checks/vt_mix.py --top $(TOP_SIGNOFF_OUT)/layout/final.v \
+	    --partition $(PARTITION_SIGNOFF_OUT)/layout/final.v --limit $(MAX_SLVT_PCT)
+
+utilization:
+	@failed=0; \
+	$(call check_session,utilization,checks/utilization.tcl,$(CHECKS_DIR)/utilization/utilization.log,TARGET_PCT=$(UTILIZATION_PCT) TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT)); \
+	test $$failed -eq 0
