@@ -75,6 +75,11 @@ from = ["u_link_receiver.write_gray*", "u_link_receiver.read_gray*"]
 reason = "Gray-coded FIFO pointers, of which one bit changes a cycle"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage_2", "u_link_reset_core_sync.stage_2", "u_core_reset_link_sync.stage_2", "u_link_reset_sync.stage_2"]
+reason = "each FIFO side's reset state, which travels to the other side in the pointer synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]
 reason = "raw reset inputs, each sampled by two flip-flops in both clock domains"
