@@ -5,6 +5,7 @@ set corners {SS FF}
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/partition/report.tcl
+source flow/partition/clock.tcl
 
 # Read the placement
 puts "cts: reading $build_dir/2_place.odb"
@@ -15,15 +16,78 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# Build the tree
-puts "cts: clock tree"
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_max_slew
+# Place the trunk and the taps
+puts "cts: trunk"
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm $clock_pin] getNet]
+set sinks [$clock_net getITerms]
+set trunk {}
+foreach {name x y parent} [concat $clock_trunk $clock_taps] {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] clock_$name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_$name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    [$inst findITerm A] connect [expr {$parent eq "pin" ? $clock_net : [$block findNet clock_$parent]}]
+    lappend trunk $inst
+}
+detailed_placement
+global_connect
+foreach inst $trunk {
+    $inst setPlacementStatus FIRM
+}
+
+# Widen the trunk's wires
+create_ndr -name clock_trunk -width $trunk_rule_width -spacing $trunk_rule_spacing
+foreach {name x y parent} $clock_trunk {
+    assign_ndr -ndr clock_trunk -net clock_$name
+}
+
+# Move each clock pin to its channel half's tap
+# A clock gate hangs on the net that feeds its tap, so that the gate's tree can be brought to the others.
+set feeds [dict create]
+foreach {name x y parent} $clock_taps {
+    dict set feeds $name $parent
+}
+set middle [expr {[[$block getDieArea] dy] / 2.0}]
+set gate_nets {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    foreach {channel bound} $tap_bounds {
+        if {$x < $bound} {
+            break
+        }
+    }
+    set tap tap_${channel}_[expr {([$box yMin] + [$box yMax]) / 2.0 >= $middle ? "north" : "south"}]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set tap [dict get $feeds $tap]
+        lappend gate_nets [[$inst findITerm GCLK] getNet]
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet clock_$tap]
+}
+
+# Build the trees below the taps and the clock gates
+puts "cts: trees below [expr {[llength $clock_taps] / 4}] taps and [llength $gate_nets] clock gates"
+set tree_nets [concat [lmap {name x y parent} $clock_taps {string cat clock_$name}] [lmap net $gate_nets {$net getName}]]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_max_slew \
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
 report_cts -out_file $build_dir/3_cts_tree.rpt
+set clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# Bring every group to the latest one
+balance_clock_groups cts $balance_rounds
+global_connect
+detailed_placement
 
 # Time the ports against the tree
 # The boundary delays count from the registers' mean clock arrival, which exists only once the tree is built,
 # so the constraints are read again.
-set clock_tree_built 1
 read_constraints $sdc_file
 estimate_parasitics -placement
 report_stage cts_before_repair

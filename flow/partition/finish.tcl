@@ -7,8 +7,8 @@ source flow/checks.tcl
 source flow/partition/report.tcl
 
 # Read the routed design
-puts "finish: reading $build_dir/5_route.odb"
-read_db $build_dir/5_route.odb
+puts "finish: reading $build_dir/5_eco.odb"
+read_db $build_dir/5_eco.odb
 set clock_tree_built 1
 read_constraints $sdc_file
 

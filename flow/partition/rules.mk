@@ -1,6 +1,6 @@
 # Partition layout steps
 
-.PHONY: floorplan-partition place-partition cts-partition groute-partition route-partition finish-partition \
+.PHONY: floorplan-partition place-partition cts-partition groute-partition route-partition eco-partition finish-partition \
         views-partition picture-partition
 
 PARTITION_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
@@ -23,6 +23,7 @@ place-partition: $(PARTITION_PNR)/2_place.odb
 cts-partition: $(PARTITION_PNR)/3_cts.odb
 groute-partition: $(PARTITION_PNR)/4_groute.odb
 route-partition: $(PARTITION_PNR)/5_route.odb
+eco-partition: $(PARTITION_PNR)/5_eco.odb
 finish-partition: $(PARTITION_PNR)/6_final.odb $(PARTITION_PNR)/6_final.gds
 views-partition: $(PARTITION_PNR)/views/polc_partition.lef $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_PNR)/views/polc_partition_$(corner).lib)
 picture-partition: doc/images/polc_partition_routed.png
@@ -35,7 +36,7 @@ $(PARTITION_PNR)/2_place.odb: $(PARTITION_PNR)/1_floorplan.odb flow/partition/pl
 
 $(PARTITION_PNR)/2_place.def $(PARTITION_PNR)/2_place.v $(PARTITION_PNR)/polc_partition.lef $(PARTITION_PNR)/polc_partition.lib: $(PARTITION_PNR)/2_place.odb ;
 
-$(PARTITION_PNR)/3_cts.odb: $(PARTITION_PNR)/2_place.odb flow/partition/cts.tcl $(PARTITION_STAGE)
+$(PARTITION_PNR)/3_cts.odb: $(PARTITION_PNR)/2_place.odb flow/partition/cts.tcl flow/partition/clock.tcl $(PARTITION_STAGE)
 	$(call partition_step,flow/partition/cts.tcl,$(PARTITION_PNR)/3_cts.log)
 
 $(PARTITION_PNR)/4_groute.odb: $(PARTITION_PNR)/3_cts.odb flow/partition/groute.tcl $(PARTITION_STAGE)
@@ -44,7 +45,12 @@ $(PARTITION_PNR)/4_groute.odb: $(PARTITION_PNR)/3_cts.odb flow/partition/groute.
 $(PARTITION_PNR)/5_route.odb: $(PARTITION_PNR)/4_groute.odb flow/partition/route.tcl $(PARTITION_STAGE)
 	$(call partition_step,flow/partition/route.tcl,$(PARTITION_PNR)/5_route.log)
 
-$(PARTITION_PNR)/6_final.odb: $(PARTITION_PNR)/5_route.odb flow/partition/finish.tcl $(PARTITION_STAGE)
+$(PARTITION_PNR)/5_route.spef: $(PARTITION_PNR)/5_route.odb ;
+
+$(PARTITION_PNR)/5_eco.odb: $(PARTITION_PNR)/5_route.odb $(PARTITION_PNR)/5_route.spef flow/partition/eco.tcl flow/partition/clock.tcl $(PARTITION_STAGE)
+	$(call partition_step,flow/partition/eco.tcl,$(PARTITION_PNR)/5_eco.log)
+
+$(PARTITION_PNR)/6_final.odb: $(PARTITION_PNR)/5_eco.odb flow/partition/finish.tcl $(PARTITION_STAGE)
 	$(call partition_step,flow/partition/finish.tcl,$(PARTITION_PNR)/6_final.log)
 
 $(PARTITION_PNR)/6_final.def $(PARTITION_PNR)/6_final.v $(PARTITION_PNR)/6_final.spef: $(PARTITION_PNR)/6_final.odb ;

@@ -112,10 +112,56 @@ set clock_wire_layer M5
 set min_clock_layer M4
 set clock_max_slew 50
 
+# Clock trunk
+# Horizontal layers are closed over the macro columns, so the trunk reaches channels 0 to 2 through the north
+# and south bands and drops into each channel half at a tap. One root at the clock pin, which keeps the pin's
+# load low, drives three buffers for the north trunk, the south trunk and channel 3. The tree builder makes only the trees below the taps and the clock
+# gates, and delay buffers then bring every tree to the latest one.
+# Each entry is {name x y parent}, the parent "pin" being the clock port. The trunk's nets are routed 0.12 um
+# wide, the next width that M4 and M5 allow, which cuts their resistance by five so that one buffer drives
+# well over 100 um.
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_rule_width {M4 0.12 M5 0.12}
+set trunk_rule_spacing {M4 0.072 M5 0.072}
+set clock_trunk {
+    root        229.0  101.52 pin
+    root_north  226.0  110.0  root
+    root_core   226.0  101.52 root
+    root_south  226.0   93.0  root
+    north_1     154.0  150.0  root_north
+    north_2      60.0  195.0  north_1
+    south_1     154.0   53.0  root_south
+    south_2      60.0    8.0  south_1
+}
+# {tap x y parent}: one tap for each half of each channel, beside the channel's pre-mux strip. A clock gate
+# hangs on the parent of its tap.
+set clock_taps {
+    tap_0_north    9.0  145.0 north_2
+    tap_1_north   58.0  145.0 north_2
+    tap_2_north  108.0  145.0 north_1
+    tap_3_north  190.0  150.0 root_core
+    tap_0_south    9.0   58.0 south_2
+    tap_1_south   58.0   58.0 south_2
+    tap_2_south  108.0   58.0 south_1
+    tap_3_south  190.0   53.0 root_core
+}
+# Sinks go to the channel whose x range holds them, split at the middle of each pair of columns.
+set tap_bounds {0 29.68 1 79.36 2 129.04 3 1e9}
+# Subtrees below a tap stay shallow with clusters of up to 40 sinks within 60 um.
+set cluster_size 40
+set cluster_diameter 60
+# One delay buffer takes about 22 ps at the slow corner.
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_buffer_ps 22.0
+set balance_rounds 4
+
 # Repair after the tree
 # Hold is repaired at the slow and fast corners with a margin for the difference between estimated and
-# extracted wires.
-set hold_margin 10
+# extracted wires, and again on the routed design's extracted wires with a smaller one. The routed repair
+# keeps a setup margin for the fillers and for a fresh extraction.
+set hold_margin 5
+set eco_setup_margin 10
+set eco_hold_margin 3
 
 # Routing
 set route_adjustment 0.25
