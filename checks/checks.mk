@@ -1,8 +1,8 @@
 # Own sign-off checks
 
 # Sign-off runs of both levels
-PARTITION_SIGNOFF_OUT ?= build/signoff/polc_partition
-TOP_SIGNOFF_OUT ?= build/signoff/polc_top
+PARTITION_SIGNOFF_OUT ?= build/signoff-partition
+TOP_SIGNOFF_OUT ?= build/signoff-top
 CHECKS_DIR ?= build/checks
 CHECKS_THREADS ?= 2
 CHECKS_TIMEOUT ?= 1800
