@@ -4,6 +4,7 @@
 -include flow/flow.mk
 -include model/model.mk
 -include tb/bench.mk
+-include checks/checks.mk
 
 .DEFAULT_GOAL := synth
 THREADS ?= 4
@@ -86,13 +87,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of every level, the partition first
+# Sign-off of every level, the partition first, then the project's own checks
 signoff: signoff-partition signoff-top
+	$(MAKE) --no-print-directory own-checks
 PARTITION_VIEWS := build/pnr/polc_partition/views/polc_partition.lef \
                    $(foreach corner,SS TT FF,build/pnr/polc_partition/views/polc_partition_$(corner).lib)
 
 signoff-partition: build/synth/polc_partition/synth.v build/pnr/polc_partition/6_final.def build/pnr/polc_partition/6_final.gds
-	$(SIGNOFF) run signoff/polc_partition.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/polc_partition.toml -j $(THREADS) --out build/signoff-partition
 
 signoff-top: signoff-partition build/synth/polc_top/synth.v build/pnr/polc_top/6_final.def build/pnr/polc_top/6_final.gds $(PARTITION_VIEWS)
-	$(SIGNOFF) run signoff/polc_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/polc_top.toml -j $(THREADS) --out build/signoff-top

@@ -38,6 +38,7 @@ name = "polc_partition"
 lef = "build/pnr/polc_partition/views/polc_partition.lef"
 gds = "build/pnr/polc_partition/6_final.gds"
 lib = { slow = "build/pnr/polc_partition/views/polc_partition_SS.lib", typical = "build/pnr/polc_partition/views/polc_partition_TT.lib", fast = "build/pnr/polc_partition/views/polc_partition_FF.lib" }
+report = "build/signoff-partition/report.json"
 
 # Modes
 [[mode]]
