@@ -1150,6 +1150,8 @@ module polc_tb;
       offer(header(8'h00));
       offer(write_header(OP_WRITE_R, 0, 12'd5));
       offer(data_beat(TYPE_PAYLOAD, junk()));
+      offer(write_header(OP_WRITE_D, 0, 12'd9));
+      offer(data_beat(TYPE_PAYLOAD, junk()));
       offer(write_header(OP_WRITE_R, 12, 12'd4090));
       for (int k = 0; k < 5; k++) offer(data_beat(TYPE_PAYLOAD, r_word(4090 + k)));
       offer(data_beat(TYPE_DROPPED, junk()));
@@ -1193,6 +1195,53 @@ module polc_tb;
         offer(data_beat(TYPE_PAYLOAD, data));
       end
     endfunction
+
+    // Tables that load behind captured frames while the engine still accumulates the frame before
+    task subset_behind_frames(int frames);
+      bit [7:0] old_table [64];
+      bit [7:0] last_table [64];
+      longint frames_before;
+      longint beat_ps;
+      longint frame_ps;
+      longint start_ps;
+      note($sformatf("SUBSET behind each of %0d captured frames, with the engine busy", frames));
+      foreach (old_table[e]) begin
+        do old_table[e] = 8'(random_used_slope()); while (old_table[e] == 8'd255);
+      end
+
+      // Name only the last slope, which the broadcast still holds when the table loads
+      foreach (last_table[e]) last_table[e] = 8'd255;
+      offer_subset(old_table);
+
+      // Hold up the accumulation of a first frame with a reply
+      offer(cov_control_header(1'b1, 1'b1, 1'b0));
+      offer(header(OP_COV_READ));
+      frames_before = frames_seen;
+      void'(offer_frame());
+      while (frames_seen == frames_before) @(negedge clk_core);
+      wait_core(1100);
+
+      // Send frames at the sensor rate, each ending while the frame before is accumulated
+      // Each frame slips by half a core cycle, so that frame ends meet both cycles of the engine's read-write step.
+      beat_ps = longint'(32.0 * core_period * 1000.0);
+      frame_ps = longint'(2250.5 * core_period * 1000.0);
+      start_ps = now_ps();
+      for (int k = 0; k < frames; k++) begin
+        void'(offer_frame(32, start_ps + k * frame_ps, beat_ps));
+        offer(cov_control_header(1'b0, 1'b0, 1'b1));
+        offer_subset(k[0] ? old_table : last_table);
+        offer(cov_control_header(1'b0, 1'b1, 1'b0));
+      end
+
+      // Read once the queue has drained, because four commands can wait behind the last frame
+      wait_output_idle();
+      wait_core(2500);
+      offer(header(OP_COV_READ));
+
+      // Clear, with start and stop both set
+      offer(cov_control_header(1'b1, 1'b1, 1'b1));
+      wait_output_idle();
+    endtask
 
     // Replies, the covariance queue and the snapshot ring
     task test_replies();
@@ -1293,6 +1342,8 @@ module polc_tb;
       sb.counter[FIELD_SNAPSHOTS_SKIPPED] = 16'(skipped);
       sb.status_mask = '1;
       offer(cov_control_header(1'b1, 1'b0, 1'b1));
+      wait_quiet();
+      subset_behind_frames(6);
       check_status("at the end");
       reset_then_status();
     endtask
