@@ -5,6 +5,7 @@
 -include model/model.mk
 -include tb/bench.mk
 -include checks/checks.mk
+-include flow/scan/scan.mk
 
 .DEFAULT_GOAL := synth
 THREADS ?= 4
