@@ -3,11 +3,12 @@
 source flow/top/settings.tcl
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/top/buffers.tcl
 file mkdir $build_dir
 
 # Read the partition's abstract and timing model
-read_lef $partition_dir/$partition_master.lef
-read_liberty $partition_dir/$partition_master.lib
+read_lef $partition_lef
+read_liberty [dict get $partition_libs SS]
 
 # Read the netlist and constraints
 puts "floorplan: reading $::env(NETLIST)"
@@ -59,6 +60,35 @@ puts "floorplan: taps every $tap_distance um, rows $macro_halo um clear of the m
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Add the port islands' rows, taps and blockages
+# The rows come after tapcell, which would cut them for the partitions' halo. Taps stand at the left end of
+# each row and every tap_distance after it.
+set site [[lindex [$block getRows] 0] getSite]
+set tap [[ord::get_db] findMaster $tap_master]
+set tap_step [expr {int($tap_distance * $dbu / [$site getWidth]) * [$site getWidth]}]
+set core_left $spine_left
+set core_right $spine_right
+foreach {island box} $port_islands {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
+    set sites [expr {($right - $left) / [$site getWidth]}]
+    set row_index 0
+    for {set y $bottom} {$y + [$site getHeight] <= $top} {incr y [$site getHeight]} {
+        set orient [expr {(($y - $spine_bottom) / [$site getHeight]) % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block ${island}_ROW_$row_index $site $left $y $orient HORIZONTAL $sites [$site getWidth]
+        for {set x $left} {$x + [$tap getWidth] <= $right} {incr x $tap_step} {
+            set cell [odb::dbInst_create $block $tap ${island}_TAP_${row_index}_[expr {($x - $left) / [$site getWidth]}]]
+            $cell setOrient $orient
+            $cell setLocation $x $y
+            $cell setPlacementStatus FIRM
+        }
+        incr row_index
+    }
+    [odb::dbBlockage_create $block $left $bottom $right $top] setSoft
+    set core_left [expr {min($core_left, $left)}]
+    set core_right [expr {max($core_right, $right)}]
+    puts "floorplan: $island island of $row_index rows at [join $box { }]"
+}
+
 # Build the power grid
 puts "floorplan: power grid"
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -78,6 +108,22 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $m6_m7_cut_pitch $m6_m7_cut_pitch]
+
+# Feed each island from the M6 straps through rails and M5 straps of its own
+lassign $m5_strap width spacing pitch
+foreach {island box} $port_islands {
+    create_voltage_domain $island -area $box
+    set_voltage_domain -name $island -region $island -power VDD -ground VSS
+    define_pdn_grid -name $island -voltage_domains $island
+    add_pdn_stripe -grid $island -layer M1 -width $rail_width -followpins
+    add_pdn_stripe -grid $island -layer M2 -width $rail_width -followpins
+    add_pdn_stripe -grid $island -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $island_m5_offset
+    add_pdn_connect -grid $island -layers {M1 M2}
+    add_pdn_connect -grid $island -layers {M2 M5}
+    add_pdn_connect -grid $island -layers {M5 M6}
+}
+
+# Join the SRAMs' M4 pins to the M5 straps
 define_pdn_grid -name macros -macro -cells $macro_masters -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
@@ -117,6 +163,36 @@ foreach port [concat [all_inputs] [all_outputs]] {
 if {[llength $loose] > 0} {
     error "floorplan: ports in no pin group: $loose"
 }
+
+# Buffer the far ports on the islands
+# Each buffer stands on the free sites nearest its pin and is kept from later repairs. New names carry no
+# brackets, which parasitics files would read as a bus bit.
+set port_buffer_insts {}
+foreach {pattern master_name} $port_buffers {
+    foreach port [get_ports $pattern] {
+        set port_name [get_full_name $port]
+        set port_net [$block findNet $port_name]
+        set stem [string map {[ _ ] {}} $port_name]
+        set buffered [odb::dbNet_create $block ${stem}_port]
+        foreach iterm [$port_net getITerms] {
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+        set pin [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+        lappend port_buffer_insts [place_buffer ${stem}_port_buffer $master_name [$pin xCenter] [$pin yCenter] $port_net $buffered]
+    }
+    puts "floorplan: [llength [get_ports $pattern]] ports $pattern buffered by $master_name"
+}
+foreach buffer $port_buffer_insts {
+    $buffer setDoNotTouch 1
+}
+
+# Swap the flip-flops for scan flip-flops
+source flow/scan/scan_swap.tcl
+
+# Widen the core over the islands
+# The grids are built, so the core now only has to hold every row, as the legalizer asks.
+$block setCoreArea [odb::new_Rect $core_left $spine_bottom $core_right $spine_top]
 
 # Save the floorplan
 write_db $build_dir/1_floorplan.odb
