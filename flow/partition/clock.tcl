@@ -60,27 +60,29 @@ proc delay_group {groups group count} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell $::delay_buffer -load_pins [list $input] \
-            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clock_delay -net_name clock_delay
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clock_delay -net_name clock_delay_net
     }
 }
 
-# Bring every group to the latest one
-# The latest group sets the target. Each other group first gets as many delay buffers in front as its lead
-# takes. With estimates, later rounds add one where a group is still early by more than half a buffer.
-proc balance_clock_groups {stage rounds} {
+# Bring every group close to the latest one
+# The target lies the allowance below the latest group. Each earlier group first gets as many delay buffers in
+# front as its lead takes. With estimates, later rounds add one where a group is still early by more than half
+# a buffer.
+proc balance_clock_groups {stage rounds allowance} {
     set groups [clock_groups]
     if {$rounds > 0} {
         estimate_parasitics -placement
     }
     set arrivals [group_arrivals $groups]
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-    puts [format "%s: %d clock groups from %.1f to %.1f ps" $stage [dict size $groups] \
-        [tcl::mathfunc::min {*}[dict values $arrivals]] $target]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set target [expr {$latest - $allowance}]
+    puts [format "%s: %d clock groups from %.1f to %.1f ps, target %.1f ps" $stage [dict size $groups] \
+        [tcl::mathfunc::min {*}[dict values $arrivals]] $latest $target]
     for {set round 0} {$round <= $rounds} {incr round} {
         set added 0
         dict for {group arrival} $arrivals {
             set lead [expr {$target - $arrival}]
-            set count [expr {$round == 0 ? round($lead / $::delay_buffer_ps) : $lead > $::delay_buffer_ps / 2}]
+            set count [expr {$lead <= 0 ? 0 : $round == 0 ? round($lead / $::delay_buffer_ps) : $lead > $::delay_buffer_ps / 2}]
             delay_group $groups $group $count
             incr added $count
         }

@@ -27,10 +27,10 @@ foreach {name x y parent} [concat $clock_trunk $clock_taps] {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] clock_$name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_$name]
+    set net [odb::dbNet_create $block clock_${name}_net]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
-    [$inst findITerm A] connect [expr {$parent eq "pin" ? $clock_net : [$block findNet clock_$parent]}]
+    [$inst findITerm A] connect [expr {$parent eq "pin" ? $clock_net : [$block findNet clock_${parent}_net]}]
     lappend trunk $inst
 }
 detailed_placement
@@ -42,7 +42,7 @@ foreach inst $trunk {
 # Widen the trunk's wires
 create_ndr -name clock_trunk -width $trunk_rule_width -spacing $trunk_rule_spacing
 foreach {name x y parent} $clock_trunk {
-    assign_ndr -ndr clock_trunk -net clock_$name
+    assign_ndr -ndr clock_trunk -net clock_${name}_net
 }
 
 # Move each clock pin to its channel half's tap
@@ -68,12 +68,12 @@ foreach iterm $sinks {
         lappend gate_nets [[$inst findITerm GCLK] getNet]
     }
     $iterm disconnect
-    $iterm connect [$block findNet clock_$tap]
+    $iterm connect [$block findNet clock_${tap}_net]
 }
 
 # Build the trees below the taps and the clock gates
 puts "cts: trees below [expr {[llength $clock_taps] / 4}] taps and [llength $gate_nets] clock gates"
-set tree_nets [concat [lmap {name x y parent} $clock_taps {string cat clock_$name}] [lmap net $gate_nets {$net getName}]]
+set tree_nets [concat [lmap {name x y parent} $clock_taps {string cat clock_${name}_net}] [lmap net $gate_nets {$net getName}]]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_max_slew \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
 report_cts -out_file $build_dir/3_cts_tree.rpt
@@ -81,7 +81,7 @@ set clock_tree_built 1
 set_propagated_clock [all_clocks]
 
 # Bring every group to the latest one
-balance_clock_groups cts $balance_rounds
+balance_clock_groups cts $balance_rounds 0
 global_connect
 detailed_placement
 

@@ -21,6 +21,9 @@ source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height \
     [expr {$core_right - $core_margin}] [expr {$core_top - $core_margin}]]
 
+# Swap the flip-flops for scan flip-flops
+source flow/scan/scan_swap.tcl
+
 # Place the macro columns
 # The lower macro of each column sits on the band's edge and the upper one a small gap above it.
 set block [ord::get_db_block]

@@ -15,6 +15,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 puts "place: global placement at density $place_density"
 global_placement -timing_driven -density $place_density
 
+# Stitch the scan chains
+# The chains follow the first placement, and their ports get buffers below like every other port.
+source flow/scan/scan_stitch.tcl
+
 # Buffer the ports
 # Every port meets the logic through a buffer. The port buffering passes over scan_en, which the functional
 # constraints hold constant, so it gets its buffer by name and repair then fans it out.

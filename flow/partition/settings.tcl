@@ -154,13 +154,15 @@ set cluster_diameter 60
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_buffer_ps 22.0
 set balance_rounds 4
+# On extracted wires, groups within 15 ps of the latest are left as they are.
+set eco_clock_allowance 15
 
 # Repair after the tree
 # Hold is repaired at the slow and fast corners with a margin for the difference between estimated and
 # extracted wires, and again on the routed design's extracted wires with a smaller one. The routed repair
 # keeps a setup margin for the fillers and for a fresh extraction.
 set hold_margin 5
-set eco_setup_margin 10
+set eco_setup_margin 25
 set eco_hold_margin 3
 
 # Routing
