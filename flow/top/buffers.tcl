@@ -66,14 +66,15 @@ proc place_buffer {name master_name x y input output} {
 }
 
 # Insert one fixed buffer in front of an instance's clock input
+# Instances end in _buffer and their nets do not, since a netlist reader refuses a cell and a net of one name.
 proc delay_clock_input {inst_name pin_name master_name} {
     set block [ord::get_db_block]
     set inst [$block findInst $inst_name]
     set pin [$inst findITerm $pin_name]
     set input [$pin getNet]
-    set stem [string map {\\[ _ \\] _ [ _ ] _} $inst_name]_delay
+    set stem [string map {\\[ _ \\] _ [ _ ] _} [regsub {_buffer$} $inst_name {}]]_delay
     set index 0
-    while {[$block findInst ${stem}_$index] ne "NULL"} {
+    while {[$block findNet ${stem}_$index] ne "NULL"} {
         incr index
     }
     set output [odb::dbNet_create $block ${stem}_$index]
@@ -83,6 +84,6 @@ proc delay_clock_input {inst_name pin_name master_name} {
     $pin connect $output
     $inst setDoNotTouch $touch
     lassign [$inst getLocation] x y
-    set buffer [place_buffer ${stem}_$index $master_name $x $y $input $output]
+    set buffer [place_buffer ${stem}_${index}_buffer $master_name $x $y $input $output]
     $buffer setDoNotTouch 1
 }

@@ -81,7 +81,7 @@ set input $core_net
 for {set segment 0} {$segment < $riser_segments} {incr segment} {
     set y [expr {$spine_bottom + $segment * ($hub_y - $spine_bottom) / $riser_segments}]
     set output [odb::dbNet_create $block clk_core_riser_$segment]
-    lappend trunk_buffers [place_buffer clk_core_riser_$segment $trunk_buffer $spine_x $y $input $output]
+    lappend trunk_buffers [place_buffer clk_core_riser_${segment}_buffer $trunk_buffer $spine_x $y $input $output]
     lappend trunk_nets $output
     set input $output
 }
@@ -90,12 +90,12 @@ puts "cts: riser of $riser_segments buffers from [expr {$spine_bottom / double($
 
 # Build the H-tree hub and its arms
 set hub_net [odb::dbNet_create $block clk_core_hub]
-lappend trunk_buffers [place_buffer clk_core_hub $trunk_buffer $spine_x $hub_y $riser_top $hub_net]
+lappend trunk_buffers [place_buffer clk_core_hub_buffer $trunk_buffer $spine_x $hub_y $riser_top $hub_net]
 lappend trunk_nets $hub_net
 dict for {y pins} $arm_rows {
     set side [expr {$y > $hub_y ? "north" : "south"}]
     set arm_net [odb::dbNet_create $block clk_core_$side]
-    lappend trunk_buffers [place_buffer clk_core_$side $trunk_buffer $spine_x $y $hub_net $arm_net]
+    lappend trunk_buffers [place_buffer clk_core_${side}_buffer $trunk_buffer $spine_x $y $hub_net $arm_net]
     foreach iterm $pins {
         $iterm disconnect
         $iterm connect $arm_net
@@ -108,10 +108,10 @@ dict for {y pins} $arm_rows {
 # The SRAMs stay with the free registers, since the tree builder clocks them within about 10 ps of the
 # registers' mean.
 set top_net [odb::dbNet_create $block clk_core_top]
-lappend trunk_buffers [place_buffer clk_core_top $trunk_buffer $spine_x $hub_y $riser_top $top_net]
+lappend trunk_buffers [place_buffer clk_core_top_buffer $trunk_buffer $spine_x $hub_y $riser_top $top_net]
 foreach {tap sinks} [list clk_core_tap $core_sinks clk_core_gates $gate_pins] {
     set tap_net [odb::dbNet_create $block $tap]
-    lappend trunk_buffers [place_buffer $tap $trunk_buffer $spine_x $hub_y $top_net $tap_net]
+    lappend trunk_buffers [place_buffer ${tap}_buffer $trunk_buffer $spine_x $hub_y $top_net $tap_net]
     foreach iterm $sinks {
         $iterm disconnect
         $iterm connect $tap_net
@@ -122,7 +122,7 @@ foreach {tap sinks} [list clk_core_tap $core_sinks clk_core_gates $gate_pins] {
 # Its registers and the FIFO's write side sit there, on the spine's west side.
 set link_pin [[lindex [[$block findBTerm clk_link] getBPins] 0] getBBox]
 set link_tap [odb::dbNet_create $block clk_link_tap]
-lappend trunk_buffers [place_buffer clk_link_tap $trunk_buffer $spine_left [$link_pin yMin] $link_net $link_tap]
+lappend trunk_buffers [place_buffer clk_link_tap_buffer $trunk_buffer $spine_left [$link_pin yMin] $link_net $link_tap]
 lappend trunk_nets $link_net
 foreach iterm $link_sinks {
     $iterm disconnect
@@ -204,7 +204,7 @@ for {set index 0} {$index < $max_balance_buffers} {incr index} {
     if {abs($gap) <= 0.6 * $balance_step} {
         break
     }
-    set target [expr {$gap > 0 ? "clk_core_tap" : "clk_core_gates"}]
+    set target [expr {$gap > 0 ? "clk_core_tap_buffer" : "clk_core_gates_buffer"}]
     delay_clock_input $target A $balance_buffer
     estimate_parasitics -placement
     puts [format "cts: %s registers %.1f ps late, one buffer in front of %s" \
@@ -219,7 +219,7 @@ for {set index 0} {$index < $max_balance_buffers} {incr index} {
     if {abs($gap) <= 0.6 * $balance_step} {
         break
     }
-    set target [expr {$gap > 0 ? "clk_core_top" : "clk_core_hub"}]
+    set target [expr {$gap > 0 ? "clk_core_top_buffer" : "clk_core_hub_buffer"}]
     delay_clock_input $target A $balance_buffer
     estimate_parasitics -placement
     puts [format "cts: %s registers %.1f ps late, one buffer in front of %s" \
