@@ -24,11 +24,12 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 
 # Partition boundary
-# The top gets 545 ps of each registered crossing (60% of the period) and the partition keeps the rest.
+# The top gets 500 ps of each registered input crossing and 545 ps of each output crossing. Inputs keep more of the
+# cycle inside, because the down bus and the broadcast fan out to many registers behind their hold buffers.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set boundary_inputs [get_ports {rst_core_n down_* bcast_* ctl_* scan_in*}]
-set_input_delay {*}$core_clock -max 545 $boundary_inputs
+set_input_delay {*}$core_clock -max 500 $boundary_inputs
 set_input_delay {*}$core_clock -min 0 $boundary_inputs
 set_output_delay {*}$core_clock -max 545 [all_outputs]
 set_output_delay {*}$core_clock -min 0 [all_outputs]

@@ -43,11 +43,11 @@ name = "shift"
 sdc = ["constraints/polc_partition.shift.sdc"]
 
 # Port budgets
-# Each crossing to the top is registered on both sides, and the top takes 60% of the cycle for its wire.
+# Each crossing to the top is registered on both sides, and the top takes 500 ps of an input's cycle and 545 ps of an output's.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.545]
+input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.545]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
