@@ -81,7 +81,7 @@ set clock_tree_built 1
 set_propagated_clock [all_clocks]
 
 # Bring every group to the latest one
-balance_clock_groups cts $balance_rounds 0
+balance_clock_groups cts $balance_rounds $clock_allowance
 global_connect
 detailed_placement
 

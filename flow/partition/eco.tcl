@@ -71,9 +71,7 @@ write_db $build_dir/5_eco.odb
 puts "eco: wrote $build_dir/5_eco.odb"
 
 # Report the stage on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
-read_spef $build_dir/5_eco.spef
+extract_wires $build_dir/5_eco.spef
 report_stage eco
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $build_dir/5_eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $build_dir/5_eco_hold.rpt

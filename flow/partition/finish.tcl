@@ -27,9 +27,7 @@ write_verilog -remove_cells [concat $tap_master $filler_cells] $build_dir/6_fina
 puts "finish: wrote $build_dir/6_final.odb, 6_final.def and 6_final.v"
 
 # Report the stage on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+extract_wires $build_dir/6_final.spef
 report_stage finish
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $build_dir/6_final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $build_dir/6_final_hold.rpt

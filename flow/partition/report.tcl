@@ -1,4 +1,4 @@
-# Stage figures
+# Stage figures and extraction
 
 # Print the slack, clock and area figures of a stage
 # Setup counts at the slow corner and hold at every corner that the stage has loaded.
@@ -17,4 +17,16 @@ proc report_stage {stage} {
     report_design_area
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build_dir/${stage}_limits.rpt
     puts "$stage: limit violations in $::build_dir/${stage}_limits.rpt"
+}
+
+# Extract the routed wires into a SPEF file and time with them
+# The technology LEF gives its cuts no resistance and the extraction reads it only from there, so the
+# platform's via values are set on the cut layers first.
+proc extract_wires {spef} {
+    dict for {layer ohms} $::via_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 }

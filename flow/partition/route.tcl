@@ -25,9 +25,7 @@ write_db $build_dir/5_route.odb
 puts "route: wrote $build_dir/5_route.odb"
 
 # Report the stage on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_route.spef
-read_spef $build_dir/5_route.spef
+extract_wires $build_dir/5_route.spef
 report_stage route
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $build_dir/5_route_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $build_dir/5_route_hold.rpt

@@ -118,8 +118,9 @@ set clock_max_slew 50
 # load low, drives three buffers for the north trunk, the south trunk and channel 3. The tree builder makes only the trees below the taps and the clock
 # gates, and delay buffers then bring every tree to the latest one.
 # Each entry is {name x y parent}, the parent "pin" being the clock port. The trunk's nets are routed 0.12 um
-# wide, the next width that M4 and M5 allow, which cuts their resistance by five so that one buffer drives
-# well over 100 um.
+# wide on M4 and M5, the next width that these layers allow, which cuts their resistance by five so that one
+# buffer drives well over 100 um. The trunk runs along the die's north and south edges, where no supply vias
+# stand in the way of a wide M4 wire. Inside the rows such a wire steps down to M3 past the vias at every strap.
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_rule_width {M4 0.12 M5 0.12}
 set trunk_rule_spacing {M4 0.072 M5 0.072}
@@ -128,10 +129,10 @@ set clock_trunk {
     root_north  226.0  110.0  root
     root_core   226.0  101.52 root
     root_south  226.0   93.0  root
-    north_1     154.0  150.0  root_north
-    north_2      60.0  195.0  north_1
-    south_1     154.0   53.0  root_south
-    south_2      60.0    8.0  south_1
+    north_1     154.0  202.3  root_north
+    north_2      60.0  202.3  north_1
+    south_1     154.0    0.6  root_south
+    south_2      60.0    0.6  south_1
 }
 # {tap x y parent}: one tap for each half of each channel, beside the channel's pre-mux strip. A clock gate
 # hangs on the parent of its tap.
@@ -154,7 +155,9 @@ set cluster_diameter 60
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_buffer_ps 22.0
 set balance_rounds 4
-# On extracted wires, groups within 15 ps of the latest are left as they are.
+# Placement estimates see the trunk's wires only roughly, so the tree stage leaves groups within 30 ps of the
+# latest as they are. On extracted wires the routed repair then pads groups more than 15 ps early.
+set clock_allowance 30
 set eco_clock_allowance 15
 
 # Repair after the tree
@@ -168,6 +171,8 @@ set eco_hold_margin 3
 # Routing
 set route_adjustment 0.25
 set route_seed 1
+# Cut resistance in ohms, the platform's values for estimates
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 
 # Finish
 # Each threshold's rows take fillers of the same implant.
