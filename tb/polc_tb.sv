@@ -1135,6 +1135,23 @@ module polc_tb;
       void'(offer_frame());
       wait_output_idle();
 
+      // Frames behind abandoned ones, the first slope beat some idle link cycles behind the header
+      // Partition 0 then meets its first residual beat while it still fetches the predictions, at every lag.
+      note("frames behind abandoned frames, first slope beat 0 to 4 link cycles late, at two link phases");
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int gap = 0; gap < 5; gap++) begin
+          wait_quiet();
+          void'(offer_frame(1 + gap));
+          offer(commit_header(1'b0, 1'b0));
+          wait_link_idle();
+          wait_core(300);
+          offer(frame_header(new_tag()), 0, now_ps() + 2000 + longint'(phase * link_period * 1000.0));
+          offer(data_beat(TYPE_DATA, slope_word(0)), gap);
+          offer_slopes(1, 31);
+          wait_output_idle();
+        end
+      end
+
       // Dropped, stray and unknown beats, and an address that wraps
       note("type 3, stray beats, unknown opcode, empty and wrapping writes");
       offer(frame_header(new_tag(), junk()));
