@@ -20,12 +20,7 @@ proc report_stage {stage} {
 }
 
 # Extract the routed wires into a SPEF file and time with them
-# The technology LEF gives its cuts no resistance and the extraction reads it only from there, so the
-# platform's via values are set on the cut layers first.
 proc extract_wires {spef} {
-    dict for {layer ohms} $::via_resistance {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $spef
     read_spef $spef

@@ -113,14 +113,13 @@ set min_clock_layer M4
 set clock_max_slew 50
 
 # Clock trunk
-# Horizontal layers are closed over the macro columns, so the trunk reaches channels 0 to 2 through the north
-# and south bands and drops into each channel half at a tap. One root at the clock pin, which keeps the pin's
-# load low, drives three buffers for the north trunk, the south trunk and channel 3. The tree builder makes only the trees below the taps and the clock
-# gates, and delay buffers then bring every tree to the latest one.
-# Each entry is {name x y parent}, the parent "pin" being the clock port. The trunk's nets are routed 0.12 um
-# wide on M4 and M5, the next width that these layers allow, which cuts their resistance by five so that one
-# buffer drives well over 100 um. The trunk runs along the die's north and south edges, where no supply vias
-# stand in the way of a wide M4 wire. Inside the rows such a wire steps down to M3 past the vias at every strap.
+# Horizontal layers are closed over the macro columns, so the trunk reaches channels 0 to 2 along the die's
+# north and south edges and drops into each channel half at a tap. There no supply vias stop a wide M4 wire,
+# which inside the rows steps down to M3 past the vias at every strap. One root at the clock pin keeps the
+# pin's load low. The tree builder makes only the trees below the taps and the clock gates, and delay buffers
+# then bring the trees close to the latest one.
+# The trunk's nets are 0.12 um wide on M4 and M5, the next width these layers allow, which cuts their
+# resistance by five. Each entry is {name x y parent}, the parent "pin" being the clock port.
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_rule_width {M4 0.12 M5 0.12}
 set trunk_rule_spacing {M4 0.072 M5 0.072}
@@ -171,8 +170,6 @@ set eco_hold_margin 3
 # Routing
 set route_adjustment 0.25
 set route_seed 1
-# Cut resistance in ohms, the platform's values for estimates
-set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 
 # Finish
 # Each threshold's rows take fillers of the same implant.
