@@ -134,6 +134,26 @@ add_pdn_stripe -grid partitions -layer M7 -width $width -spacing $spacing -pitch
 add_pdn_connect -grid partitions -layers {M5 M6}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch [list $m6_m7_cut_pitch $m6_m7_cut_pitch]
 pdngen
+
+# Make every M7 strap a supply pin
+# The parent feeds the block from above over its whole area, and most of the current goes to the partitions,
+# so the straps over them are pins as well as those over the spine.
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set port [lindex [$net getBTerms] 0]
+    set added 0
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $supply_pin_layer && ([$box xMax] <= $spine_left || [$box xMin] >= $spine_right)} {
+                set pin [odb::dbBPin_create $port]
+                odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                $pin setPlacementStatus FIRM
+                incr added
+            }
+        }
+    }
+    puts "floorplan: $added more $net_name pins on $supply_pin_layer over the partitions"
+}
 check_supplies {VDD VSS}
 
 # Place the pins by interface
