@@ -37,7 +37,8 @@ set before [net_pins]
 global_route -start_incremental
 
 # Even out the clock groups on extracted wires
-# Groups more than the allowance early take delay buffers, so the latest group alone does not set every other.
+# Only groups more than the allowance early take delay buffers, so the latest group does not raise every
+# other one to its own arrival.
 balance_clock_groups eco 0 $eco_clock_allowance
 
 # Repair setup and hold on extracted wires
