@@ -11,6 +11,7 @@ STA ?= sta
 
 # Simulation
 SIM ?= poppy sim
+SIM_RUN := tools/simulate.sh
 SIM_BENCH ?= verilator --binary --timing
 
 # Equivalence
