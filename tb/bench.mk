@@ -50,6 +50,6 @@ bench: $(BENCH_PROGRAM)
 bench-xcheck:
 	@mkdir -p $(BENCH_DIR)
 	@echo "== four-state reset check"
-	@$(SIM) $(BENCH_DESIGN) $(BENCH_FILES) --top $(BENCH_TOP) +test=xcheck > $(BENCH_DIR)/xcheck.log 2>&1; \
+	@$(SIM_RUN) $(BENCH_TOP) -- $(BENCH_DESIGN) $(BENCH_FILES) +test=xcheck > $(BENCH_DIR)/xcheck.log 2>&1; \
 	last=$$(grep -v -e '^ *$$' $(BENCH_DIR)/xcheck.log | tail -n 1); \
 	if [ "$$last" = "BENCH PASS" ]; then echo "pass  test=xcheck"; else echo "FAIL  test=xcheck, see $(BENCH_DIR)/xcheck.log"; exit 1; fi

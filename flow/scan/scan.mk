@@ -1,7 +1,5 @@
 # Scan insertion and shift simulation
 
-IVERILOG ?= iverilog
-VVP ?= vvp
 YOSYS ?= yosys
 SCAN_BUILD := build/scan
 
@@ -16,7 +14,7 @@ SCAN_PARTITION_FLOORPLAN ?= build/pnr/polc_partition/1_floorplan.def
 SCAN_TOP_FLOORPLAN ?= build/pnr/polc_top/1_floorplan.def
 SCAN_PARTITION_LEF ?= build/pnr/polc_partition/views/polc_partition.lef
 
-SCAN_SHIFT := env IVERILOG=$(IVERILOG) VVP=$(VVP) YOSYS=$(YOSYS) tclsh tests/scan/scan_shift.tcl
+SCAN_SHIFT := env SIM_RUN=$(SIM_RUN) YOSYS=$(YOSYS) tclsh tests/scan/scan_shift.tcl
 SCAN_INSERT := flow/scan/scan_insert.tcl flow/scan/scan_swap.tcl flow/scan/scan_stitch.tcl
 
 .PHONY: scan-check-partition scan-check-top scan-insert-partition scan-insert-top

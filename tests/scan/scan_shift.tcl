@@ -5,8 +5,7 @@ if {[llength $argv] ni {3 5}} {
     exit 2
 }
 lassign $argv out_dir netlist chains_file partition_netlist partition_chains_file
-set iverilog [expr {[info exists env(IVERILOG)] ? $env(IVERILOG) : "iverilog"}]
-set vvp [expr {[info exists env(VVP)] ? $env(VVP) : "vvp"}]
+set simulate [expr {[info exists env(SIM_RUN)] ? $env(SIM_RUN) : "tools/simulate.sh"}]
 set yosys [expr {[info exists env(YOSYS)] ? $env(YOSYS) : "yosys"}]
 set started [clock seconds]
 file mkdir $out_dir
@@ -169,17 +168,9 @@ set script_dir [file dirname [info script]]
 set macro_dir [file join $script_dir .. .. tb macros]
 lappend sources $script_dir/scan_cells.v $out_dir/cells.v {*}[lsort [glob $macro_dir/*.v]] \
     $out_dir/scan_dut.v $script_dir/scan_shift_tb.v
-puts "scan shift: compiling $design, $chains chains, $cycles cycles"
-set build [list $iverilog -g2012 -s scan_shift_tb -P scan_shift_tb.CHAINS=$chains -P scan_shift_tb.CYCLES=$cycles \
-    -o $out_dir/scan_shift.vvp {*}$sources]
-if {[catch {exec {*}$build >& $out_dir/build.log} message]} {
-    puts [exec tail -n 20 $out_dir/build.log]
-    fail "the testbench did not compile (see $out_dir/build.log)"
-}
-
-# Shift from an unknown start state
-puts "scan shift: running"
-set status [catch {exec $vvp -n $out_dir/scan_shift.vvp +lengths=$out_dir/lengths.hex 2>@1} output]
+puts "scan shift: simulating $design, $chains chains, $cycles cycles"
+set run [list {*}$simulate scan_shift_tb CHAINS=$chains CYCLES=$cycles -- {*}$sources +lengths=$out_dir/lengths.hex]
+set status [catch {exec {*}$run 2>@1} output]
 set channel [open $out_dir/sim.log w]
 puts $channel $output
 close $channel
