@@ -1,0 +1,85 @@
+Layout and sign-off runs
+========================
+
+Setup is at SS and hold at FF, both with 5% on-chip variation, 10% on the
+SRAMs and the specification's uncertainties. Before the clock tree the clocks
+are ideal. Area counts cells, taps and macros. Overflow is the global
+router's, and DRC counts the detailed router's violations. The records below
+the table cover each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area, um2
+   * - Placement without repair
+     - partition
+     - global placement
+     - -279 ps
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - Placement with repair (3877379)
+     - partition
+     - placement
+     - +38.1 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,878
+   * - Placement, trial floorplan (3877379)
+     - top
+     - placement
+     - -15.5 ps
+     - -36.4 ps
+     - not run
+     - 0
+     - not run
+     - not recorded
+   * - Clean build to GDS, stock clock tree
+     - partition
+     - GDS
+     - -2.0 ps (sign-off)
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+   * - Clean build to GDS, flow-built trunk (f103aba)
+     - partition
+     - GDS and views
+     - +26.5 ps (+28.9 at sign-off)
+     - 0
+     - +9.5 ps (+10.0 at sign-off)
+     - 5 edges one track over, with free tracks
+     - 0
+     - 21,534
+   * - First route to GDS (6c4511b)
+     - top
+     - GDS
+     - +26.0 ps
+     - 0
+     - +7.8 ps
+     - 0
+     - 0
+     - 209,206
+
+Records
+-------
+
+- partition-placement-repair.rst: the partition's placement without and with
+  timing repair.
+- partition-clock-trunk.rst: the stock clock tree builder against a
+  flow-built trunk in the partition.
+- partition-signoff-1.rst: the first two whole sign-off runs of the
+  partition.
