@@ -91,6 +91,7 @@ ci:
 # Sign-off of every level, the partition first, then the project's own checks
 signoff: signoff-partition signoff-top
 	$(MAKE) --no-print-directory own-checks
+
 PARTITION_VIEWS := build/pnr/polc_partition/views/polc_partition.lef \
                    $(foreach corner,SS TT FF,build/pnr/polc_partition/views/polc_partition_$(corner).lib)
 
