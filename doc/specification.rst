@@ -377,10 +377,51 @@ Every crossing between the top and a partition is registered on both sides.
 Each partition input is registered in channel 3 and each partition output
 comes from a register there. On the top, the down bus, the broadcast and the
 control signals leave registers in the spine, and the POL return and the sums
-are registered as they arrive. A crossing thus has a whole clock cycle for
-the wire between spine and partition, shared between the two levels. The
-input and output delays that follow, with their derivation, stand in the
-partition's functional constraints.
+are registered as they arrive. A crossing thus has one clock cycle less the
+setup uncertainty, 909 - 27 = 882 ps, for both levels together.
+
+.. list-table:: Share of a crossing, slow corner
+   :header-rows: 1
+
+   * - Part
+     - Top side
+     - Partition side
+   * - Clock to output
+     - 50 ps
+     - 50 ps
+   * - Buffered wire, about 200 um from a spine register to the farthest
+       partition pin (12 um gap, up to 94 um across the spine, 106 um to the
+       pin at mid-height)
+     - 150 ps
+     - none
+   * - Receiving mux on the POL return and the sums
+     - 50 ps
+     - none
+   * - Skew allowed across the hierarchy
+     - 100 ps
+     - none
+   * - Fan-out of ``down_valid`` to 128 input registers, or of the broadcast
+       to eight lanes
+     - none
+     - 100 ps
+   * - Hold buffers in front of the input registers
+     - none
+     - 150 ps
+   * - Capture register clocked ahead of the mean
+     - none
+     - 50 ps
+
+The top's side needs about 350 ps of every crossing. The partition's
+functional constraints therefore give the top 500 ps of each input crossing
+and 545 ps of each output crossing, both counted from the mean clock arrival
+at the partition's registers, with a minimum of 0. An output then keeps 337
+ps, of which clock to output and a pin buffer use 100 to 130 ps, and an input
+keeps 382 ps, of which the partition uses about 330. The inputs were first
+given 545 ps like the outputs, and the routed partition then missed setup by
+2 ps on ``down_valid``. A minimum delay of 0 makes the partition meet hold on
+its own, and the flat timing across the hierarchy judges the real crossing.
+In the shift mode every scan port gets 6 ns in and out, which leaves 2 ns of
+the 10 ns period for the top's wire between two partitions of a chain.
 
 Lanes
 -----
