@@ -317,6 +317,450 @@ At 4 lanes the R pass of the last eight slopes takes 64 cycles, so the plan's
 total is 149 cycles against a bound of 160. Any register stage that the RTL
 places on this path must appear in the table.
 
+Order of requests
+-----------------
+
+The interface specification, section Packet rules, fixes the outcome wherever
+a request meets a running pass or another request. The block meets those
+rules with the mechanisms below. The common aim is that a sequence of packets
+gives the same results whatever the gaps between them, and that no request
+waits for input that lies behind it in the FIFO.
+
+The decoder takes packets only between frames. A header that arrives before
+the 32nd slope beat of a frame abandons the frame. The decoder counts the
+frames that it completes, and this count (modulo 2^16) orders the requests
+against the frames.
+
+COMMIT waits until no R pass and no final step runs. Both finish without
+further input, which keeps COMMIT from holding up the link. WRITE_R writes the
+shadow bank at once and GAIN replaces the staged gain at once. Neither waits.
+
+WRITE_D waits until the prediction pass of every frame completed before it has
+ended. A later frame cannot start until the WRITE_D packet has been taken, so
+no prediction pass can start while D is being written. New D words first
+affect the prediction pass that follows the next frame.
+
+The covariance run flag lives in the decoder and changes as each COV_CONTROL
+packet is taken. A SUBSET packet is accepted or dropped by this flag, which
+already reflects all earlier packets. An accepted table is staged and loaded
+into the engine once the current R pass has ended. A frame thus sees one
+table only. The flag also travels with each frame to the engine and decides
+whether the frame is captured.
+
+COV_CONTROL and COV_READ enter the engine's four-entry queue together with the
+number of frames completed before them. The engine executes a command once it
+has dealt with exactly that many frames (accumulated, skipped because the ring
+was full, or passed over as not captured), and before it deals with any later
+frame. If you send a clear right after a frame's last slope beat, it still
+clears that frame, and a read sent there still contains it. At most 16 frames
+wait in the ring and one is in capture, which keeps the count modulo 2^16
+free of ambiguity.
+
+One STATUS reply can be pending at a time. The command output sends it whole
+between other replies, and samples its fields as its header goes out. A
+further STATUS that finds one pending is dropped and counted. Only command
+beats interleave with a reply.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+     - Macros
+   * - top
+     - Link receiver (``u_link_receiver``)
+     - Input register on ``clk_link``, the 32-beat two-clock FIFO with Gray
+       pointers, reset of both FIFO sides
+     - ``u_fifo_ram_0`` to ``u_fifo_ram_2``
+   * - top
+     - Packet decoder
+     - Headers, routing of slope beats and matrix words to the down bus, staged
+       gain, subset table, covariance run flag and command push, status
+       counters
+     - none
+   * - top
+     - Sequencer
+     - Phases, frame boundary, partition control, COMMIT and WRITE_D waits,
+       zeroing after a core reset
+     - none
+   * - top
+     - POL gather
+     - Return mux from the four partitions, a 16-entry buffer, the broadcast
+       register, the slope stream to the covariance engine
+     - none
+   * - top
+     - Integrator (``u_integrator``)
+     - Frame gain, two update datapaths, state SRAM
+     - ``u_state_ram``
+   * - top
+     - Covariance engine (``u_covariance``)
+     - Subset capture, snapshot ring, two 16x16 lanes with 64-bit
+       accumulation, command queue, clear and readback
+     - ``u_cov_ram_0`` to ``u_cov_ram_3``, ``u_snapshot_ram``
+   * - top
+     - Command output
+     - Frame header and command beats first, replies between them
+     - none
+   * - partition
+     - Coefficient read path (``u_coef_read``)
+     - One 128-bit word a cycle from 12 macros, a registered 4:1 pre-mux per
+       macro channel (``u_channel_0`` to ``u_channel_3``), then a final mux
+     - ``u_d_ram_0`` to ``u_d_ram_3``, ``u_r0_ram_0`` to ``u_r0_ram_3``,
+       ``u_r1_ram_0`` to ``u_r1_ram_3``
+   * - partition
+     - Lanes
+     - ``LANES`` 16x16 multipliers into 40-bit accumulators, four R sums and
+       one prediction sum per lane
+     - none
+   * - partition
+     - Prediction unit (``u_prediction``)
+     - Prediction SRAM, add and saturate, POL return
+     - ``u_prediction_ram``
+   * - partition
+     - Partition control
+     - Pass counters, drain, ``rpass_done`` and ``ppass_done``, zeroing of
+       the predictions after reset
+     - none
+
+SRAMs, clock gates and synchronizers are instantiated only through wrappers
+in ``rtl/common``, and each wrapper names its macro instance ``u_macro``. The
+layout scripts find the macros by these instance names.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Level
+     - Count
+     - Contents and word layout
+   * - ``fakeram_256x128``
+     - partition
+     - 4
+     - D. Word w (interface specification, section WRITE_D and WRITE_R) lies
+       in ``u_d_ram_(w[9:8])`` at address w[7:0]
+   * - ``fakeram_256x128``
+     - partition
+     - 8
+     - R banks 0 and 1. Word w of bank b lies in ``u_rb_ram_(w[9:8])`` at
+       address w[7:0]
+   * - ``fakeram7_64x28``
+     - partition
+     - 1
+     - Address i holds the prediction of slope 64p+i in bits 27 to 0
+   * - ``fakeram7_256x256``
+     - top
+     - 4
+     - Covariance. Word n (0 to 1,023) holds entries 4n to 4n+3, entry 4n+i in
+       bits 64i+63 to 64i, and lies in ``u_cov_ram_(n mod 4)`` at address n/4
+   * - ``fakeram7_64x256``
+     - top
+     - 1
+     - Snapshot ring of 16 slots. Word 4s+m holds subset entries 16m to 16m+15
+       of slot s, entry e in bits 16(e mod 16)+15 to 16(e mod 16)
+   * - ``fakeram7_128x64``
+     - top
+     - 1
+     - States in two halves of 64 words. Word 64h+n holds the state of
+       actuator 2n in bits 31 to 0 and of actuator 2n+1 in bits 63 to 32
+   * - ``fakeregfile_32x46``
+     - top
+     - 3
+     - Input FIFO. An entry holds one beat, 2 type bits and 128 data bits,
+       across the three register files (8 bits unused)
+
+A partition holds 13 SRAMs and the top 9, which makes 61. The halves of the
+state SRAM alternate frame by frame. The final step of a frame reads the half
+that the prediction pass after the previous frame wrote.
+
+The kit ships no simulation model for some of these macros, and its
+``fakeram`` model ORs a write into the old word. The testbench therefore uses
+a model of each macro type written for the project. A read returns the word
+one cycle after the read edge, and the output is undefined after a write or
+an idle cycle. The design uses the output only in the cycle after a read.
+
+The timing models of the kit's macros are single characterizations with a
+flat 218 ps access time and 50 ps setup. Timing through the SRAMs is therefore
+an estimate at all corners.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Registers
+   * - ``clk_core``
+     - 909 ps
+     - 10 ns
+     - Everything but the link side
+   * - ``clk_link``
+     - 1,250 ps, asynchronous to ``clk_core``
+     - 10 ns
+     - Link input register, FIFO write side and write pointer
+
+Data crosses between the clocks only through the input FIFO. Its Gray-coded
+pointers pass through two-stage synchronizers (``polc_sync``), and the entries
+are read only after the synchronized write pointer shows them. The reset
+synchronizers are the only other crossing. Clock gates are instances of
+``polc_clock_gate``, built on the integrated clock gate of the kit.
+
+Resets
+~~~~~~
+
+What each reset does, and its minimum length, are given in the interface
+specification, section Resets. Each reset port is synchronized by two
+flip-flops (``polc_reset_sync``) in each of the two domains, and only these
+flip-flops see the raw reset. All other control registers reset
+synchronously, because the kit's scan flip-flops have no asynchronous reset.
+Datapath pipeline registers carry no reset.
+
+Assertion is seen two edges after the reset pin falls, and it must then be
+held long enough for all handshakes to clear. That is why the minimum length
+counts cycles of both clocks, which must run during reset.
+
+A clock gate opens while the reset of its domain is asserted (the gate enable
+is the functional enable or the reset), because a gated register would
+otherwise miss the synchronous reset. The FIFO is emptied from both sides by
+either reset. Its link side sees either reset synchronized in ``clk_link``,
+and its core side either reset synchronized in ``clk_core``.
+
+After a core reset the sequencer zeroes both halves of the state SRAM, the
+partitions zero their predictions and the covariance engine zeroes its
+matrix. The block takes no packet until all three are done. The D and R SRAMs
+are not cleared.
+
+Test
+~~~~
+
+Scan is muxed-D, with chains by clock domain as given in the interface
+specification, section Scan chains. Each partition has four chains, all on
+``clk_core``. The number of chains is fixed at scan insertion and
+frozen with the scan-inserted netlists, which both layout revisions share.
+
+Clock gates take ``scan_en`` on their test input and are open during shift.
+Synchronizer stages, of the resets and of the FIFO pointers, are kept off the
+chains. The kit's scan flip-flop has only an inverted output, so a
+chain may invert its data, and the scan shift simulation allows for that.
+
+Floorplan and clocking
+----------------------
+
+Utilization is the area of all placed instances (cells, taps and macros) over
+the core area, as the placer and sign-off report it.
+
+Partition
+~~~~~~~~~
+
+.. list-table:: Partition area
+   :header-rows: 1
+
+   * - Item
+     - Area, um2
+   * - 12 ``fakeram_256x128``, 16.72 x 84.0 um each
+     - 16,854
+   * - ``fakeram7_64x28``, 14.63 x 6.0 um
+     - 88
+   * - Standard cells, about 26,000
+     - about 4,000
+   * - Tap cells, and hold buffers in front of about 1,700 SRAM inputs
+     - about 750
+   * - Placed instance area
+     - about 21,700
+   * - Core area at 46% utilization
+     - about 47,100
+
+A core of 234 by 202 um (47,268 um2) gives 45.9%. The outline is set again
+from the instance area of the first placement.
+
+The twelve coefficient macros stand in six columns of two, 168 um tall. Each
+column turns its pin edge towards one of four vertical channels, which hold
+the logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Position
+     - Macros
+   * - 0
+     - Outer edge, one column
+     - ``u_d_ram_0``, ``u_d_ram_1``
+   * - 1
+     - Between columns, two columns
+     - ``u_d_ram_2``, ``u_d_ram_3``, ``u_r0_ram_0``, ``u_r0_ram_1``
+   * - 2
+     - Between columns, two columns
+     - ``u_r0_ram_2``, ``u_r0_ram_3``, ``u_r1_ram_0``, ``u_r1_ram_1``
+   * - 3
+     - Inner edge, one column
+     - ``u_r1_ram_2``, ``u_r1_ram_3``
+
+Each channel holds its registered pre-mux (``u_coef_read.u_channel_c``) and
+the write repeaters for its macros. Channel 3 also holds the lanes, the final
+mux, the prediction SRAM and all partition pins. Bands about 17 um high above
+and below the macros carry the words between channels, which gives the height
+of 168 + 2 x 17 = 202 um.
+
+The 218 ps access leaves a macro most of a cycle to reach the pre-mux register
+in its own channel. The registered word then has a whole cycle to reach the
+final mux in channel 3, up to about 200 um away.
+
+Top level
+~~~~~~~~~
+
+The top is a 2 by 2 array of partitions around a vertical spine about 94 um
+wide, which holds all top logic and top SRAMs. The west partitions are placed
+R0 and the east ones MY. The pin edge of each partition then faces the spine
+across a gap of at most 12 um. The north and south partitions are 10 um apart.
+Partitions 0 and 1 are placed south-west and north-west, partitions 2 and 3
+south-east and north-east.
+
+The die is then 2 x 234 + 2 x 12 + 94 um plus a few microns at the edges,
+about 594 um wide, and 2 x 202 + 10 um plus the edges, about 424 um high. Its
+width is 1.40 times its height.
+
+The spine (about 39,900 um2) holds 13,400 um2 of SRAMs and about 2,500 um2 of
+cells for the 16,000 cells of the top. The covariance SRAMs stand two at each
+end of the spine. The FIFO sits at mid-height on the west side of the spine,
+near the link pins, and the integrator and command output on the east side,
+near the command pins.
+
+.. list-table:: Top-level pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``clk_link``, ``rst_link_n``, ``link_data``, ``link_type``,
+       ``link_valid``, ``link_ready``
+     - West
+     - M6
+     - Centred on mid-height
+   * - ``cmd_data``, ``cmd_type``, ``cmd_valid``, ``cmd_ready``
+     - East
+     - M6
+     - Centred on mid-height
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - North
+     - M7
+     - Over the spine
+   * - ``clk_core``, ``rst_core_n``
+     - South
+     - M7
+     - At the west corner
+
+The pins use M6 and M7, because their wires run over the partitions, which
+route on M1 to M5. Each partition has 273 pins, all on its inner edge.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the south-west corner. The top tree runs along the
+south edge to the foot of the spine (about 290 um), up the spine to mid-height
+(about 210 um), and from there as an H-tree to the four partition clock pins,
+which lie at mid-height of the inner edges (about 60 um across and 105 um up
+or down). That is about 670 um at the top. Inside a partition the tree runs
+up to 234 um across and 101 um along the inner edge, about 360 um with its
+branches.
+
+All four partitions thus see the same top insertion delay and the same
+broadcast distance. The partition diagonal to the clock corner, which would
+otherwise see both the longest broadcast and the latest clock, has no worse
+path than the others.
+
+The path of about 1,030 um takes about 490 ps at the slow corner with LVT
+buffers and about 640 ps with RVT buffers, against the 595 ps limit. The trees
+therefore use LVT or SLVT buffers, and the top trunk runs on M6 and M7. The
+registers of the top are balanced to the insertion delay inside the
+partitions, so that the skew across the hierarchy stays within 100 ps.
+
+Power grid
+~~~~~~~~~~
+
+The static IR drop is limited to 3% per rail for a cell inside a partition,
+which sees the drop of the top's grid at the partition's supply pins plus the
+drop of its own grid. The drops of the two levels add, and each level is
+given 1.5%.
+
+The top's grid carries the current of the four partitions as well as its own.
+The SRAMs of one partition draw 12 x 3 + 1 = 37 mW, which is 148 mW for four,
+against 17 mW for the SRAMs of the top (4 x 3 + 1 + 1 + 3 x 1). The top's grid
+is therefore sized and checked with all four partitions as loads. Each is
+modelled as a macro drawing its SRAM power plus its measured logic and clock
+power.
+
+Strip revision
+~~~~~~~~~~~~~~
+
+The strip revision keeps the die width and cedes a strip of 4% of the height,
+along the north edge, to the neighboring block. The height becomes about
+407 um. All four partitions take one new shape of 234 by about 193 um
+(45,200 um2). The macro columns keep their 168 um, the bands shrink to about
+13 um, and utilization rises to about 48%,
+within the 54% allowed. The width is then 1.46 times the height.
+
+The west, east and south pins and the clock pin keep their coordinates, and
+the north scan pins move down with the edge. The scan-inserted netlists are
+the same as in the first revision, and only the layout changes.
+
+Outline
+~~~~~~~
+
+The outline was set from the routed partition, whose placed instances
+(cells, taps and macros) cover about 21,540 um2. At 46% that asks for a core
+of 46,830 um2. The partition keeps the core of the first floorplan, 47,244
+um2 inside a die of 235.008 by 203.04 um, which is within 1% of that and gives
+45.6%. Both sides lie on the 0.432 um grid that the top uses.
+
+.. list-table:: Outline of the first revision
+   :header-rows: 1
+
+   * - Item
+     - Width, um
+     - Height, um
+   * - Partition die
+     - 235.008
+     - 203.04
+   * - Margin at each die edge
+     - 3.456
+     - 3.456
+   * - Channel between a partition and the spine
+     - 10.8
+     - none
+   * - Spine
+     - 94.176
+     - full height
+   * - Channel between north and south partitions
+     - none
+     - 10.368
+   * - Die, 2 x 235.008 + 2 x 10.8 + 94.176 + 2 x 3.456 wide and 2 x 203.04
+       + 10.368 + 2 x 3.456 high
+     - 592.704
+     - 423.36
+
+The die is 250,927 um2, and its width is exactly 1.4 times its height. The
+die area stands as a goal in the top's sign-off configuration.
+
+In the strip revision the die keeps its width and its height becomes 940 x
+0.432 = 406.08 um, which cedes 17.28 um (4.08%) along the north edge. Each
+partition becomes 235.008 by 194.4 um (720 rows), which puts the same
+instance area at about 47.6%, and the north and south partitions keep their
+10.368 um channel.
+
 Levels and limits
 -----------------
 
