@@ -52,7 +52,7 @@ early-top: build/synth/polc_top/synth.v
 	$(SIGNOFF) run signoff/polc_top.toml -j $(THREADS) --early build/synth/polc_top/synth.v --out build/signoff-early-top
 
 # Testbench checks of both levels
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 ci-bench: ci-bench-partition ci-bench-top
 ci-bench-partition:
 	@echo "== $(BENCH_CHECKS) of polc_partition"
