@@ -23,15 +23,40 @@ layout.read(def_file, options)
 top = layout.top_cell()
 print(f"merge_gds: read {def_file}, top cell {top.name}")
 
-# Fill the cells from the kit's layouts, then the partition from its own GDS
-# A cell that is already drawn keeps its first layout, so the kit cells inside the partition's GDS
-# are not added a second time.
+# Fill the cells from the kit's layouts
+# A cell that is already drawn keeps its first layout, so the kit cells inside the partition's GDS are not
+# added a second time.
 cell_options = db.LoadLayoutOptions()
 cell_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for vt in thresholds:
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"), cell_options)
-layout.read(partition_gds, cell_options)
-print(f"merge_gds: read the kit's cells and {partition_gds}")
+
+
+# List a cell's own shapes
+def drawing(owner, cell):
+    shapes = []
+    for index in owner.layer_indexes():
+        info = owner.get_info(index)
+        shapes.extend((info.layer, info.datatype, str(shape.polygon)) for shape in cell.shapes(index).each())
+    return sorted(shapes)
+
+
+# Fill the partition from its own GDS
+# Its via cells can share a name with the top's and differ in their cuts, so those are renamed before the
+# merge, and the partition keeps its own drawing.
+partition = db.Layout()
+partition.read(partition_gds)
+renamed = 0
+for cell in list(partition.each_cell()):
+    own = layout.cell(cell.name)
+    if own is not None and not own.is_ghost_cell() and drawing(layout, own) != drawing(partition, cell):
+        cell.name = f"{partition.top_cell().name}_{cell.name}"
+        renamed += 1
+renamed_gds = gds_file.replace(".gds", "_partition.gds")
+partition.write(renamed_gds)
+layout.read(renamed_gds, cell_options)
+os.remove(renamed_gds)
+print(f"merge_gds: read the kit's cells and {partition_gds}, {renamed} of its cells renamed")
 
 # Drop the library cells that the design does not use
 for cell in list(layout.top_cells()):
