@@ -1,0 +1,17 @@
+name,figure,value
+polc_partition,bench_frame_cycles,2151
+polc_partition,bench_latency_cycles,115
+polc_partition,bench_workload_from_ns,15384
+polc_partition,bench_workload_to_ns,32973
+polc_partition,cell_area_um2,4393.38
+polc_partition,core_area_um2,47244.1
+polc_partition,die_area_um2,47716
+polc_partition,excepted_endpoints,0
+polc_partition,exceptions,2
+polc_partition,hold_slack_ns,0.010045
+polc_partition,period_ns,0.909
+polc_partition,power_mw,92.0036
+polc_partition,setup_slack_ns,0.0289
+polc_partition,synth_cells,23827
+polc_partition,timed_endpoints,24592
+polc_partition,wire_length_um,444276
