@@ -271,9 +271,33 @@ if {$level eq "polc_partition"} {
     set aspect [expr {$width / $height}]
     judge aspect_ratio [expr {abs($aspect / $target_aspect_ratio - 1.0) <= 0.005}] \
         [format "die %.3f x %.3f um, width %.4f times the height, target %.1f" $width $height $aspect $target_aspect_ratio]
+    # Check that rows stand only in the spine and the port islands
     lassign $spine spine_left spine_bottom spine_right spine_top
-    judge spine [expr {[near [microns [$core xMin]] $spine_left] && [near [microns [$core xMax]] $spine_right]}] \
-        "rows from x [microns [$core xMin]] to [microns [$core xMax]] um, [format %.2f [expr {$spine_right - $spine_left}]] um wide"
+    set stray_rows {}
+    set spine_rows 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set x0 [microns [$box xMin]]
+        set y0 [microns [$box yMin]]
+        set x1 [microns [$box xMax]]
+        set y1 [microns [$box yMax]]
+        if {$x0 >= $spine_left - 0.001 && $x1 <= $spine_right + 0.001} {
+            incr spine_rows
+            continue
+        }
+        set in_island 0
+        foreach {island area} $port_islands {
+            lassign $area left bottom right top
+            if {$x0 >= $left - 0.001 && $x1 <= $right + 0.001 && $y0 >= $bottom - 0.001 && $y1 <= $top + 0.001} {
+                set in_island 1
+            }
+        }
+        if {!$in_island} {
+            lappend stray_rows [$row getName]
+        }
+    }
+    judge spine [expr {$spine_rows > 0 && [llength $stray_rows] == 0}] \
+        "$spine_rows rows in the spine from x $spine_left to $spine_right um, [llength $stray_rows] rows outside it and the port islands [lrange $stray_rows 0 4]"
 
     # Check each partition's orientation and its channels
     set boxes {}
