@@ -83,3 +83,5 @@ Records
   flow-built trunk in the partition.
 - partition-signoff-1.rst: the first two whole sign-off runs of the
   partition.
+- top-signoff-1.rst: the first whole sign-off run of the top, and the flat
+  timing across the hierarchy on it.
