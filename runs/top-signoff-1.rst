@@ -44,9 +44,10 @@ partition's sign-off netlist and this top, missed setup by 215.1 ps on 260
 endpoints (TNS -27,332.7 ps), all on paths from the partitions into the top.
 The worst starts at ``u_partition_3/u_prediction.pol_valid`` and ends at
 ``u_pol_gather.buffer[8][13]``. It carries 11 hold buffers, about 400 ps,
-that the top's hold repair put in front of the gather buffer against the
-partition's placed timing view, whose clock-to-output at FF was faster than
-the routed partition's. Inside the partitions the slack is +36.9 ps and inside
-the top +30.6 ps. Flat hold passed at +10.3 ps (SS) and +9.1 ps (FF). The fix
-is to time the top on the routed partition's views, one corner each, and
-repeat the repair; it has not yet been judged by the flat check.
+that the top's hold repair put in front of the gather buffer. The top was
+repaired against the partition's placed timing view, not the routed one, which
+is the likely cause; the two views' arcs have not been compared. Inside the
+partitions the slack is +36.9 ps and inside the top +30.6 ps. Flat hold passed
+at +10.3 ps (SS) and +9.1 ps (FF). The planned fix is to time the top on the
+routed partition's views, one corner each, and repeat the repair. It has not
+yet been judged by the flat check.
