@@ -49,3 +49,22 @@ missing record. ``--only structure`` then gave PASS, 6 of 6.
 
 DRC passed with 26,012 markers, all in rules that a stock ASAP7 block also
 breaks, which the sign-off command allows.
+
+Third whole run: SIGNOFF PASS
+-----------------------------
+
+With the figures recorded in ``runs/signoff.csv`` and the pending row gone
+(commit 8a74f07), the third whole run (``signoff run
+signoff/polc_partition.toml -j 4 --out build/signoff-partition``, 31 minutes)
+ended with every check passing. Its last lines:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 374 s
+   PASS  clocks       10 of 10 items passed, 802 s
+   PASS  ir           2 of 2 items passed, 1172 s
+   PASS  gatesim      22 of 22 items passed, 1284 s
+   PASS  drc          3 of 3 items passed, 1763 s
+   PASS  mutants      2 of 2 items passed, 1856 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS polc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

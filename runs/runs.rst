@@ -64,6 +64,15 @@ the table cover each run that decided something.
      - 5 edges one track over, with free tracks
      - 0
      - 21,534
+   * - Whole sign-off run, SIGNOFF PASS (8a74f07)
+     - partition
+     - sign-off
+     - +28.9 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - 0
+     - 21,543
    * - First route to GDS (6c4511b)
      - top
      - GDS

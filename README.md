@@ -12,10 +12,12 @@ partition, `polc_partition`, with 61 SRAMs in all.
 
 <img src="doc/images/polc_top_routed.png" alt="Routed top level" width="480">
 
-The block is **not signed off**. The partition's whole sign-off run passes
-every check. The top's first whole run still fails on static IR drop and LVS
-at the partition pins, and the flat timing across the hierarchy misses setup
-on the POL return. These items are listed below and in `signoff/pending`.
+The block is **not signed off**. The partition, `polc_partition`, is signed
+off: its whole run of the sign-off command at commit 8a74f07 ended `SIGNOFF
+PASS polc_partition: 28 passed`. The top's first whole run still fails on
+static IR drop and LVS at the partition pins, and the flat timing across the
+hierarchy misses setup on the POL return. These items are listed below and
+in `signoff/pending`.
 
 ## Results
 
@@ -26,11 +28,12 @@ that made it.
 |---|---|---|---|
 | Frame period, 8 lanes | at most 2,400 cycles | 2,151 cycles | testbench `+test=workload`, RTL at b15f427 |
 | Latency, last slope beat to last command beat | at most 128 cycles | 115 cycles | testbench `+test=latency`, RTL at b15f427 |
-| Partition setup, func, SS | slack at least 0 | +28.9 ps | whole sign-off run of the partition, flow at f103aba |
+| Partition setup, func, SS | slack at least 0 | +28.9 ps | whole sign-off run of the partition at 8a74f07, SIGNOFF PASS |
 | Partition hold, func, FF | slack at least 0 | +10.0 ps | same run |
 | Partition static IR drop | at most 1.5% | 0.78% | same run |
 | Partition DRC, LVS, routing | no error beyond a stock block's | pass | same run |
 | Partition utilization | 46% | 45.6% | same run |
+| Partition clock, mean arrival and skew | within the top's 595 ps and 100 ps | 286.5 ps and 52 ps at SS | same run |
 | Top setup, func, SS | slack at least 0 | +34.7 ps | first whole sign-off run of the top, figures recorded in 916992e |
 | Top hold, func, FF | slack at least 0 | +8.7 ps | same run |
 | Top static IR drop | at most 1.5% | **3.94%** (VDD), 3.83% (VSS) | same run |
@@ -66,6 +69,10 @@ Closed:
   (`constraints/`).
 - Both levels from netlist to GDS with scan chains, flow-built clock trunks,
   routing and the partition's views (`flow/`).
+- Sign-off of the partition: `SIGNOFF PASS` at commit 8a74f07, with its main
+  figures recorded in `runs/signoff.csv`.
+- Continuous integration: `make ci` passed 9 of 9 steps in 1,100 s on a clean
+  clone of commit 1b5691f.
 - Scan shift simulation through every chain of both levels (`tests/scan/`).
 - The project's own checks of flat timing, clock insertion and skew, SLVT
   share and partition utilization (`checks/`).
@@ -82,8 +89,8 @@ Open:
 - `scan_out[7:4]` at the top are unconstrained in the top's whole run,
   because the partition views it read were written before the partition's
   scan chains.
-- The record of the main figures (`runs/signoff.csv`) and the top's levels
-  check, which needs a passing whole run of the partition on the same GDS.
+- The top's record of its main figures, and its levels check, which needs
+  the partition's passing run on the GDS that the top holds.
 - `make signoff` has not yet been run from a clean checkout, and the
   testbench has not yet been run on the final netlists outside the sign-off
   command's gate-level check.
