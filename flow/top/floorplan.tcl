@@ -130,7 +130,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 # Cover each partition with M7 straps, and land the M6 straps on its M5 pins
 define_pdn_grid -name partitions -macro -cells $partition_master -grid_over_boundary
 lassign $m7_strap width spacing pitch offset
-add_pdn_stripe -grid partitions -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_stripe -grid partitions -layer M7 -width $width -spacing $spacing -pitch $partition_m7_pitch -offset $offset
 add_pdn_connect -grid partitions -layers {M5 M6}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch [list $m6_m7_cut_pitch $m6_m7_cut_pitch]
 pdngen

@@ -79,15 +79,18 @@ set tap_distance 25
 
 # Power grid
 # M1 and M2 rails and M5 straps in the spine, M6 straps across the die and M7 straps as the top's supply pins.
-# M6 straps over a partition land on its M5 pins. The M6 offset puts one pair over the corner island, whose M5
-# straps join it, and their width, the widest that M6 allows, halves the resistance of its 240 um feed from
-# the spine. The M5 offset puts a pair over the middle of the FIFO's register files, which draw their current
-# there, and the M5 width leaves room for two cuts in each via to the M4 rails and M6 straps.
+# M6 straps over a partition land on its M5 pins. Each partition draws about 92 mW, which sign-off takes in at
+# one point, so the M6 straps across the die and the M7 straps over the partitions stand at 2.7 um. The M6
+# offset puts one pair over the corner island, whose M5 straps join it, and their width, the widest that M6
+# allows, halves the resistance of its 240 um feed from the spine. The M5 offset puts a pair over the middle
+# of the FIFO's register files, which draw their current there, and the M5 width leaves room for two cuts in
+# each via to the M4 rails and M6 straps.
 set supply_pin_layer M7
 set rail_width 0.018
 set m5_strap {0.216 0.072 5.4 2.752}
-set m6_strap {0.544 0.096 5.4 -0.038}
+set m6_strap {0.544 0.096 2.7 -0.038}
 set m7_strap {0.544 0.128 10.8 2.7}
+set partition_m7_pitch 2.7
 set m6_m7_cut_pitch 0.078
 
 # Routing layers
