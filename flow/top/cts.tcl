@@ -212,10 +212,11 @@ for {set index 0} {$index < $max_balance_buffers} {incr index} {
 }
 
 # Balance the top's registers against the partitions' registers
-# The partitions' registers count from the arrival at their clock pins plus the insertion delay of their view.
+# The partitions' registers count from the arrival at their clock pins plus the insertion delay of their view,
+# and the lead set for the views' shortfall.
 for {set index 0} {$index < $max_balance_buffers} {incr index} {
     set figures [clock_figures $balance_corner]
-    set gap [expr {[dict get $figures partition_mean] - [dict get $figures top_mean]}]
+    set gap [expr {[dict get $figures partition_mean] + $balance_lead - [dict get $figures top_mean]}]
     if {abs($gap) <= 0.6 * $balance_step} {
         break
     }

@@ -119,8 +119,11 @@ set max_skew 30
 # Tree balance
 # Clock gate branches, free registers and the partitions' registers are balanced at the slow corner with
 # buffers of about balance_step each.
+# The partition's views give about 25 ps less clock latency inside it than flat timing over both levels
+# finds at the slow corner, so the top's registers are balanced that much later than the views alone ask.
 set balance_buffer BUFx4_ASAP7_75t_SL
 set balance_step 20.0
+set balance_lead 25.0
 set balance_rounds 2
 set max_balance_buffers 24
 
