@@ -73,6 +73,15 @@ the table cover each run that decided something.
      - 0
      - 0
      - 21,543
+   * - Final route and whole sign-off run (add0a3c)
+     - top
+     - sign-off
+     - +12.6 ps
+     - 0
+     - +11.5 ps
+     - 0 (26 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 250,930 die, 4,843 of cells
    * - First route to GDS (6c4511b)
      - top
      - GDS

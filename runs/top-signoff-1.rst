@@ -51,3 +51,52 @@ partitions the slack is +36.9 ps and inside the top +30.6 ps. Flat hold passed
 at +10.3 ps (SS) and +9.1 ps (FF). The planned fix is to time the top on the
 routed partition's views, one corner each, and repeat the repair. It has not
 yet been judged by the flat check.
+
+Final whole run of the top
+--------------------------
+
+The fixes that followed, each in the top's flow:
+
+- IR drop: every M7 strap a supply pin, M5 straps 0.216 um wide centred over
+  the FIFO's register files, M6 straps at M6's widest width (0.544 um), and
+  M6 and the M7 over the partitions at a 2.7 um pitch. Once the partitions'
+  92 mW each was counted, the drop at each partition's supply pins had been
+  17 mV, and the corner's port island 15.6 mV.
+- LVS: the top was rebuilt on the routed partition's views. One via cell of
+  the partition then shared its name with one of the top's and had other
+  cuts, so the GDS merge renames such cells.
+- ``scan_out[7:4]``: cleared by the partition's views written after its scan
+  chains.
+- Flat timing: with the routed partition's views the hold repair no longer
+  loads the POL return, and the top's registers are balanced 25 ps later
+  than the views ask, because the views under-state the partition's clock
+  latency against flat timing (FF skew had read 102 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (6c4511b)
+     - Final run (add0a3c)
+   * - Setup WNS, func, SS
+     - +34.7 ps
+     - +12.6 ps
+   * - Hold WNS, func, FF
+     - +8.7 ps
+     - +11.5 ps
+   * - Static IR drop, VDD
+     - 3.94%
+     - 1.41%
+   * - LVS
+     - 464 nets open
+     - pass
+   * - Flat setup across the hierarchy (own check)
+     - -215.1 ps
+     - +12.2 ps
+   * - Insertion and skew across the hierarchy at SS (own check)
+     - 520.1 ps, 61.1 ps
+     - 582.9 ps, 91.9 ps
+
+The final run passed every check and ended FAIL only on five pending rows
+that no longer matched a failure, and on ``record``. The higher insertion and
+skew come from the later balance of the top's registers and still pass.

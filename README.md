@@ -12,12 +12,14 @@ partition, `polc_partition`, with 61 SRAMs in all.
 
 <img src="doc/images/polc_top_routed.png" alt="Routed top level" width="480">
 
-The block is **not signed off**. The partition, `polc_partition`, is signed
-off: its whole run of the sign-off command at commit 8a74f07 ended `SIGNOFF
-PASS polc_partition: 28 passed`. The top's first whole run still fails on
-static IR drop and LVS at the partition pins, and the flat timing across the
-hierarchy misses setup on the POL return. These items are listed below and
-in `signoff/pending`.
+The block is **not yet signed off**. The partition, `polc_partition`, is
+signed off: its whole run of the sign-off command at commit 8a74f07 ended
+`SIGNOFF PASS polc_partition: 28 passed`. The top's final whole run, on the
+layout of commit add0a3c, passed every check; it ended FAIL only on pending
+rows that no longer matched a failure, and on its missing record of main
+figures. A run with `--record` is the last step to the top's sign-off. The
+project's own checks (flat timing, clock insertion and skew, Vt mix,
+utilization) pass on these layouts.
 
 ## Results
 
@@ -34,15 +36,15 @@ that made it.
 | Partition DRC, LVS, routing | no error beyond a stock block's | pass | same run |
 | Partition utilization | 46% | 45.6% | same run |
 | Partition clock, mean arrival and skew | within the top's 595 ps and 100 ps | 286.5 ps and 52 ps at SS | same run |
-| Top setup, func, SS | slack at least 0 | +34.7 ps | first whole sign-off run of the top, figures recorded in 916992e |
-| Top hold, func, FF | slack at least 0 | +8.7 ps | same run |
-| Top static IR drop | at most 1.5% | **3.94%** (VDD), 3.83% (VSS) | same run |
-| Top LVS | no open | **464 nets open** at partition pins | same run |
-| Flat setup across the hierarchy, func, SS | slack at least 0 | **-215.1 ps** on partition-to-top paths | `make flat-timing` on the partition's sign-off netlist and the top's first routed netlist (6c4511b) |
-| Flat hold across the hierarchy, func | slack at least 0 | +10.3 ps at SS, +9.1 ps at FF | same |
-| clk_core insertion delay, whole hierarchy | at most 595 ps | 520.1 ps at SS, 383.3 ps at FF | `make clock-tree`, same layouts |
-| clk_core skew, whole hierarchy | at most 100 ps | 61.1 ps at SS, 74.7 ps at FF | same |
-| SLVT share of cells | at most 35% | 8.2% of the block | `make vt-mix`, same layouts |
+| Top setup, func, SS | slack at least 0 | +12.6 ps | final whole sign-off run of the top, layout of add0a3c |
+| Top hold, func, FF | slack at least 0 | +11.5 ps | same run |
+| Top static IR drop | at most 1.5% | 1.41% | same run |
+| Top DRC, LVS | no error beyond a stock block's, no open | pass | same run |
+| Flat setup across the hierarchy, func, SS | slack at least 0 | +12.2 ps | `make own-checks` on the partition's run of 8a74f07 and the top's run of add0a3c |
+| Flat hold across the hierarchy, func | slack at least 0 | +25.4 ps at SS, +10.0 ps at FF | same |
+| clk_core insertion delay, whole hierarchy, SRAM clock pins included | at most 595 ps | 582.9 ps at SS, 440.8 ps at FF | same |
+| clk_core skew, whole hierarchy | at most 100 ps | 91.9 ps at SS, 83.0 ps at FF | same |
+| SLVT share of cells | at most 35% | 11.9% of the block (top 15.0%, partition 11.1%) | same |
 | Outline, width over height | 1.4 | 592.704 by 423.36 um, 1.400 | top floorplan |
 | Channels between partitions and spine | at most 12 um | 10.8 um, 10.368 um between north and south | top floorplan |
 | Routing layers | partition M1 to M5, top M1 to M7 | held | sign-off routing checks of both levels |
@@ -53,7 +55,7 @@ that made it.
 | Level | Cells at synthesis | Cells after routing | Scan chains |
 |---|---|---|---|
 | `polc_partition` | 23,805 | 30,041 | 4 of 1,311 or 1,312 flops |
-| `polc_top` | 22,278 | 30,782 | 144 on `clk_link`, 3 of about 1,818, 4 of about 5,246 through the partitions |
+| `polc_top` | 22,278 | 32,580 | 144 on `clk_link`, 3 of about 1,818, 4 of about 5,246 through the partitions |
 
 ## Closed and open
 
@@ -71,6 +73,8 @@ Closed:
   routing and the partition's views (`flow/`).
 - Sign-off of the partition: `SIGNOFF PASS` at commit 8a74f07, with its main
   figures recorded in `runs/signoff.csv`.
+- The top's final whole run on add0a3c: timing, IR drop, DRC, LVS, clocks,
+  equivalence and gate-level simulation pass.
 - Continuous integration: `make ci` passed 9 of 9 steps in 1,100 s on a clean
   clone of commit 1b5691f.
 - Scan shift simulation through every chain of both levels (`tests/scan/`).
@@ -79,22 +83,17 @@ Closed:
 
 Open:
 
-- Top static IR drop of 3.94% against its 1.5% share, worst at the FIFO's
-  register files. The grid over the spine is being strengthened.
-- Top LVS: 464 nets open where the partition's pins have no placed shape in
-  the merged GDS.
-- Flat setup across the hierarchy: -215 ps on the POL return from the
-  partitions into the gather buffer, where the top's hold repair put 11
-  buffers on each path against the partition's timing view.
-- `scan_out[7:4]` at the top are unconstrained in the top's whole run,
-  because the partition views it read were written before the partition's
-  scan chains.
-- The top's record of its main figures, and its levels check, which needs
-  the partition's passing run on the GDS that the top holds.
-- `make signoff` has not yet been run from a clean checkout, and the
-  testbench has not yet been run on the final netlists outside the sign-off
-  command's gate-level check.
-- The strip revision has not been started.
+- The top's record of its main figures (`runs/signoff.csv`), which a whole
+  run with `--record` writes, and then a whole run that prints `SIGNOFF
+  PASS` for the top.
+- The clock insertion delay across the hierarchy is 12 ps under its limit at
+  SS, and the skew 8 ps. The top's registers are balanced 25 ps later than the
+  partition's views ask, because those views under-state the partition's
+  clock latency against flat timing.
+- About 3,440 of the top's cells are hold buffers, mostly on scan paths,
+  from the hold margins of the repair steps. Smaller margins were not tried.
+- `make signoff` has not yet been run from a clean checkout, and the strip
+  revision has not been started.
 
 Weaknesses found by probes and left as they are: a second draw of mutants
 (`--seed 2`) catches only 24 of 30 in the partition, below the bar of 26,
