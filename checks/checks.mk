@@ -20,7 +20,7 @@ UTILIZATION_TOLERANCE_PCT := 1
 TIMING_MODES := func shift
 CHECK_CORNERS := SS FF
 
-.PHONY: own-checks flat-timing clock-tree vt-mix utilization
+.PHONY: own-checks flat-timing clock-tree vt-mix utilization reset-check
 
 # Run one session of the router's timer, keeping its log and printing its progress
 # $(1) check, $(2) script, $(3) log, $(4) NAME=VALUE pairs for the environment
@@ -35,7 +35,8 @@ endef
 
 # Run every check even after a failure, so that one run reports them all
 own-checks:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k flat-timing clock-tree vt-mix utilization
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k flat-timing clock-tree vt-mix utilization \
+	    reset-check scan-check-partition scan-check-top
 
 flat-timing:
 	@failed=0; \
@@ -62,3 +63,9 @@ utilization:
 	@failed=0; \
 	$(call check_session,utilization,checks/utilization.tcl,$(CHECKS_DIR)/utilization/utilization.log,TARGET_PCT=$(UTILIZATION_PCT) TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT)); \
 	test $$failed -eq 0
+
+# Four-state reset check: the testbench's +test=xcheck on both levels' final netlists
+reset-check:
+	@echo "== tests/reset/reset_final.tcl, log in $(CHECKS_DIR)/reset/sim.log"
+	@timeout $(CHECKS_TIMEOUT) env SIM_RUN=$(SIM_RUN) YOSYS=$(YOSYS) tclsh tests/reset/reset_final.tcl $(CHECKS_DIR)/reset \
+	    $(TOP_SIGNOFF_OUT)/layout/final.v $(PARTITION_SIGNOFF_OUT)/layout/final.v
