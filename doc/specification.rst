@@ -703,6 +703,41 @@ is therefore sized and checked with all four partitions as loads. Each is
 modelled as a macro drawing its SRAM power plus its measured logic and clock
 power.
 
+Top level as built
+~~~~~~~~~~~~~~~~~~
+
+The layout of the first revision adds four things to the plan above.
+
+Port islands
+   The clock and reset pins at the south-west corner, the link pins and the
+   command ready pin lie about 240 um from the spine, too far for the ports'
+   own drivers. Their input buffers stand on short rows in the die's margin
+   beside the pins, clear of the partitions' halo: one island at the corner,
+   one along the west edge and one along the east edge. Each island has its own
+   taps, rails and M5 straps, and the placer is kept out of it.
+
+Supply pins over the partitions
+   The top's supply pins are M7 straps over the whole die. Most of the current
+   goes to the partitions (about 92 mW each at the power corner), so the
+   straps over them are pins as well as those over the spine, and the parent
+   feeds the block from above over its whole area.
+
+Grid pitch
+   M6 straps run across the die and land on each partition's M5 supply pins.
+   The M6 straps and the M7 straps over the partitions stand at a pitch of
+   2.7 um, since each partition's current enters the top's grid through them.
+   M6 straps are 0.544 um wide, the widest that M6 allows, and one pair lies
+   over the corner island, which halves the resistance of its 240 um feed from
+   the spine.
+
+Clock balance
+   The trunk and the H-tree are placed SLVT buffers on M6 and M7 wires of the
+   narrowest wide width, as in the partition's tree. The top's own registers
+   are balanced to the partitions' clock pins at the slow corner, 25 ps later
+   than the partition's timing views alone ask, because those views give about
+   25 ps less clock latency inside the partition than flat timing over both
+   levels finds.
+
 Strip revision
 ~~~~~~~~~~~~~~
 
@@ -788,7 +823,10 @@ Levels and limits
 
 Both levels are timed in the functional and shift modes. The clock
 insertion delay, the skew, the utilization, the Vt mix and flat timing across
-the hierarchy are measured by scripts of the project.
+the hierarchy are measured by scripts of the project. Scripts of the project
+also shift a pattern through every scan chain of the final netlists, and run a
+short four-state simulation of the final netlists in which no control output
+may be unknown once reset has acted.
 
 .. list-table:: Timing targets
    :header-rows: 1
