@@ -15,3 +15,20 @@ polc_partition,setup_slack_ns,0.0289
 polc_partition,synth_cells,23827
 polc_partition,timed_endpoints,24592
 polc_partition,wire_length_um,444276
+polc_top,bench_frame_cycles,2151
+polc_top,bench_latency_cycles,115
+polc_top,bench_workload_from_ns,15384
+polc_top,bench_workload_to_ns,32973
+polc_top,cell_area_um2,4842.82
+polc_top,core_area_um2,249831
+polc_top,die_area_um2,250927
+polc_top,excepted_endpoints,72
+polc_top,exceptions,14
+polc_top,hold_slack_ns,0.011465
+polc_top,max_delays_ns,0.909
+polc_top,period_ns,0.909
+polc_top,power_mw,430.414
+polc_top,setup_slack_ns,0.012637
+polc_top,synth_cells,22278
+polc_top,timed_endpoints,27222
+polc_top,wire_length_um,608121
