@@ -10,6 +10,8 @@
 .DEFAULT_GOAL := synth
 THREADS ?= 4
 SIGNOFF ?= signoff
+# Sign-off's results don't depend on its job count, unlike the layout steps'
+SIGNOFF_JOBS ?= $(THREADS)
 
 COMMON_RTL := $(wildcard rtl/common/*.v)
 PARTITION_RTL := $(wildcard rtl/partition/*.v)
@@ -96,7 +98,7 @@ PARTITION_VIEWS := build/pnr/polc_partition/views/polc_partition.lef \
                    $(foreach corner,SS TT FF,build/pnr/polc_partition/views/polc_partition_$(corner).lib)
 
 signoff-partition: build/synth/polc_partition/synth.v build/pnr/polc_partition/6_final.def build/pnr/polc_partition/6_final.gds
-	$(SIGNOFF) run signoff/polc_partition.toml -j $(THREADS) --out build/signoff-partition
+	$(SIGNOFF) run signoff/polc_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff-partition
 
 signoff-top: signoff-partition build/synth/polc_top/synth.v build/pnr/polc_top/6_final.def build/pnr/polc_top/6_final.gds $(PARTITION_VIEWS)
-	$(SIGNOFF) run signoff/polc_top.toml -j $(THREADS) --out build/signoff-top
+	$(SIGNOFF) run signoff/polc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff-top
