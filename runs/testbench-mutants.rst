@@ -1,0 +1,228 @@
+Surviving mutants of the testbench
+==================================
+
+The mutant check (``signoff run CONFIG --only mutants``) was run on the
+testbench of commit 7001a67 at both levels, with the default draw and with
+``--seed 2``. Each survivor was then looked at for the output behaviour that
+it changes at the ports of ``polc_top``, which are all that the testbench
+reads. The partition level runs the same testbench, with the mutated
+``polc_partition`` standing for all four instances, so a partition mutant
+shows only through the top's ports too.
+
+No survivor could be answered with a check that the specification states.
+The testbench is therefore unchanged, and the counts below are the same
+before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - All modules, caught of 30 (bar 26)
+     - Control logic, caught of 20 (bar 14)
+   * - ``polc_partition``
+     - default
+     - 27
+     - 16
+   * - ``polc_partition``
+     - ``--seed 2``
+     - 24 (FAIL)
+     - 16
+   * - ``polc_top``
+     - default
+     - 30
+     - 16
+   * - ``polc_top``
+     - ``--seed 2``
+     - 26
+     - 18
+
+Method
+------
+
+Each survivor was judged in three ways:
+
+- from the RTL and the specification, for the output behaviour it can
+  change and the inputs that would be needed;
+- by a cycle-by-cycle comparison of every top output (``cmd_valid``,
+  ``cmd_type``, ``cmd_data``, ``link_ready``, in every cycle, valid or not)
+  with the unmutated RTL, in all 11 runs of the testbench;
+- by the same comparison in 12 random-traffic runs of a scratch test (60
+  frames each, slope beats spaced 0 to 50 link cycles apart, frames abandoned
+  after 0 to 31 beats and followed by COMMIT, GAIN or WRITE_R, WRITE_D
+  between frames, random output backpressure, sparse and dense matrices).
+  The scratch test is not committed.
+
+The survivors fall into two classes.
+
+A, no output changes. The mutant changes internal state, or a partition's
+own output, but no input that the specification allows makes it show at the
+top's ports. None of these showed any difference in any cycle of the 23
+compared runs.
+
+B, timing only. The mutant sends the same beats with the same values, a few
+cycles earlier or later. The specification bounds the frame period (2,400
+cycles) and the latency (128 cycles) but fixes no exact cycle, and these
+mutants stay inside both bounds, so no rule of the specification separates
+them from the RTL. A check pinned to the RTL's own cycle counts would be
+written from the RTL, which the testbench may not be.
+
+Survivors
+---------
+
+``polc_partition``, default draw:
+
+- 11 (all), ``polc_prediction.v:240``, ``write_lane == 3'd7`` stuck at 1 in
+  ``last_write_q``. Class B. ``ppass_done`` rises at the first of round 7's
+  eight prediction writes and lasts 8 cycles, so the sequencer leaves the
+  prediction pass 7 cycles early. All D reads and captures are done by then,
+  and the next frame needs round 7's predictions only at its last residual
+  beat. Back-to-back frames come 7 to 8 cycles sooner: the workload run gives
+  ``frame_cycles 2143`` instead of 2151, and every check passes.
+- 16 (all), ``polc_prediction.v:271``, reset value of ``fill_1_valid``
+  inverted. Class A. One fill of the prediction buffer with no read behind
+  it lands right after reset, tagged 0. The zeroing after reset writes that
+  address within 8 cycles and clears the entry, long before the first
+  packet is taken (260 cycles).
+- 22 (all), ``polc_lane.v:45``, reset value of ``p_accumulate`` stuck at 1
+  (lane 5). Class A. The prediction sum gathers values until the lane's
+  first enabled edge. Every prediction round restarts the sum with its first
+  command, and the sum is read only at a round's end.
+- 103 (control), ``polc_prediction.v:154``, ``!zeroing`` stuck at 1 in
+  ``write_lane``. Class A. It differs only if a capture comes during the 64
+  cycles of zeroing after a reset, and the first capture needs 128 issues of
+  a prediction pass.
+- 105 (control), ``polc_coef_channel.v:67``, reset value of
+  ``read_valid_q`` inverted (channel 2). Class A. The pre-mux select is
+  loaded during reset, and every read loads it again before its word is used.
+- 106 (control), ``polc_partition_control.v:181``, ``op_valid_2 &&
+  !op_r_2`` stuck at 1 in ``capture``. Class A. A capture also comes at the
+  end of each R pass. It writes round 7's predictions with the lanes'
+  prediction sums, which still hold the values that the last prediction pass
+  wrote there (after a reset, values that the frame's own prediction pass
+  overwrites before any read), and it adds a ``ppass_done`` pulse about 10
+  cycles after ``rpass_done``, while the sequencer is in the final step,
+  which clears the pulses that it has seen.
+- 111 (control), ``polc_lane.v:53``, ``op_r`` stuck at 0 in ``!op_r``
+  (lane 4). Class A. Lane 4's prediction sum also gathers the R pass's
+  products, and the first command of each prediction round restarts it.
+
+``polc_partition``, ``--seed 2``:
+
+- 2 (all), ``polc_prediction.v:43``, ``buffer_valid[entry]`` stuck at 1 in
+  ``fire``. Class A. A POL slope could use an invalid buffer entry whose tag
+  matches. Only a reset or a prediction write makes such an entry, in a
+  prediction pass or the zeroing after reset, and the entry is fetched again
+  within about 10 cycles. No residual beat reaches a partition during a prediction pass or
+  before the 260-cycle zeroing ends.
+- 7 (all), ``polc_clock_gate.v:13``, ``reset`` inverted in ``enable |
+  reset`` (lane 4). Class A. The lane's clock runs free outside reset, and
+  during reset follows the lane enable. Extra edges come only where the
+  lane's accumulate flags are 0. The R sums are cleared at each R pass start
+  and the prediction sum restarts each round, so registers that miss the
+  reset are rewritten before use.
+- 11 (all), ``polc_prediction.v:214``, bit 1 of the fourth stage of the fill
+  priority stuck at 1, in ``fill_offset``. Class A. When the first miss lies
+  at rotated offset 4 or 5, the fill goes to 6 or 7. Once a beat starts, the
+  rotation by the step brings entries 4, 5 and 7 to offset 3 or less, and
+  each is fetched just before the step reaches it.
+- 20 (all), ``polc_partition_control.v:135``, ``op_valid_1`` set instead of
+  cleared on reset and pass start. Class A. One extra operation follows each
+  pass start. It is a prediction operation, which the round's first command
+  overwrites, or an R operation, which the R pass's clear removes, and it
+  never ends a pass.
+- 26 (all), ``polc_prediction.v:206``, ``fill_first[2]`` inverted. Class B.
+  The buffer fills from entry 4 instead of 0, so a beat that arrives while
+  its predictions are still being fetched returns its slopes up to a cycle
+  later. In the ``resets`` and ``rules`` runs the first difference is a beat
+  1 cycle late after an abandoned frame. The testbench waits for the output
+  before it goes on, so later beats shift by the sum of such delays.
+- 28 (all), ``polc_partition_control.v:159``, ``clear_2`` stuck at 0.
+  Class A. The lanes' clock is not opened in the second cycle of the clear.
+  The held clear clears the sums at the next open edge, before any product
+  is added.
+- 90 (control), ``polc_partition_control.v:172``, ``op_valid_2`` stuck at 1
+  in ``lane_enable``. Class A. The lanes' clocks run free.
+- 96 (control), ``polc_partition_control.v:207``, reset value of
+  ``sum_valid`` inverted. Class A. The partition shows ``sum_valid`` in reset
+  and the cycle after. The integrator takes sums only on its own drain tags,
+  and the sum data is 0 then.
+- 107 (control), ``polc_prediction.v:150``, ``capture`` stuck at 0 in
+  ``write_lane``. Class A. ``write_lane`` is 0 at every capture anyway: it is
+  reset to 0 and wraps to 0 after each round's eight writes.
+- 110 (control), ``polc_prediction.v:214``, ``miss_rotated[2]`` inverted in
+  ``fill_found``. Class B. An entry at offset 2 that is the only miss waits
+  until the step moves. As with 26, the first difference is a beat 1 cycle
+  late after an abandoned frame.
+
+``polc_top``, default draw:
+
+- 91 (control), ``polc_sequencer.v:139``, ``state != STATE_ABORT`` stuck at 0
+  in ``abort_wait``. Class B. An abandoned frame's wait ends once the gather
+  has been empty for 7 cycles rather than 7 cycles after the abandonment.
+  The partitions still get at least 7 cycles after the last broadcast, and
+  they latch the R bank at the pass start. The output after an abandoned
+  frame comes 7 or more cycles earlier (7 to 11 in the ``rules`` run).
+- 94 (control), ``polc_integrator.v:180``, constant inverted in
+  ``update_broadcast``. Class A. The final step's commands are also
+  broadcast. They enter the partitions' broadcast queues, which the
+  prediction pass start flushes. The last one arrives a cycle before that
+  start.
+- 99 (control), ``polc_packet_decoder.v:401``, reset stuck off for
+  ``count_cov_dropped``. Class A for the inputs that the specification
+  allows. The register's input is 0 from the second cycle of a reset, and its
+  counter is reset throughout. Only a reset of under 2 cycles would show it,
+  and the minimum is 16.
+- 109 (control), the same mutant as the partition's 20, in
+  ``u_partition_1``. Class A.
+
+``polc_top``, ``--seed 2``:
+
+- 3 (all), ``polc_prediction.v:282``, bit 2 of the select of
+  ``desired_tag[fill_entry]`` stuck, in ``fill_1_tag`` (``u_partition_3``).
+  Class A. An entry that was used earlier in the current beat, and is being
+  fetched for the next beat, is tagged with the current beat. It then misses
+  and is fetched again once the beat ends. It could be used only by the same
+  beat of a new frame within about 10 cycles. An abandoned frame ends only
+  after all its slopes have been broadcast, at least 32 cycles after the
+  beat, and 7 more.
+- 7 (all), ``polc_clock_gate.v:15``, scan enable inverted at one lane's
+  clock gate (``u_partition_2``, lane 2). Class A. The lane's clock runs
+  free.
+- 17 (all), ``polc_sram_256x128.v:11``, chip enable of ``u_d_ram_3`` stuck
+  at 1 (``u_partition_0``). Class A. The macro also reads on idle cycles,
+  and no read tag uses those words.
+- 19 (all), ``polc_partition.v:46``, reset value of ``bcast_valid_q``
+  inverted (``u_partition_1``). Class A. A value enters the partition's
+  broadcast queue in the first cycle after reset. No pass runs, and the
+  first pass start flushes the queue.
+- 98 (control), ``polc_partition_control.v:172``, ``op_valid_1`` inverted in
+  ``lane_enable`` (``u_partition_1``). Class A for the inputs that the top
+  gives a partition. The lanes would miss the product of an issue with no
+  issue in the cycles before and after it. Issues come in runs: four a slope
+  in an R pass, from R words prefetched six deep at one a cycle, and one a
+  cycle through a prediction pass, whose commands are broadcast one a cycle
+  without gaps.
+- 100 (control), ``polc_coef_channel.v:34``, reset value of ``ram_enable``
+  inverted (``u_partition_1``, channel 1). Class A. The channel's macros are
+  read during reset.
+
+What would catch them
+---------------------
+
+Three partition survivors change the partition's own outputs against rules
+of the interface specification's partition port table: ``ppass_done`` as an
+8-cycle pulse (11), a ``ppass_done`` pulse at the end of an R pass (106), and
+``sum_valid`` with no drain after reset (96). A bench on the partition's
+ports, as an ``[[extra_bench]]`` of ``signoff/polc_partition.toml``, could
+check those rules. That bench has not been written. Until then the partition's
+``--seed 2`` draw stays at 24 of 30, below its bar, and its survivors cannot
+be answered with a better test at the top's ports.
+
+After the analysis, on the unchanged testbench: ``make bench THREADS=4``
+passed 11 of 11 runs with ``frame_cycles 2151`` and ``latency_cycles 115``,
+and ``make bench-xcheck`` passed. ``--only lock,design,bench,coverage,mutants``
+passed at both levels with the default draw, with the same survivors as
+above. Coverage: partition 100% of lines (378) and branches (181), top
+99.5% of lines (1,201 of 1,207) and 98.9% of branches (562 of 568). The
+``--seed 2`` probes were not repeated, since nothing that they run changed.
