@@ -9,33 +9,48 @@ reads. The partition level runs the same testbench, with the mutated
 ``polc_partition`` standing for all four instances, so a partition mutant
 shows only through the top's ports too.
 
-No survivor could be answered with a check that the specification states.
-The testbench is therefore unchanged, and the counts below are the same
-before and after.
+No survivor could be answered with a check at the top's ports that the
+specification states. Three partition survivors, however, break rules of
+the interface specification's partition port table. The partition bench
+(``tb/polc_partition_tb.sv``, commit fc5d787) drives ``polc_partition`` on
+its own ports and checks those rules. It has been an extra bench of
+``signoff/polc_partition.toml`` since commit c399da1, at which the
+partition level was run again. The top level was not run again, because its
+configuration and testbench are unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Draw
-     - All modules, caught of 30 (bar 26)
-     - Control logic, caught of 20 (bar 14)
+     - All modules, caught of 30 (bar 26), at 7001a67
+     - All modules at c399da1
+     - Control logic, caught of 20 (bar 14), at 7001a67
+     - Control logic at c399da1
    * - ``polc_partition``
      - default
      - 27
+     - 29
      - 16
+     - 17
    * - ``polc_partition``
      - ``--seed 2``
      - 24 (FAIL)
+     - 24 (FAIL)
      - 16
+     - 17
    * - ``polc_top``
      - default
      - 30
+     - not run
      - 16
+     - not run
    * - ``polc_top``
      - ``--seed 2``
      - 26
+     - not run
      - 18
+     - not run
 
 Method
 ------
@@ -79,6 +94,8 @@ Survivors
   and the next frame needs round 7's predictions only at its last residual
   beat. Back-to-back frames come 7 to 8 cycles sooner: the workload run gives
   ``frame_cycles 2143`` instead of 2151, and every check passes.
+  Caught at c399da1 by the partition bench, ``+test=frames``:
+  ``ppass_done high for more than one cycle``.
 - 16 (all), ``polc_prediction.v:271``, reset value of ``fill_1_valid``
   inverted. Class A. One fill of the prediction buffer with no read behind
   it lands right after reset, tagged 0. The zeroing after reset writes that
@@ -88,6 +105,11 @@ Survivors
   (lane 5). Class A. The prediction sum gathers values until the lane's
   first enabled edge. Every prediction round restarts the sum with its first
   command, and the sum is read only at a round's end.
+  Caught at c399da1 by the partition bench, ``+test=frames +seed=2
+  +gaps=3``: lane 5's POL slopes are wrong after the first prediction pass.
+  It shows only with gaps between the commands of a prediction pass, which
+  the port table allows and the top never makes. Seeds 2 and 4 pass
+  without gaps, and seeds 1, 3 and 5 fail with them.
 - 103 (control), ``polc_prediction.v:154``, ``!zeroing`` stuck at 1 in
   ``write_lane``. Class A. It differs only if a capture comes during the 64
   cycles of zeroing after a reset, and the first capture needs 128 issues of
@@ -103,6 +125,8 @@ Survivors
   overwrites before any read), and it adds a ``ppass_done`` pulse about 10
   cycles after ``rpass_done``, while the sequencer is in the final step,
   which clears the pulses that it has seen.
+  Caught at c399da1 by the partition bench, ``+test=frames``:
+  ``ppass_done`` outside a prediction pass.
 - 111 (control), ``polc_lane.v:53``, ``op_r`` stuck at 0 in ``!op_r``
   (lane 4). Class A. Lane 4's prediction sum also gathers the R pass's
   products, and the first command of each prediction round restarts it.
@@ -147,6 +171,8 @@ Survivors
   ``sum_valid`` inverted. Class A. The partition shows ``sum_valid`` in reset
   and the cycle after. The integrator takes sums only on its own drain tags,
   and the sum data is 0 then.
+  Caught at c399da1 by the partition bench, ``+test=frames``: ``sum_valid``
+  with no drain pending, in the first cycle after the reset is released.
 - 107 (control), ``polc_prediction.v:150``, ``capture`` stuck at 0 in
   ``write_lane``. Class A. ``write_lane`` is 0 at every capture anyway: it is
   reset to 0 and wraps to 0 after each round's eight writes.
@@ -210,19 +236,74 @@ Survivors
 What would catch them
 ---------------------
 
-Three partition survivors change the partition's own outputs against rules
-of the interface specification's partition port table: ``ppass_done`` as an
-8-cycle pulse (11), a ``ppass_done`` pulse at the end of an R pass (106), and
-``sum_valid`` with no drain after reset (96). A bench on the partition's
-ports, as an ``[[extra_bench]]`` of ``signoff/polc_partition.toml``, could
-check those rules. That bench has not been written. Until then the partition's
-``--seed 2`` draw stays at 24 of 30, below its bar, and its survivors cannot
-be answered with a better test at the top's ports.
+The partition bench answers the three survivors that break rules of the
+partition port table: ``ppass_done`` as an 8-cycle pulse (default 11), a
+``ppass_done`` pulse at the end of an R pass (default 106) and ``sum_valid``
+with no drain after reset (``--seed 2`` 96). It also catches default 22,
+which needs gaps in a prediction pass.
 
-After the analysis, on the unchanged testbench: ``make bench THREADS=4``
-passed 11 of 11 runs with ``frame_cycles 2151`` and ``latency_cycles 115``,
-and ``make bench-xcheck`` passed. ``--only lock,design,bench,coverage,mutants``
-passed at both levels with the default draw, with the same survivors as
-above. Coverage: partition 100% of lines (378) and branches (181), top
-99.5% of lines (1,201 of 1,207) and 98.9% of branches (562 of 568). The
-``--seed 2`` probes were not repeated, since nothing that they run changed.
+.. list-table:: Runs of the partition bench
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+   * - ``+test=frames``
+     - Reset, all of D and both R banks, then three frames: R pass with
+       shadow-bank and D writes after the partition's own beats, drain,
+       prediction pass with the second drain in its first round, and two
+       more drains at the end
+   * - ``+test=frames +seed=2 +gaps=3``
+     - The same, with up to 3 idle cycles between slopes, commands, drains
+       and matrix words
+   * - ``+test=resets +seed=3``
+     - An R pass cut short and restarted, a reset in an R pass and one in a
+       prediction pass, each followed by a residual beat 80 cycles after the
+       release
+
+The bench checks, at every edge, the rules of the port table: both pass
+pulses last one cycle, ``rpass_done`` comes only after the 256th slope of
+an R pass and ``ppass_done`` only after the 1,024th command of a prediction
+pass, once each. Each ``sum_valid`` answers a drain cycle, pairs 0 to 15 in
+turn. ``pol_valid`` comes only as the eight slopes of a residual beat on
+consecutive cycles. No control output is unknown after reset, or high
+during a reset once it has acted. It computes the POL slopes, the R sums and the predictions from the
+section Arithmetic, and expects zero predictions after a reset.
+
+The ``--seed 2`` draw of the whole partition stays below its bar, at 24 of
+30. Mutants 26 and 110 of that draw return a beat's POL slopes a cycle
+later, and the port table gives no latency for the return. For the others
+(2, 7, 11, 20, 28, 90 and 107) no rule of the port table was found that
+they break, and no run of the bench shows them. In a scratch copy that was
+not committed, mutants 20 and 28 were also run with slope 0 broadcast in the
+cycle after ``ctl_rpass_start``, and neither showed.
+
+These runs were made at commit c399da1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/polc_partition.toml -j 4 --only
+       bench,mutants``
+     - bench 14 of 14 runs; mutants 29 of 30 and 17 of 20, PASS
+   * - The same with ``--seed 2``
+     - bench 14 of 14 runs; mutants 24 of 30 (FAIL) and 17 of 20
+   * - ``signoff run signoff/polc_partition.toml -j 4 --only
+       lock,design,bench,coverage``
+     - PASS; coverage 100% of lines and branches
+   * - ``make bench THREADS=4``
+     - 11 of 11 runs, ``frame_cycles 2151``, ``latency_cycles 115``
+   * - ``make bench-partition THREADS=4``
+     - 3 of 3 runs
+
+At 7001a67, before the partition bench, ``make bench-xcheck`` passed and
+``--only lock,design,bench,coverage,mutants`` passed at both levels with the
+default draw. Coverage was then 100% of the partition's lines (378) and
+branches (181), and 99.5% of the top's lines (1,201 of 1,207) and 98.9% of
+its branches (562 of 568).
+
+The partition bench's ``+test=frames`` and ``+test=resets +seed=3`` runs
+also pass in the four-state simulator. The gate-level runs (``--only
+gatesim``) were not made, because no synthesized netlist of the partition was
+at hand. The top level's mutant check was not run again.

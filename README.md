@@ -49,7 +49,7 @@ that made it.
 | Channels between partitions and spine | at most 12 um | 10.8 um, 10.368 um between north and south | top floorplan |
 | Routing layers | partition M1 to M5, top M1 to M7 | held | sign-off routing checks of both levels |
 | Testbench coverage | 90% of lines and branches | top 99.5% and 98.9%, partition 100% | `signoff --only coverage`, RTL at b15f427, testbench at 464376a |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 30 and 16, partition 27 and 16 | `signoff --only mutants`, RTL at b15f427, testbench at 464376a |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 30 and 16, partition 29 and 17 | `signoff --only mutants`, RTL at b15f427; top with the testbench at 464376a, partition with the partition bench added at c399da1 |
 | Scan chains | one per clock domain at least | partition 4, top 8 (one on `clk_link`) | `make scan-check-partition`, `make scan-check-top` |
 
 | Level | Cells at synthesis | Cells after routing | Scan chains |
@@ -66,7 +66,8 @@ Closed:
   (`model/`, `tests/cases/`).
 - Full-size RTL of both levels, with every SRAM, clock gate and synchronizer
   behind a wrapper (`rtl/`), frozen at b15f427.
-- Self-checking testbench with eleven runs, all passing on the RTL (`tb/`).
+- Self-checking testbench with eleven runs, and a partition bench with three
+  runs on the partition's own ports, all passing on the RTL (`tb/`).
 - Constraints of both levels in the functional and shift modes
   (`constraints/`).
 - Both levels from netlist to GDS with scan chains, flow-built clock trunks,
@@ -97,6 +98,7 @@ Open:
 
 Weaknesses found by probes and left as they are: a second draw of mutants
 (`--seed 2`) catches only 24 of 30 in the partition, below the bar of 26,
+also with the partition bench at c399da1,
 with survivors that change only the timing of buffer fills or no output at
 all. Counter wrap at 2^16 and covariance wrap at 2^64 are not exercised.
 
@@ -120,6 +122,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make ci` | Testbench, coverage and mutants at both levels, synthesis, the partition's flow through global placement, equivalence of the placed netlist, early sign-off of both levels and the floorplan check |
 | `make model-check` | Reference model self-test and the generated test vectors |
 | `make bench`, `make bench-xcheck` | The testbench's runs on the RTL, and the four-state reset check |
+| `make bench-partition` | The partition bench's runs on the partition's RTL |
 | `make synth` | Synthesis of both levels |
 | `make finish-partition`, `make finish-top` | Each level from its netlist to GDS |
 | `make views-partition` | The partition's LEF and its Liberty at SS, TT and FF |
