@@ -269,6 +269,40 @@ consecutive cycles. No control output is unknown after reset, or high
 during a reset once it has acted. It computes the POL slopes, the R sums and the predictions from the
 section Arithmetic, and expects zero predictions after a reset.
 
+Each check was also seen to fail once on a change made by hand to a scratch
+copy of the RTL, which was not committed. The partition bench's three runs
+were made on each copy in the bench simulator, and the unknown-output check
+in the four-state simulator with ``+test=resets +seed=3``.
+
+.. list-table:: Checks seen failing on scratch changes
+   :header-rows: 1
+
+   * - Change
+     - First error
+     - Runs that failed
+   * - No zeroing of the predictions after reset
+     - ``POL slope 0 of beat: got 7fff, expected e318``
+     - ``resets``
+   * - No saturation of the POL slope
+     - ``POL slope 0 of beat: got 0b59, expected 7fff``
+     - all three
+   * - Prediction taken as bits 38 to 11 of its sum
+     - ``POL slope 2 of beat: got bbbc, expected deb8``
+     - all three
+   * - ``rpass_done`` also at the end of each prediction round
+     - ``rpass_done with 256 slopes of the R pass taken, outside an R pass``
+     - all three
+   * - ``pol_valid`` dropped at a beat's fifth slope
+     - ``pol_valid fell after 4 of a beat's 8 POL slopes``
+     - all three
+   * - The two sums of a pair swapped
+     - ``sum pair 0: got 000025624a_000801b4ef, expected
+       000801b4ef_000025624a``
+     - all three
+   * - ``sum_valid`` unknown in reset
+     - ``control output unknown: pol_valid 0 sum_valid x``
+     - ``resets``, four-state
+
 The ``--seed 2`` draw of the whole partition stays below its bar, at 24 of
 30. Mutants 26 and 110 of that draw return a beat's POL slopes a cycle
 later, and the port table gives no latency for the return. For the others
