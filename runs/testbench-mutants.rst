@@ -266,8 +266,9 @@ an R pass and ``ppass_done`` only after the 1,024th command of a prediction
 pass, once each. Each ``sum_valid`` answers a drain cycle, pairs 0 to 15 in
 turn. ``pol_valid`` comes only as the eight slopes of a residual beat on
 consecutive cycles. No control output is unknown after reset, or high
-during a reset once it has acted. It computes the POL slopes, the R sums and the predictions from the
-section Arithmetic, and expects zero predictions after a reset.
+during a reset once it has acted. The bench computes the POL slopes, the R
+sums and the predictions as the section Arithmetic defines them, and
+expects zero predictions from 80 cycles after a reset.
 
 Each check was also seen to fail once on a change made by hand to a scratch
 copy of the RTL, which was not committed. The partition bench's three runs
