@@ -81,7 +81,16 @@ the table cover each run that decided something.
      - +11.5 ps
      - 0 (26 edges over the adjusted capacity, with free tracks)
      - 0
-     - 250,930 die, 4,843 of cells
+     - 250,927 die, 4,843 of cells
+   * - Whole sign-off run with its record, SIGNOFF PASS (7001a67, layout of add0a3c)
+     - top
+     - sign-off
+     - +12.6 ps
+     - 0
+     - +11.5 ps
+     - 0
+     - 0
+     - 250,927 die, 4,843 of cells
    * - First route to GDS (6c4511b)
      - top
      - GDS
@@ -103,3 +112,5 @@ Records
   partition.
 - top-signoff-1.rst: the first whole sign-off run of the top, and the flat
   timing across the hierarchy on it.
+- testbench-mutants.rst: the surviving mutants of both levels in the default
+  draw and a second draw, and why the top's ports can't show them.
