@@ -91,6 +91,15 @@ the table cover each run that decided something.
      - 0
      - 0
      - 250,927 die, 4,843 of cells
+   * - make signoff on a clean checkout of 04f5fa9, SIGNOFF PASS at both levels
+     - partition and top
+     - sign-off and own checks
+     - +28.9 ps and +12.6 ps
+     - 0
+     - +10.0 ps and +11.5 ps
+     - 0
+     - 0
+     - 21,534 placed in the partition, 250,927 die
    * - First route to GDS (6c4511b)
      - top
      - GDS
@@ -114,3 +123,5 @@ Records
   timing across the hierarchy on it.
 - testbench-mutants.rst: the surviving mutants of both levels in the default
   draw and a second draw, and why the top's ports can't show them.
+- clean-signoff-1.rst: make signoff on a clean checkout, both levels and
+  the project's own checks.

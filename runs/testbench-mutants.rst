@@ -12,9 +12,9 @@ shows only through the top's ports too.
 No survivor could be answered with a check at the top's ports that the
 specification states. Three partition survivors, however, break rules of
 the interface specification's partition port table. The partition bench
-(``tb/polc_partition_tb.sv``, commit fc5d787) drives ``polc_partition`` on
+(``tb/polc_partition_tb.sv``, commit c7a20b6) drives ``polc_partition`` on
 its own ports and checks those rules. It has been an extra bench of
-``signoff/polc_partition.toml`` since commit c399da1, at which the
+``signoff/polc_partition.toml`` since commit 394eec3, at which the
 partition level was run again. The top level was not run again, because its
 configuration and testbench are unchanged.
 
@@ -24,9 +24,9 @@ configuration and testbench are unchanged.
    * - Level
      - Draw
      - All modules, caught of 30 (bar 26), at 7001a67
-     - All modules at c399da1
+     - All modules at 394eec3
      - Control logic, caught of 20 (bar 14), at 7001a67
-     - Control logic at c399da1
+     - Control logic at 394eec3
    * - ``polc_partition``
      - default
      - 27
@@ -94,7 +94,7 @@ Survivors
   and the next frame needs round 7's predictions only at its last residual
   beat. Back-to-back frames come 7 to 8 cycles sooner: the workload run gives
   ``frame_cycles 2143`` instead of 2151, and every check passes.
-  Caught at c399da1 by the partition bench, ``+test=frames``:
+  Caught at 394eec3 by the partition bench, ``+test=frames``:
   ``ppass_done high for more than one cycle``.
 - 16 (all), ``polc_prediction.v:271``, reset value of ``fill_1_valid``
   inverted. Class A. One fill of the prediction buffer with no read behind
@@ -105,7 +105,7 @@ Survivors
   (lane 5). Class A. The prediction sum gathers values until the lane's
   first enabled edge. Every prediction round restarts the sum with its first
   command, and the sum is read only at a round's end.
-  Caught at c399da1 by the partition bench, ``+test=frames +seed=2
+  Caught at 394eec3 by the partition bench, ``+test=frames +seed=2
   +gaps=3``: lane 5's POL slopes are wrong after the first prediction pass.
   It shows only with gaps between the commands of a prediction pass, which
   the port table allows and the top never makes. Seeds 2 and 4 pass
@@ -125,7 +125,7 @@ Survivors
   overwrites before any read), and it adds a ``ppass_done`` pulse about 10
   cycles after ``rpass_done``, while the sequencer is in the final step,
   which clears the pulses that it has seen.
-  Caught at c399da1 by the partition bench, ``+test=frames``:
+  Caught at 394eec3 by the partition bench, ``+test=frames``:
   ``ppass_done`` outside a prediction pass.
 - 111 (control), ``polc_lane.v:53``, ``op_r`` stuck at 0 in ``!op_r``
   (lane 4). Class A. Lane 4's prediction sum also gathers the R pass's
@@ -171,7 +171,7 @@ Survivors
   ``sum_valid`` inverted. Class A. The partition shows ``sum_valid`` in reset
   and the cycle after. The integrator takes sums only on its own drain tags,
   and the sum data is 0 then.
-  Caught at c399da1 by the partition bench, ``+test=frames``: ``sum_valid``
+  Caught at 394eec3 by the partition bench, ``+test=frames``: ``sum_valid``
   with no drain pending, in the first cycle after the reset is released.
 - 107 (control), ``polc_prediction.v:150``, ``capture`` stuck at 0 in
   ``write_lane``. Class A. ``write_lane`` is 0 at every capture anyway: it is
@@ -312,7 +312,7 @@ they break, and no run of the bench shows them. In a scratch copy that was
 not committed, mutants 20 and 28 were also run with slope 0 broadcast in the
 cycle after ``ctl_rpass_start``, and neither showed.
 
-These runs were made at commit c399da1:
+These runs were made at commit 394eec3:
 
 .. list-table::
    :header-rows: 1

@@ -12,49 +12,60 @@ partition, `polc_partition`, with 61 SRAMs in all.
 
 <img src="doc/images/polc_top_routed.png" alt="Routed top level" width="480">
 
-The block is **not yet signed off**. The partition, `polc_partition`, is
-signed off: its whole run of the sign-off command at commit 8a74f07 ended
-`SIGNOFF PASS polc_partition: 28 passed`. The top's final whole run, on the
-layout of commit add0a3c, passed every check; it ended FAIL only on pending
-rows that no longer matched a failure, and on its missing record of main
-figures. A run with `--record` is the last step to the top's sign-off. The
-project's own checks (flat timing, clock insertion and skew, Vt mix,
-utilization) pass on these layouts.
+The block is **signed off** at both levels. `make signoff` on a clean
+checkout of commit 04f5fa9 rebuilt both levels to GDS, ran the sign-off
+command on each and then the project's own checks, and every one passed:
+
+```
+SIGNOFF PASS polc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+SIGNOFF PASS polc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
+The partition's configuration has since gained a bench on the partition's
+own ports, and its whole run on the same layout at commit a6ca0e6 again ended
+`SIGNOFF PASS polc_partition: 28 passed`. The run record is
+runs/clean-signoff-1.rst. The strip revision is not yet built.
 
 ## Results
 
 The RTL is frozen at commit b15f427 (see below). Each figure names the run
-that made it.
+that made it. "Clean run" is `make signoff` on the clean checkout of 04f5fa9,
+whose layouts are byte-identical (DEF) to those of the partition's run at
+8a74f07 and the top's at add0a3c.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Frame period, 8 lanes | at most 2,400 cycles | 2,151 cycles | testbench `+test=workload`, RTL at b15f427 |
-| Latency, last slope beat to last command beat | at most 128 cycles | 115 cycles | testbench `+test=latency`, RTL at b15f427 |
-| Partition setup, func, SS | slack at least 0 | +28.9 ps | whole sign-off run of the partition at 8a74f07, SIGNOFF PASS |
-| Partition hold, func, FF | slack at least 0 | +10.0 ps | same run |
-| Partition static IR drop | at most 1.5% | 0.78% | same run |
-| Partition DRC, LVS, routing | no error beyond a stock block's | pass | same run |
-| Partition utilization | 46% | 45.6% | same run |
-| Partition clock, mean arrival and skew | within the top's 595 ps and 100 ps | 286.5 ps and 52 ps at SS | same run |
-| Top setup, func, SS | slack at least 0 | +12.6 ps | final whole sign-off run of the top, layout of add0a3c |
-| Top hold, func, FF | slack at least 0 | +11.5 ps | same run |
-| Top static IR drop | at most 1.5% | 1.41% | same run |
-| Top DRC, LVS | no error beyond a stock block's, no open | pass | same run |
-| Flat setup across the hierarchy, func, SS | slack at least 0 | +12.2 ps | `make own-checks` on the partition's run of 8a74f07 and the top's run of add0a3c |
-| Flat hold across the hierarchy, func | slack at least 0 | +25.4 ps at SS, +10.0 ps at FF | same |
-| clk_core insertion delay, whole hierarchy, SRAM clock pins included | at most 595 ps | 582.9 ps at SS, 440.8 ps at FF | same |
-| clk_core skew, whole hierarchy | at most 100 ps | 91.9 ps at SS, 83.0 ps at FF | same |
-| SLVT share of cells | at most 35% | 11.9% of the block (top 15.0%, partition 11.1%) | same |
+| Frame period, 8 lanes | at most 2,400 cycles | 2,151 cycles, on the RTL and on both levels' final netlists | testbench `+test=workload`; on the netlists, sign-off's gate-level runs in the clean run |
+| Latency, last slope beat to last command beat | at most 128 cycles | 115 cycles, on the RTL and on both levels' final netlists | testbench `+test=latency`, as above |
+| Partition setup, func, SS | slack at least 0 | +28.9 ps | clean run, SIGNOFF PASS |
+| Partition hold, func, FF | slack at least 0 | +10.0 ps | clean run |
+| Partition static IR drop | at most 1.5% | 0.78% | clean run |
+| Partition DRC, LVS, routing | no error beyond a stock block's | pass | clean run |
+| Partition utilization | 46% | 45.58% | clean run, and `make utilization` in it |
+| Partition clock, mean arrival and skew | within the top's 595 ps and 100 ps | 286.5 ps and 52 ps at SS | clean run |
+| Top setup, func, SS | slack at least 0 | +12.6 ps | clean run, SIGNOFF PASS |
+| Top hold, func, FF | slack at least 0 | +11.5 ps | clean run |
+| Top static IR drop | at most 1.5% | 1.41% | clean run |
+| Top DRC, LVS | no error beyond a stock block's, no open | pass | clean run |
+| Flat setup across the hierarchy, func, SS | slack at least 0 | +12.2 ps | own checks in the clean run |
+| Flat hold across the hierarchy, func | slack at least 0 | +25.4 ps at SS, +10.0 ps at FF | own checks in the clean run |
+| Flat timing in shift mode | slack at least 0 | setup +469.6 ps at SS, hold +10.0 ps at FF | own checks in the clean run |
+| clk_core insertion delay, whole hierarchy, SRAM clock pins included | at most 595 ps | 582.9 ps at SS, 440.8 ps at FF | own checks in the clean run |
+| clk_core skew, whole hierarchy | at most 100 ps | 91.9 ps at SS, 83.0 ps at FF | own checks in the clean run |
+| SLVT share of cells | at most 35% | 11.9% of the block (top 15.0%, partition 11.1%) | own checks in the clean run |
+| No control output unknown after reset, four-state | none | pass on both levels' final netlists | `make reset-check` in the clean run |
+| Scan shift through every chain | every chain | partition 4 of 4, top 8 of 8 | `make scan-check-partition`, `make scan-check-top` in the clean run |
 | Outline, width over height | 1.4 | 592.704 by 423.36 um, 1.400 | top floorplan |
+| Die area | at most 250,928 um2 (goal) | 250,927 um2 | clean run |
 | Channels between partitions and spine | at most 12 um | 10.8 um, 10.368 um between north and south | top floorplan |
 | Routing layers | partition M1 to M5, top M1 to M7 | held | sign-off routing checks of both levels |
-| Testbench coverage | 90% of lines and branches | top 99.5% and 98.9%, partition 100% | `signoff --only coverage`, RTL at b15f427, testbench at 464376a |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 30 and 16, partition 29 and 17 | `signoff --only mutants`, RTL at b15f427; top with the testbench at 464376a, partition with the partition bench added at c399da1 |
+| Testbench coverage | 90% of lines and branches | top 99.5% and 98.9%, partition 100% | clean run |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 30 and 16; partition 27 and 16 by the main bench, 29 and 17 with the partition bench | clean run; the partition's whole run at a6ca0e6 |
 | Scan chains | one per clock domain at least | partition 4, top 8 (one on `clk_link`) | `make scan-check-partition`, `make scan-check-top` |
 
 | Level | Cells at synthesis | Cells after routing | Scan chains |
 |---|---|---|---|
-| `polc_partition` | 23,805 | 30,041 | 4 of 1,311 or 1,312 flops |
+| `polc_partition` | 23,827 | 30,041 | 4 of 1,311 or 1,312 flops |
 | `polc_top` | 22,278 | 32,580 | 144 on `clk_link`, 3 of about 1,818, 4 of about 5,246 through the partitions |
 
 ## Closed and open
@@ -72,35 +83,34 @@ Closed:
   (`constraints/`).
 - Both levels from netlist to GDS with scan chains, flow-built clock trunks,
   routing and the partition's views (`flow/`).
-- Sign-off of the partition: `SIGNOFF PASS` at commit 8a74f07, with its main
-  figures recorded in `runs/signoff.csv`.
-- The top's final whole run on add0a3c: timing, IR drop, DRC, LVS, clocks,
-  equivalence and gate-level simulation pass.
-- Continuous integration: `make ci` passed 9 of 9 steps in 1,100 s on a clean
-  clone of commit 1b5691f.
-- Scan shift simulation through every chain of both levels (`tests/scan/`).
+- Sign-off of both levels from a clean checkout (`make signoff` at 04f5fa9),
+  with the main figures of each level recorded in `runs/signoff.csv`.
 - The project's own checks of flat timing, clock insertion and skew, SLVT
-  share and partition utilization (`checks/`).
+  share, partition utilization, scan shift and the four-state reset check on
+  both levels' final netlists (`checks/`, `tests/scan/`, `tests/reset/`).
+- Continuous integration: `make ci` passed 9 of 9 steps in 1,221 s on a clean
+  clone of commit cb8b59f.
 
 Open:
 
-- The top's record of its main figures (`runs/signoff.csv`), which a whole
-  run with `--record` writes, and then a whole run that prints `SIGNOFF
-  PASS` for the top.
+- The strip revision (second floorplan revision) is not yet built or signed
+  off.
 - The clock insertion delay across the hierarchy is 12 ps under its limit at
   SS, and the skew 8 ps. The top's registers are balanced 25 ps later than the
   partition's views ask, because those views under-state the partition's
   clock latency against flat timing.
 - About 3,440 of the top's cells are hold buffers, mostly on scan paths,
   from the hold margins of the repair steps. Smaller margins were not tried.
-- `make signoff` has not yet been run from a clean checkout, and the strip
-  revision has not been started.
+- Surviving mutants: 27 in all over both levels and two draws, each judged in
+  runs/testbench-mutants.rst. The partition bench catches four of them. The
+  rest change no output at the top's ports, or only the cycle in which an
+  output comes, which the specification does not fix.
 
 Weaknesses found by probes and left as they are: a second draw of mutants
 (`--seed 2`) catches only 24 of 30 in the partition, below the bar of 26,
-also with the partition bench at c399da1,
-with survivors that change only the timing of buffer fills or no output at
-all. Counter wrap at 2^16 and covariance wrap at 2^64 are not exercised.
+also with the partition bench at 394eec3, with survivors that change only
+the timing of buffer fills or no output at all. Counter wrap at 2^16 and
+covariance wrap at 2^64 are not exercised.
 
 ## RTL freeze
 
@@ -126,8 +136,8 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make synth` | Synthesis of both levels |
 | `make finish-partition`, `make finish-top` | Each level from its netlist to GDS |
 | `make views-partition` | The partition's LEF and its Liberty at SS, TT and FF |
-| `make signoff` | Every level to GDS, the sign-off command on each, then the project's own checks |
-| `make own-checks` | Flat timing, clock insertion and skew, SLVT share and partition utilization |
+| `make signoff` | Every level to GDS, the sign-off command on each, then the project's own checks (`SIGNOFF_JOBS` sets the sign-off command's job count, `THREADS` the layout steps', whose results here were all made at 4) |
+| `make own-checks` | Flat timing, clock insertion and skew, SLVT share, partition utilization, scan shift of both levels and the four-state reset check on the final netlists |
 | `make scan-check-partition`, `make scan-check-top` | Scan shift simulation through every chain |
 
 `build/` holds every generated file and is never committed.
