@@ -88,8 +88,8 @@ Closed:
 - The project's own checks of flat timing, clock insertion and skew, SLVT
   share, partition utilization, scan shift and the four-state reset check on
   both levels' final netlists (`checks/`, `tests/scan/`, `tests/reset/`).
-- Continuous integration: `make ci` passed 9 of 9 steps in 1,221 s on a clean
-  clone of commit cb8b59f.
+- Continuous integration: `make ci` passed 9 of 9 steps in 1,216 s on a clean
+  clone of commit 38737b5 with an empty home folder.
 
 Open:
 
