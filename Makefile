@@ -16,8 +16,8 @@ PARTITION_RTL := $(wildcard rtl/partition/*.v)
 TOP_RTL := $(wildcard rtl/top/*.v)
 
 # Layout results that the flow provides
-PARTITION_PLACED_DEF ?= build/pnr/polc_partition/2_place.def
-PARTITION_PLACED_NETLIST ?= build/pnr/polc_partition/2_place.v
+PARTITION_PLACED_DEF ?= $(PARTITION_PNR)/2_place.def
+PARTITION_PLACED_NETLIST ?= $(PARTITION_PNR)/2_place.v
 
 .PHONY: synth synth-partition synth-top eq-partition early early-partition early-top \
         ci-bench ci-bench-partition ci-bench-top ci signoff signoff-partition signoff-top
@@ -92,11 +92,13 @@ ci:
 signoff: signoff-partition signoff-top
 	$(MAKE) --no-print-directory own-checks
 
-PARTITION_VIEWS := build/pnr/polc_partition/views/polc_partition.lef \
-                   $(foreach corner,SS TT FF,build/pnr/polc_partition/views/polc_partition_$(corner).lib)
+# Each revision has its own configurations, such as signoff/polc_partition_strip.toml.
+PARTITION_VIEWS := $(PARTITION_PNR)/views/polc_partition.lef \
+                   $(foreach corner,SS TT FF,$(PARTITION_PNR)/views/polc_partition_$(corner).lib)
+REVISION_CONFIG := $(subst -,_,$(REVISION_SUFFIX))
 
-signoff-partition: build/synth/polc_partition/synth.v build/pnr/polc_partition/6_final.def build/pnr/polc_partition/6_final.gds
-	$(SIGNOFF) run signoff/polc_partition.toml -j $(THREADS) --out build/signoff-partition
+signoff-partition: build/synth/polc_partition/synth.v $(PARTITION_PNR)/6_final.def $(PARTITION_PNR)/6_final.gds
+	$(SIGNOFF) run signoff/polc_partition$(REVISION_CONFIG).toml -j $(THREADS) --out $(PARTITION_SIGNOFF_OUT)
 
-signoff-top: signoff-partition build/synth/polc_top/synth.v build/pnr/polc_top/6_final.def build/pnr/polc_top/6_final.gds $(PARTITION_VIEWS)
-	$(SIGNOFF) run signoff/polc_top.toml -j $(THREADS) --out build/signoff-top
+signoff-top: signoff-partition build/synth/polc_top/synth.v $(TOP_PNR)/6_final.def $(TOP_PNR)/6_final.gds $(PARTITION_VIEWS)
+	$(SIGNOFF) run signoff/polc_top$(REVISION_CONFIG).toml -j $(THREADS) --out $(TOP_SIGNOFF_OUT)

@@ -1,9 +1,9 @@
 # Own sign-off checks
 
 # Sign-off runs of both levels
-PARTITION_SIGNOFF_OUT ?= build/signoff-partition
-TOP_SIGNOFF_OUT ?= build/signoff-top
-CHECKS_DIR ?= build/checks
+PARTITION_SIGNOFF_OUT ?= build/signoff-partition$(REVISION_SUFFIX)
+TOP_SIGNOFF_OUT ?= build/signoff-top$(REVISION_SUFFIX)
+CHECKS_DIR ?= build/checks$(REVISION_SUFFIX)
 CHECKS_THREADS ?= 2
 CHECKS_TIMEOUT ?= 1800
 

@@ -1,13 +1,28 @@
 # Layout flow
 
+# Floorplan revision
+# The base builds into build/pnr. Another revision builds into a folder of its own below it, and its settings in
+# flow/LEVEL/REVISION.tcl override the base's, for example make finish-partition REVISION=strip.
+REVISION ?= base
+BASE_PNR := build/pnr
+ifeq ($(REVISION),base)
+PNR_DIR := $(BASE_PNR)
+REVISION_SUFFIX :=
+else
+PNR_DIR := $(BASE_PNR)/$(REVISION)
+REVISION_SUFFIX := -$(REVISION)
+PARTITION_REVISION_SETTINGS := flow/partition/$(REVISION).tcl
+TOP_REVISION_SETTINGS := flow/top/$(REVISION).tcl
+endif
+
 PARTITION_NETLIST ?= build/synth/polc_partition/synth.v
 TOP_NETLIST ?= build/synth/polc_top/synth.v
-PARTITION_PNR := build/pnr/polc_partition
-TOP_PNR := build/pnr/polc_top
+PARTITION_PNR := $(PNR_DIR)/polc_partition
+TOP_PNR := $(PNR_DIR)/polc_top
 
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl
-PARTITION_SETTINGS := flow/partition/settings.tcl constraints/polc_partition.func.sdc
-TOP_SETTINGS := flow/top/settings.tcl constraints/polc_top.func.sdc
+PARTITION_SETTINGS := flow/partition/settings.tcl $(PARTITION_REVISION_SETTINGS) constraints/polc_partition.func.sdc
+TOP_SETTINGS := flow/top/settings.tcl $(TOP_REVISION_SETTINGS) constraints/polc_top.func.sdc
 
 .PHONY: floorplan-check floorplan-check-partition floorplan-check-top pictures
 
@@ -16,7 +31,7 @@ TOP_SETTINGS := flow/top/settings.tcl constraints/polc_top.func.sdc
 define run_step
 	@mkdir -p $(dir $(2))
 	@echo "== $(1), log in $(2)"
-	@env THREADS=$(THREADS) $(3) $(PNR) -exit $(1) > $(2) 2>&1; status=$$?; \
+	@env THREADS=$(THREADS) REVISION=$(REVISION) $(3) $(PNR) -exit $(1) > $(2) 2>&1; status=$$?; \
 	grep -E '^(floorplan|place|check|check_floorplan|worst slack|tns|Design area):? ' $(2); \
 	if [ $$status -ne 0 ]; then tail -n 20 $(2); echo "== $(1) failed"; fi; \
 	exit $$status

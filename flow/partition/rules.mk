@@ -12,7 +12,7 @@ PARTITION_CORNERS := SS TT FF
 define partition_step
 	@mkdir -p $(dir $(2))
 	@echo "== $(1), log in $(2)"
-	@env THREADS=$(THREADS) $(3) $(PNR) -exit $(1) > $(2) 2>&1; status=$$?; \
+	@env THREADS=$(THREADS) REVISION=$(REVISION) $(3) $(PNR) -exit $(1) > $(2) 2>&1; status=$$?; \
 	grep -E '^([a-z_]+: |Design area)' $(2); \
 	if [ $$status -ne 0 ]; then tail -n 20 $(2); echo "== $(1) failed"; fi; \
 	exit $$status
@@ -31,7 +31,13 @@ picture-partition: doc/images/polc_partition_routed.png
 $(PARTITION_PNR)/1_floorplan.odb: $(PARTITION_NETLIST) flow/partition/floorplan.tcl flow/scan/scan_swap.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
 	$(call run_step,flow/partition/floorplan.tcl,$(PARTITION_PNR)/1_floorplan.log,NETLIST=$(PARTITION_NETLIST))
 
-$(PARTITION_PNR)/2_place.odb: $(PARTITION_PNR)/1_floorplan.odb flow/partition/place.tcl flow/scan/scan_stitch.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
+# A later revision stitches its chains in the base's order
+ifneq ($(REVISION),base)
+PARTITION_SCAN_ORDER := $(BASE_PNR)/polc_partition/scan_chains.txt
+endif
+
+$(PARTITION_PNR)/2_place.odb: $(PARTITION_PNR)/1_floorplan.odb flow/partition/place.tcl flow/scan/scan_stitch.tcl $(PARTITION_SETTINGS) \
+                              $(FLOW_COMMON) $(PARTITION_SCAN_ORDER)
 	$(call run_step,flow/partition/place.tcl,$(PARTITION_PNR)/2_place.log)
 
 $(PARTITION_PNR)/2_place.def $(PARTITION_PNR)/2_place.v $(PARTITION_PNR)/scan_chains.txt $(PARTITION_PNR)/polc_partition.lef $(PARTITION_PNR)/polc_partition.lib: $(PARTITION_PNR)/2_place.odb ;

@@ -14,6 +14,7 @@ set core_margin 0.54
 # so the placed design may read up to two points below it.
 set target_utilization 46.0
 set utilization_tolerance 2.0
+set min_band 15.0
 
 # Macro columns
 # Each column holds two fakeram_256x128 and faces one channel with its pin edge. The kit puts the pins on the
@@ -177,3 +178,9 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 
 # Timing
 set sdc_file constraints/polc_partition.func.sdc
+
+# Revision
+# A later floorplan revision overrides some of the settings above with its own.
+if {[info exists ::env(REVISION)] && $::env(REVISION) ne "base"} {
+    source flow/partition/$::env(REVISION).tcl
+}

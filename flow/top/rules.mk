@@ -12,7 +12,7 @@ TOP_STAGE := flow/top/report.tcl flow/top/buffers.tcl $(TOP_SETTINGS) $(FLOW_COM
 define top_step
 	@mkdir -p $(dir $(2))
 	@echo "== $(1), log in $(2)"
-	@start=$$(date +%s); env THREADS=$(THREADS) $(3) $(PNR) -exit $(1) > $(2) 2>&1; status=$$?; \
+	@start=$$(date +%s); env THREADS=$(THREADS) REVISION=$(REVISION) $(3) $(PNR) -exit $(1) > $(2) 2>&1; status=$$?; \
 	grep -E '^([a-z_]+: |Design area)' $(2); \
 	if [ $$status -ne 0 ]; then tail -n 20 $(2); echo "== $(1) failed"; fi; \
 	echo "== $(1) took $$(( $$(date +%s) - start )) s"; \
@@ -31,7 +31,13 @@ $(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_PARTITION_LEF) $(TOP_PARTITION_
                             flow/scan/scan_swap.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
 	$(call run_step,flow/top/floorplan.tcl,$(TOP_PNR)/1_floorplan.log,NETLIST=$(TOP_NETLIST))
 
-$(TOP_PNR)/2_place.odb: $(TOP_PNR)/1_floorplan.odb flow/top/place.tcl flow/scan/scan_stitch.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
+# A later revision stitches its chains in the base's order
+ifneq ($(REVISION),base)
+TOP_SCAN_ORDER := $(BASE_PNR)/polc_top/scan_chains.txt
+endif
+
+$(TOP_PNR)/2_place.odb: $(TOP_PNR)/1_floorplan.odb flow/top/place.tcl flow/scan/scan_stitch.tcl $(TOP_SETTINGS) $(FLOW_COMMON) \
+                        $(TOP_SCAN_ORDER)
 	$(call run_step,flow/top/place.tcl,$(TOP_PNR)/2_place.log)
 
 $(TOP_PNR)/2_place.def $(TOP_PNR)/2_place.v $(TOP_PNR)/scan_chains.txt: $(TOP_PNR)/2_place.odb ;

@@ -146,3 +146,9 @@ foreach vt {R L SL} {
 
 # Timing
 set sdc_file constraints/polc_top.func.sdc
+
+# Revision
+# A later floorplan revision overrides some of the settings above with its own.
+if {[info exists ::env(REVISION)] && $::env(REVISION) ne "base"} {
+    source flow/top/$::env(REVISION).tcl
+}
