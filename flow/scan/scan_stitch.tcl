@@ -156,6 +156,51 @@ apply {{} {
         return [lmap entry $best {lindex $entry 0}]
     }
 
+    # Read the chain order of an earlier layout
+    # Every scan flip-flop stands exactly once in the order, on a chain of its own clock.
+    proc read_order {file block flops_by_clock chain_clocks} {
+        set clock_of [dict create]
+        dict for {clock flops} $flops_by_clock {
+            foreach flop $flops {
+                dict set clock_of [[lindex $flop 0] getName] $clock
+            }
+        }
+        set channel [open $file]
+        set lines [split [read $channel] "\n"]
+        close $channel
+        set chains [dict create]
+        set lengths [dict create]
+        foreach line $lines {
+            if {[regexp {^chain (\d+) clock (\S+) length (\d+) } $line -> chain clock length]} {
+                if {![dict exists $chain_clocks $chain] || [dict get $chain_clocks $chain] ne $clock} {
+                    error "scan_stitch: chain $chain on $clock in $file is not in this level's plan"
+                }
+                dict set chains $chain {}
+                dict set lengths $chain $length
+            } elseif {[regexp {^  (\S+)$} $line -> name]} {
+                if {![dict exists $clock_of $name]} {
+                    error "scan_stitch: $name in $file is no scan flip-flop of this netlist, or stands twice"
+                }
+                if {[dict get $clock_of $name] ne $clock} {
+                    error "scan_stitch: $name in $file is clocked by [dict get $clock_of $name], not $clock"
+                }
+                dict unset clock_of $name
+                dict lappend chains $chain [$block findInst $name]
+            } elseif {$line ne ""} {
+                error "scan_stitch: unread line in $file: $line"
+            }
+        }
+        if {[dict size $clock_of] > 0} {
+            error "scan_stitch: [dict size $clock_of] scan flip-flops are on no chain in $file, such as [lindex [dict keys $clock_of] 0]"
+        }
+        dict for {chain length} $lengths {
+            if {[llength [dict get $chains $chain]] != $length} {
+                error "scan_stitch: chain $chain in $file lists [llength [dict get $chains $chain]] flip-flops, not $length"
+            }
+        }
+        return $chains
+    }
+
     # Find the scan flip-flops and their clocks
     set flops_by_clock [dict create]
     foreach inst [$block getInsts] {
@@ -181,8 +226,7 @@ apply {{} {
         }
     }
 
-    # Find the chain ports and their edge
-    set dbu [$block getDbUnitsPerMicron]
+    # Find the chain ports
     set ports [dict create]
     foreach {chain clock} $chain_clocks {
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -193,59 +237,74 @@ apply {{} {
         if {[[$scan_in getNet] getITermCount] > 0} {
             error "scan_stitch: scan_in\[$chain\] already has loads"
         }
-        lassign [$scan_in getFirstPinLocation] placed in_x in_y
-        if {!$placed} {
-            error "scan_stitch: scan_in\[$chain\] has no pin location"
-        }
-        set distances [dict create \
-            left [expr {$in_x - [$die xMin]}] right [expr {[$die xMax] - $in_x}] \
-            bottom [expr {$in_y - [$die yMin]}] top [expr {[$die yMax] - $in_y}]]
-        set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
-        lassign [edge_coordinates $edge $die $in_x $in_y] in_along
-        dict set ports $chain [list $scan_in $scan_out $edge $in_along]
+        dict set ports $chain [list $scan_in $scan_out]
     }
 
-    # Split each clock into bands of equal count along the pin edge
-    # Bands go to the clock's chains in the order of their scan_in pins along the edge.
-    set chains [dict create]
-    dict for {clock flops} $flops_by_clock {
-        set clock_chains {}
-        foreach {chain chain_clock} $chain_clocks {
-            if {$chain_clock eq $clock} {
-                lappend clock_chains [list $chain [lindex [dict get $ports $chain] 3]]
+    # Take the order of an earlier layout where the settings name one
+    set dbu [$block getDbUnitsPerMicron]
+    if {[info exists ::scan_order]} {
+        set chains [read_order $::scan_order $block $flops_by_clock $chain_clocks]
+        puts "scan_stitch: chain order from $::scan_order"
+    } else {
+
+        # Find the edge of each chain's scan_in
+        set edges [dict create]
+        foreach {chain clock} $chain_clocks {
+            set scan_in [lindex [dict get $ports $chain] 0]
+            lassign [$scan_in getFirstPinLocation] placed in_x in_y
+            if {!$placed} {
+                error "scan_stitch: scan_in\[$chain\] has no pin location"
             }
+            set distances [dict create \
+                left [expr {$in_x - [$die xMin]}] right [expr {[$die xMax] - $in_x}] \
+                bottom [expr {$in_y - [$die yMin]}] top [expr {[$die yMax] - $in_y}]]
+            set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+            lassign [edge_coordinates $edge $die $in_x $in_y] in_along
+            dict set edges $chain [list $edge $in_along]
         }
-        set clock_chains [lmap entry [lsort -real -index 1 $clock_chains] {lindex $entry 0}]
-        set edge [lindex [dict get $ports [lindex $clock_chains 0]] 2]
 
-        set entries {}
-        foreach flop $flops {
-            lassign $flop inst x y
-            lappend entries [list $inst {*}[edge_coordinates $edge $die $x $y]]
-        }
-        set entries [lsort -real -index 1 $entries]
-
-        set count [llength $clock_chains]
-        set total [llength $entries]
-        set start 0
-        for {set band 0} {$band < $count} {incr band} {
-            set end [expr {($band + 1) * $total / $count}]
-            set band_entries [lrange $entries $start [expr {$end - 1}]]
-            set start $end
-
-            # Run out through the half nearer scan_in and back through the other, so both ends lie at the pins
-            set half [expr {[llength $band_entries] / 2}]
-            set lower [lrange $band_entries 0 [expr {$half - 1}]]
-            set upper [lrange $band_entries $half end]
-            set chain [lindex $clock_chains $band]
-            set in_along [lindex [dict get $ports $chain] 3]
-            set upper_start [lindex $upper 0 1]
-            if {$in_along < $upper_start} {
-                set order [concat [best_serpentine $lower 1 $dbu] [best_serpentine $upper 0 $dbu]]
-            } else {
-                set order [concat [best_serpentine $upper 1 $dbu] [best_serpentine $lower 0 $dbu]]
+        # Split each clock into bands of equal count along the pin edge
+        # Bands go to the clock's chains in the order of their scan_in pins along the edge.
+        set chains [dict create]
+        dict for {clock flops} $flops_by_clock {
+            set clock_chains {}
+            foreach {chain chain_clock} $chain_clocks {
+                if {$chain_clock eq $clock} {
+                    lappend clock_chains [list $chain [lindex [dict get $edges $chain] 1]]
+                }
             }
-            dict set chains $chain $order
+            set clock_chains [lmap entry [lsort -real -index 1 $clock_chains] {lindex $entry 0}]
+            set edge [lindex [dict get $edges [lindex $clock_chains 0]] 0]
+
+            set entries {}
+            foreach flop $flops {
+                lassign $flop inst x y
+                lappend entries [list $inst {*}[edge_coordinates $edge $die $x $y]]
+            }
+            set entries [lsort -real -index 1 $entries]
+
+            set count [llength $clock_chains]
+            set total [llength $entries]
+            set start 0
+            for {set band 0} {$band < $count} {incr band} {
+                set end [expr {($band + 1) * $total / $count}]
+                set band_entries [lrange $entries $start [expr {$end - 1}]]
+                set start $end
+
+                # Run out through the half nearer scan_in and back through the other, so both ends lie at the pins
+                set half [expr {[llength $band_entries] / 2}]
+                set lower [lrange $band_entries 0 [expr {$half - 1}]]
+                set upper [lrange $band_entries $half end]
+                set chain [lindex $clock_chains $band]
+                set in_along [lindex [dict get $edges $chain] 1]
+                set upper_start [lindex $upper 0 1]
+                if {$in_along < $upper_start} {
+                    set order [concat [best_serpentine $lower 1 $dbu] [best_serpentine $upper 0 $dbu]]
+                } else {
+                    set order [concat [best_serpentine $upper 1 $dbu] [best_serpentine $lower 0 $dbu]]
+                }
+                dict set chains $chain $order
+            }
         }
     }
     foreach {chain clock} $chain_clocks {
@@ -286,7 +345,10 @@ apply {{} {
         [$buffer findITerm Y] connect $out_net
         set last [lindex $order end]
         foreach supply {VDD VSS} {
-            [$buffer findITerm $supply] connect [[$last findITerm $supply] getNet]
+            set supply_net [[$last findITerm $supply] getNet]
+            if {$supply_net ne "NULL"} {
+                [$buffer findITerm $supply] connect $supply_net
+            }
         }
         $buffer setLocation {*}[$last getLocation]
         $buffer setPlacementStatus PLACED
@@ -306,8 +368,12 @@ apply {{} {
         set wire [expr {$wire + abs($next_x - $x) + abs($next_y - $y)}]
 
         set clock [dict get $chain_clocks $chain]
-        puts [format "scan_stitch: chain %d on %s, %d flip-flops, about %.0f um of wire" \
-            $chain $clock [llength $order] [expr {double($wire) / $dbu}]]
+        if {$placed && [[lindex $order 0] isPlaced]} {
+            puts [format "scan_stitch: chain %d on %s, %d flip-flops, about %.0f um of wire" \
+                $chain $clock [llength $order] [expr {double($wire) / $dbu}]]
+        } else {
+            puts "scan_stitch: chain $chain on $clock, [llength $order] flip-flops"
+        }
         puts $report "chain $chain clock $clock length [llength $order] in [$scan_in getName] out [$scan_out getName]"
         foreach inst $order {
             puts $report "  [$inst getName]"
