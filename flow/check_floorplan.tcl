@@ -228,7 +228,8 @@ if {$level eq "polc_partition"} {
     }
     set below [expr {$column_bottom - [microns [$core yMin]]}]
     set above [expr {[microns [$core yMax]] - $column_top}]
-    judge bands [expr {$below >= 15.0 && $above >= 15.0}] [format "%.2f um below and %.2f um above the columns" $below $above]
+    judge bands [expr {$below >= $min_band && $above >= $min_band}] \
+        [format "%.2f um below and %.2f um above the columns, at least %.1f um" $below $above $min_band]
 
     # Check that each pre-mux sits in its channel
     foreach {channel strip} $premux_strips {
@@ -357,10 +358,14 @@ if {$level eq "polc_partition"} {
         dict set edge_of $group $edge
     }
     check_pin_order $assigned $edge_of
+    if {![info exists side_pin_centre]} {
+        set side_pin_centre $middle
+    }
     foreach {group edge} {link left cmd right} {
         set along [lmap {name entry} $assigned {expr {[lindex $entry 0] eq $group ? [lindex $entry 1] : [continue]}}]
         set centre [expr {([tcl::mathfunc::min {*}$along] + [tcl::mathfunc::max {*}$along]) / 2}]
-        judge centred_$group [expr {abs($centre - $middle) <= 5.0}] [format "centre %.2f um, mid-height %.2f um" $centre $middle]
+        judge centred_$group [expr {abs($centre - $side_pin_centre) <= 5.0}] \
+            [format "centre %.2f um, target %.2f um" $centre $side_pin_centre]
     }
     set along [lmap {name entry} $assigned {expr {[lindex $entry 0] eq "scan" ? [lindex $entry 1] : [continue]}}]
     judge scan_over_spine [expr {[tcl::mathfunc::min {*}$along] >= $spine_left && [tcl::mathfunc::max {*}$along] <= $spine_right}] \

@@ -1,0 +1,56 @@
+# Partition strip revision settings
+
+# Build folder
+set build_dir build/pnr/strip/polc_partition
+
+# Floorplan
+# The die loses 8.64 um of height, 720 rows of 0.27 um. The columns keep their 168 um, and each band gives up
+# 4.32 um, so everything between the bands moves down by 4.32 um and everything along the north edge by 8.64 um.
+# The instance area of the base puts the final layout at about 47.6%.
+set die_height 194.4
+set target_utilization 47.6
+set min_band 12.0
+
+# Macro columns
+set macro_bottom 12.96
+
+# Prediction SRAM
+set prediction_location {200.016 56.16}
+
+# Pins
+# The groups beside the columns move down with them. The sums keep their south end and lose 4.32 um.
+set pin_groups {
+    down    {100.68 189.36} {down_valid down_kind* down_addr* down_data*}
+    reset   {93.68 96.68}   {rst_core_n}
+    control {83.68 92.68}   {ctl_*}
+    bcast   {71.68 82.68}   {bcast_*}
+    pol     {59.68 70.68}   {pol_* rpass_done ppass_done}
+    sums    {16.0 58.68}    {sum_*}
+    scan    {4.0 15.0}      {scan_*}
+}
+
+# Clock trunk
+set clock_trunk {
+    root        229.0   97.2  pin
+    root_north  226.0  105.68 root
+    root_core   226.0   97.2  root
+    root_south  226.0   88.68 root
+    north_1     154.0  193.66 root_north
+    north_2      60.0  193.66 north_1
+    south_1     154.0    0.6  root_south
+    south_2      60.0    0.6  south_1
+}
+set clock_taps {
+    tap_0_north    9.0  140.68 north_2
+    tap_1_north   58.0  140.68 north_2
+    tap_2_north  108.0  140.68 north_1
+    tap_3_north  190.0  145.68 root_core
+    tap_0_south    9.0   53.68 south_2
+    tap_1_south   58.0   53.68 south_2
+    tap_2_south  108.0   53.68 south_1
+    tap_3_south  190.0   48.68 root_core
+}
+
+# Scan chains
+# The scan-inserted netlist is frozen with the base, so the chains take the base's order, not this placement's.
+set scan_order build/pnr/polc_partition/scan_chains.txt
