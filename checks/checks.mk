@@ -20,7 +20,7 @@ UTILIZATION_TOLERANCE_PCT := 1
 TIMING_MODES := func shift
 CHECK_CORNERS := SS FF
 
-.PHONY: own-checks flat-timing clock-tree vt-mix utilization reset-check
+.PHONY: own-checks flat-timing clock-tree vt-mix utilization reset-check revision-pins
 
 # Run one session of the router's timer, keeping its log and printing its progress
 # $(1) check, $(2) script, $(3) log, $(4) NAME=VALUE pairs for the environment
@@ -69,3 +69,8 @@ reset-check:
 	@echo "== tests/reset/reset_final.tcl, log in $(CHECKS_DIR)/reset/sim.log"
 	@timeout $(CHECKS_TIMEOUT) env SIM_RUN=$(SIM_RUN) YOSYS=$(YOSYS) tclsh tests/reset/reset_final.tcl $(CHECKS_DIR)/reset \
 	    $(TOP_SIGNOFF_OUT)/layout/final.v $(PARTITION_SIGNOFF_OUT)/layout/final.v
+
+# Compare a revision's top pins with the base's
+revision-pins: $(BASE_PNR)/polc_top/6_final.def $(TOP_PNR)/6_final.def
+	@echo "== checks/revision_pins.py on $(TOP_PNR)/6_final.def"
+	@python3 checks/revision_pins.py $(BASE_PNR)/polc_top/6_final.def $(TOP_PNR)/6_final.def

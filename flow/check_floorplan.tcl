@@ -271,7 +271,7 @@ if {$level eq "polc_partition"} {
     set height [microns [$die dy]]
     set aspect [expr {$width / $height}]
     judge aspect_ratio [expr {abs($aspect / $target_aspect_ratio - 1.0) <= 0.005}] \
-        [format "die %.3f x %.3f um, width %.4f times the height, target %.1f" $width $height $aspect $target_aspect_ratio]
+        [format "die %.3f x %.3f um, width %.4f times the height, target %.2f" $width $height $aspect $target_aspect_ratio]
     # Check that rows stand only in the spine and the port islands
     lassign $spine spine_left spine_bottom spine_right spine_top
     set stray_rows {}

@@ -89,6 +89,15 @@ foreach {island box} $port_islands {
     puts "floorplan: $island island of $row_index rows at [join $box { }]"
 }
 
+# Close the lower layers over the clock feed's corridors
+foreach box $feed_corridors {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
+    foreach layer {M2 M3 M4 M5} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top
+    }
+    puts "floorplan: M2 to M5 closed over [join $box { }]"
+}
+
 # Build the power grid
 puts "floorplan: power grid"
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

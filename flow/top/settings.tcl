@@ -62,6 +62,7 @@ set port_islands {
     command {591.408 166.32 592.164 257.04}
 }
 set island_m5_offset 0.12
+set feed_corridors {}
 set port_buffers {
     clk_core   BUFx24_ASAP7_75t_SL
     clk_link   BUFx8_ASAP7_75t_SL
