@@ -41,8 +41,16 @@ global_route -start_incremental
 # other one to its own arrival.
 balance_clock_groups eco 0 $eco_clock_allowance
 
-# Repair setup and hold on extracted wires
+# Repair slew and load on extracted wires, scan_en's tree too
+# Both modes hold scan_en constant, which leaves its tree without slews in the router's timer, while sign-off
+# judges them. The case is lifted for this repair and set again as the functional constraints have it.
+# Reading the constraints again instead would move the port delays with the delay buffers added above.
 puts "eco: repair"
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup and hold on extracted wires
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 repair_timing -hold -skip_pin_swap -hold_margin $eco_hold_margin
 detailed_placement

@@ -75,14 +75,15 @@ $(TOP_PNR)/scan/scan.v: $(TOP_NETLIST) $(TOP_PNR)/scan_chains.txt $(TOP_PARTITIO
 	$(call scan_netlist,top,$(TOP_NETLIST),$(TOP_PNR))
 
 # Compare a revision's scan-inserted netlist, and the chains of its final netlist, with the base's
+# Both scan-inserted netlists are written again from the chain orders at hand, without remaking any layout.
 scan-compare-partition:
-	$(MAKE) --no-print-directory REVISION=base scan-netlist-partition
-	$(MAKE) --no-print-directory scan-netlist-partition
+	$(call scan_netlist,partition,$(PARTITION_NETLIST),$(BASE_PNR)/polc_partition)
+	$(call scan_netlist,partition,$(PARTITION_NETLIST),$(PARTITION_PNR))
 	python3 checks/scan_compare.py $(BASE_PNR)/polc_partition/scan/scan.v $(PARTITION_PNR)/scan/scan.v
 	python3 checks/scan_compare.py $(BASE_PNR)/polc_partition/scan/scan.v $(PARTITION_PNR)/6_final.v --chains-only
 
 scan-compare-top:
-	$(MAKE) --no-print-directory REVISION=base scan-netlist-top
-	$(MAKE) --no-print-directory scan-netlist-top
+	$(call scan_netlist,top,$(TOP_NETLIST),$(BASE_PNR)/polc_top)
+	$(call scan_netlist,top,$(TOP_NETLIST),$(TOP_PNR))
 	python3 checks/scan_compare.py $(BASE_PNR)/polc_top/scan/scan.v $(TOP_PNR)/scan/scan.v
 	python3 checks/scan_compare.py $(BASE_PNR)/polc_top/scan/scan.v $(TOP_PNR)/6_final.v --chains-only
