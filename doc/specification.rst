@@ -752,6 +752,14 @@ The west, east and south pins and the clock pin keep their coordinates, and
 the north scan pins move down with the edge. The scan-inserted netlists are
 the same as in the first revision, and only the layout changes.
 
+As built, the bands are not equal. The north band carries the words to the
+final mux and holds the prefetch buffer, and with both bands at about 12.6
+um it overflowed global routing while the south band had room to spare. The
+columns therefore stand 8.64 um above the core's lower edge, which keeps the
+first revision's 17.12 um north band and leaves 8.1 um below. At the top,
+M2 to M5 are closed along the south margin between the corner island and
+the spine, so that the clock feed to the spine's foot runs on M6 and M7.
+
 Outline
 ~~~~~~~
 

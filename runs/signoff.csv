@@ -15,6 +15,22 @@ polc_partition,setup_slack_ns,0.0289
 polc_partition,synth_cells,23827
 polc_partition,timed_endpoints,24592
 polc_partition,wire_length_um,444276
+polc_partition_strip,bench_frame_cycles,2151
+polc_partition_strip,bench_latency_cycles,115
+polc_partition_strip,bench_workload_from_ns,15384
+polc_partition_strip,bench_workload_to_ns,32973
+polc_partition_strip,cell_area_um2,4397.68
+polc_partition_strip,core_area_um2,45223
+polc_partition_strip,die_area_um2,45685.6
+polc_partition_strip,excepted_endpoints,0
+polc_partition_strip,exceptions,2
+polc_partition_strip,hold_slack_ns,0.011085
+polc_partition_strip,period_ns,0.909
+polc_partition_strip,power_mw,92.2171
+polc_partition_strip,setup_slack_ns,0.036109
+polc_partition_strip,synth_cells,23827
+polc_partition_strip,timed_endpoints,24592
+polc_partition_strip,wire_length_um,459805
 polc_top,bench_frame_cycles,2151
 polc_top,bench_latency_cycles,115
 polc_top,bench_workload_from_ns,15384
