@@ -91,6 +91,24 @@ the table cover each run that decided something.
      - 0
      - 0
      - 209,206
+   * - Strip, bands of 12.6 um (604f3be)
+     - partition
+     - detailed route, stopped
+     - +0.1 ps at global route
+     - 0
+     - +8.0 ps at global route
+     - 2,747 edges over the adjusted capacity
+     - 111 when stopped
+     - not recorded
+   * - Strip, build to GDS and whole sign-off run, SIGNOFF PASS (95a2866)
+     - partition
+     - sign-off
+     - +36.1 ps
+     - 0
+     - +11.1 ps
+     - 3 edges one track over, with free tracks
+     - 0
+     - 21,533
 
 Records
 -------
@@ -103,3 +121,5 @@ Records
   partition.
 - top-signoff-1.rst: the first whole sign-off run of the top, and the flat
   timing across the hierarchy on it.
+- strip-revision-1.rst: the strip revision's first builds of both levels,
+  the fixes they needed and their sign-off runs.
