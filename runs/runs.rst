@@ -109,6 +109,15 @@ the table cover each run that decided something.
      - 3 edges one track over, with free tracks
      - 0
      - 21,533
+   * - Strip, build to GDS and whole sign-off run, SIGNOFF PASS (95a2866)
+     - top
+     - sign-off
+     - +28.2 ps
+     - 0
+     - +9.5 ps
+     - 20 edges over the adjusted capacity, with free tracks
+     - 0
+     - 240,685 die, 4,668 of cells
 
 Records
 -------

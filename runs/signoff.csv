@@ -48,3 +48,20 @@ polc_top,setup_slack_ns,0.012637
 polc_top,synth_cells,22278
 polc_top,timed_endpoints,27222
 polc_top,wire_length_um,608121
+polc_top_strip,bench_frame_cycles,2151
+polc_top_strip,bench_latency_cycles,115
+polc_top_strip,bench_workload_from_ns,15384
+polc_top_strip,bench_workload_to_ns,32973
+polc_top_strip,cell_area_um2,4667.89
+polc_top_strip,core_area_um2,239608
+polc_top_strip,die_area_um2,240685
+polc_top_strip,excepted_endpoints,72
+polc_top_strip,exceptions,14
+polc_top_strip,hold_slack_ns,0.009458
+polc_top_strip,max_delays_ns,0.909
+polc_top_strip,period_ns,0.909
+polc_top_strip,power_mw,430.673
+polc_top_strip,setup_slack_ns,0.02817
+polc_top_strip,synth_cells,22278
+polc_top_strip,timed_endpoints,27222
+polc_top_strip,wire_length_um,586016

@@ -17,7 +17,9 @@ finish-top`` at commit 7001a67, and both levels' ``6_final.def`` were kept.
 After each change to a file that the base reads (the revision variable, the
 scan order, the feed corridor and the routed repair), the base was built
 again and both DEFs compared equal byte for byte with ``cmp``. The last
-comparison was made at commit 95a2866.
+comparison was made on the flow of commit 95a2866, which later commits
+leave as it is, once make had rebuilt every step of both levels that the
+changes reach.
 
 Same scan-inserted netlists
 ---------------------------
@@ -219,3 +221,87 @@ a copy of the strip's DEF it failed:
    revision_pins: FAIL link_valid on the west edge is not identical: ... (35, 255696) ... in the base, ... (35, 256128) ... here
 
 ``make floorplan-check REVISION=strip`` passed all 35 items at each level.
+
+Top sign-off and the project's checks
+-------------------------------------
+
+The top's whole run (``signoff run signoff/polc_top_strip.toml -j 4 --out
+build/signoff-top-strip --record``, commit 95a2866) read the strip
+partition's views and its passing run. It took 71 minutes, most of them in
+DRC, and ended with:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4216 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS polc_top_strip: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+As at the partition, the run wrote the strip's rows and no later run has
+compared them.
+
+.. list-table:: Top sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Base, final run (add0a3c)
+     - Strip (95a2866)
+   * - Setup WNS, func, SS
+     - +12.6 ps
+     - +28.2 ps
+   * - Hold WNS
+     - +11.5 ps
+     - +9.5 ps
+   * - Static IR drop, VDD (limit 1.5%)
+     - 1.41%
+     - 1.30%
+   * - Die area
+     - 250,927 um2
+     - 240,685 um2
+   * - Wire length
+     - 608,121 um
+     - 586,020 um
+   * - Power
+     - 430.4 mW
+     - 430.7 mW
+
+The project's checks then ran on both strip sign-off outputs (``make
+clock-tree flat-timing REVISION=strip``) and passed. The insertion delay
+keeps 8.8 ps of the 595 ps limit.
+
+.. list-table:: Across the hierarchy, the project's checks
+   :header-rows: 1
+
+   * - Figure
+     - Base, final run (add0a3c)
+     - Strip (95a2866)
+   * - Insertion delay, SS
+     - 582.9 ps
+     - 586.2 ps
+   * - Skew, SS
+     - 91.9 ps
+     - 84.2 ps
+   * - Insertion delay and skew, FF
+     - not recorded
+     - 444.2 ps, 79.6 ps
+   * - Flat setup WNS, func, SS
+     - +12.2 ps
+     - +10.3 ps
+   * - Flat hold WNS, func, SS and FF
+     - +10.3 ps, +9.1 ps (first run, 6c4511b)
+     - +28.8 ps, +9.5 ps
+   * - Flat hold WNS, shift, SS and FF
+     - not recorded
+     - +28.8 ps, +9.5 ps
+
+The rest of ``make own-checks`` also passed on the strip, each target run
+on its own with ``REVISION=strip``: ``vt-mix`` (SLVT 12.3% of the block),
+``reset-check``, and ``scan-check-partition`` and ``scan-check-top`` (4 and
+8 chains shifted). ``utilization`` holds the final layout to 46% and was run
+with ``UTILIZATION_PCT=47.6`` on the command line, the strip's target:
+
+.. code-block:: text
+
+   utilization: 21532.6 um2 placed in a core of 45223.0 um2, 47.61%, target 47.6% +- 1.0, pass
+
