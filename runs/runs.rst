@@ -115,7 +115,7 @@ the table cover each run that decided something.
      - +28.2 ps
      - 0
      - +9.5 ps
-     - 20 edges over the adjusted capacity, with free tracks
+     - 17 edges over the adjusted capacity, with free tracks
      - 0
      - 240,685 die, 4,668 of cells
 
