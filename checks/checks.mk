@@ -1,9 +1,9 @@
 # Own sign-off checks
 
 # Sign-off runs of both levels
-PARTITION_SIGNOFF_OUT ?= build/signoff-partition
-TOP_SIGNOFF_OUT ?= build/signoff-top
-CHECKS_DIR ?= build/checks
+PARTITION_SIGNOFF_OUT ?= build/signoff-partition$(REVISION_SUFFIX)
+TOP_SIGNOFF_OUT ?= build/signoff-top$(REVISION_SUFFIX)
+CHECKS_DIR ?= build/checks$(REVISION_SUFFIX)
 CHECKS_THREADS ?= 2
 CHECKS_TIMEOUT ?= 1800
 
@@ -13,6 +13,11 @@ MAX_SKEW_PS := 100
 MAX_SLVT_PCT := 35
 UTILIZATION_PCT := 46
 
+# Hold the strip revision to the utilization that its outline gives the same placed area, well under its 54% ceiling
+ifeq ($(REVISION),strip)
+UTILIZATION_PCT := 47.6
+endif
+
 # The final layout holds the tree and the hold buffers that the placed design still lacks, so it is held
 # to one point of the target, half the floorplan check's band.
 UTILIZATION_TOLERANCE_PCT := 1
@@ -20,7 +25,7 @@ UTILIZATION_TOLERANCE_PCT := 1
 TIMING_MODES := func shift
 CHECK_CORNERS := SS FF
 
-.PHONY: own-checks flat-timing clock-tree vt-mix utilization reset-check
+.PHONY: own-checks flat-timing clock-tree vt-mix utilization reset-check revision-pins
 
 # Run one session of the router's timer, keeping its log and printing its progress
 # $(1) check, $(2) script, $(3) log, $(4) NAME=VALUE pairs for the environment
@@ -69,3 +74,8 @@ reset-check:
 	@echo "== tests/reset/reset_final.tcl, log in $(CHECKS_DIR)/reset/sim.log"
 	@timeout $(CHECKS_TIMEOUT) env SIM_RUN=$(SIM_RUN) YOSYS=$(YOSYS) tclsh tests/reset/reset_final.tcl $(CHECKS_DIR)/reset \
 	    $(TOP_SIGNOFF_OUT)/layout/final.v $(PARTITION_SIGNOFF_OUT)/layout/final.v
+
+# Compare a revision's top pins with the base's
+revision-pins: $(BASE_PNR)/polc_top/6_final.def $(TOP_PNR)/6_final.def
+	@echo "== checks/revision_pins.py on $(TOP_PNR)/6_final.def"
+	@python3 checks/revision_pins.py $(BASE_PNR)/polc_top/6_final.def $(TOP_PNR)/6_final.def

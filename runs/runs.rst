@@ -109,6 +109,33 @@ the table cover each run that decided something.
      - 0
      - 0
      - 209,206
+   * - Strip, bands of 12.6 um (604f3be)
+     - partition
+     - detailed route, stopped
+     - +0.1 ps at global route
+     - 0
+     - +8.0 ps at global route
+     - 2,747 edges over the adjusted capacity
+     - 111 when stopped
+     - not recorded
+   * - Strip, build to GDS and whole sign-off run, SIGNOFF PASS (95a2866)
+     - partition
+     - sign-off
+     - +36.1 ps
+     - 0
+     - +11.1 ps
+     - 3 edges one track over, with free tracks
+     - 0
+     - 21,533
+   * - Strip, build to GDS and whole sign-off run, SIGNOFF PASS (95a2866)
+     - top
+     - sign-off
+     - +28.2 ps
+     - 0
+     - +9.5 ps
+     - 17 edges over the adjusted capacity, with free tracks
+     - 0
+     - 240,685 die, 4,668 of cells
 
 Records
 -------
@@ -125,3 +152,5 @@ Records
   draw and a second draw, and why the top's ports can't show them.
 - clean-signoff-1.rst: make signoff on a clean checkout, both levels and
   the project's own checks.
+- strip-revision-1.rst: the strip revision's first builds of both levels,
+  the fixes they needed and their sign-off runs.
