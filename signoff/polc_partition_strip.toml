@@ -67,3 +67,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement, so the synthesized netlist ties scan_out low"
+reason = "the chains are stitched after the first global placement, so the synthesized netlist ties scan_out low"
+
+# Bench on the partition's own ports, for the rules of its port table
+[[extra_bench]]
+top = "polc_partition_tb"
+files = ["tb/polc_partition_tb.sv"]
+plusargs = ["+test=frames", "+test=frames +seed=2 +gaps=3", "+test=resets +seed=3"]
