@@ -66,8 +66,7 @@ load_ff = 10
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after the first global placement, so the synthesized netlist ties scan_out low"
-reason = "the chains are stitched after the first global placement, so the synthesized netlist ties scan_out low"
+reason = "the chains are stitched in the layout flow, so the synthesized netlist ties scan_out low"
 
 # Bench on the partition's own ports, for the rules of its port table
 [[extra_bench]]
