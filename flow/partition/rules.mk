@@ -26,7 +26,7 @@ route-partition: $(PARTITION_PNR)/5_route.odb
 eco-partition: $(PARTITION_PNR)/5_eco.odb
 finish-partition: $(PARTITION_PNR)/6_final.odb $(PARTITION_PNR)/6_final.gds
 views-partition: $(PARTITION_PNR)/views/polc_partition.lef $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_PNR)/views/polc_partition_$(corner).lib)
-picture-partition: doc/images/polc_partition_routed.png
+picture-partition: doc/images/polc_partition$(REVISION_SUFFIX)_routed.png
 
 $(PARTITION_PNR)/1_floorplan.odb: $(PARTITION_NETLIST) flow/partition/floorplan.tcl flow/scan/scan_swap.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
 	$(call run_step,flow/partition/floorplan.tcl,$(PARTITION_PNR)/1_floorplan.log,NETLIST=$(PARTITION_NETLIST))
@@ -75,7 +75,7 @@ $(PARTITION_PNR)/views/polc_partition_%.lib: $(PARTITION_PNR)/6_final.odb $(PART
 	$(call partition_step,flow/partition/views.tcl,$(PARTITION_PNR)/views/views_$*.log,CORNER=$*)
 
 # Draw the routed partition
-doc/images/polc_partition_routed.png: $(PARTITION_PNR)/6_final.def flow/pictures.tcl
+doc/images/polc_partition$(REVISION_SUFFIX)_routed.png: $(PARTITION_PNR)/6_final.def flow/pictures.tcl
 	@mkdir -p doc/images
 	env LEVEL=polc_partition DEF=$< OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/pictures.tcl > $(PARTITION_PNR)/pictures_routed.log 2>&1
 	@echo "== wrote $@"

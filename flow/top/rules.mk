@@ -25,7 +25,7 @@ cts-top: $(TOP_PNR)/3_cts.odb
 groute-top: $(TOP_PNR)/4_groute.odb
 route-top: $(TOP_PNR)/5_route.odb
 finish-top: $(TOP_PNR)/6_final.odb $(TOP_PNR)/6_final.gds
-picture-top: doc/images/polc_top_routed.png
+picture-top: doc/images/polc_top$(REVISION_SUFFIX)_routed.png
 
 $(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBS) flow/top/floorplan.tcl flow/top/buffers.tcl \
                             flow/scan/scan_swap.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
@@ -63,7 +63,7 @@ $(TOP_PNR)/6_final.gds: $(TOP_PNR)/6_final.def $(PARTITION_PNR)/6_final.gds $(TO
 	    > $(TOP_PNR)/6_final_gds.log 2>&1; status=$$?; cat $(TOP_PNR)/6_final_gds.log; exit $$status
 
 # Draw the routed top
-doc/images/polc_top_routed.png: $(TOP_PNR)/6_final.def flow/pictures.tcl
+doc/images/polc_top$(REVISION_SUFFIX)_routed.png: $(TOP_PNR)/6_final.def flow/pictures.tcl
 	@mkdir -p doc/images
 	env LEVEL=polc_top DEF=$< OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/pictures.tcl > $(TOP_PNR)/pictures_routed.log 2>&1
 	@echo "== wrote $@"
