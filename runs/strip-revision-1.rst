@@ -298,8 +298,9 @@ keeps 8.8 ps of the 595 ps limit.
 The rest of ``make own-checks`` also passed on the strip, each target run
 on its own with ``REVISION=strip``: ``vt-mix`` (SLVT 12.3% of the block),
 ``reset-check``, and ``scan-check-partition`` and ``scan-check-top`` (4 and
-8 chains shifted). ``utilization`` holds the final layout to 46% and was run
-with ``UTILIZATION_PCT=47.6`` on the command line, the strip's target:
+8 chains shifted). ``utilization`` was run with ``UTILIZATION_PCT=47.6`` on
+the command line, the strip's target, which the checks now take themselves
+with ``REVISION=strip``:
 
 .. code-block:: text
 

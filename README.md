@@ -24,7 +24,19 @@ SIGNOFF PASS polc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faul
 The partition's configuration has since gained a bench on the partition's
 own ports, and its whole run on the same layout at commit a6ca0e6 again ended
 `SIGNOFF PASS polc_partition: 28 passed`. The run record is
-runs/clean-signoff-1.rst. The strip revision is not yet built.
+runs/clean-signoff-1.rst. A clean clone of commit 555feda, which adds the
+strip revision to the flow, rebuilt both base layouts byte-identical (DEF)
+to the signed-off ones.
+
+The second floorplan revision, the strip revision, cedes 17.28 um along the
+north edge to the neighboring block. It lays out the same scan-inserted
+netlists in a die 406.08 um high and passed a whole sign-off run at each
+level (`SIGNOFF PASS polc_partition_strip: 27 passed` and `SIGNOFF PASS
+polc_top_strip: 29 passed`, on the flow of commit 95a2866, with `--record`).
+Its record is runs/strip-revision-1.rst, and you build it with `REVISION=strip`
+on any layout or sign-off target.
+
+<img src="doc/images/polc_top-strip_routed.png" alt="Routed top level, strip revision" width="480">
 
 ## Results
 
@@ -63,6 +75,24 @@ whose layouts are byte-identical (DEF) to those of the partition's run at
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 and 16; partition 27 and 16 by the main bench, 29 and 17 with the partition bench | clean run; the partition's whole run at a6ca0e6 |
 | Scan chains | one per clock domain at least | partition 4, top 8 (one on `clk_link`) | `make scan-check-partition`, `make scan-check-top` |
 
+Strip revision, from the whole runs of runs/strip-revision-1.rst (flow of
+95a2866) and the project's checks on them:
+
+| Target | Limit | Result |
+|---|---|---|
+| Partition setup, func, SS, and hold, FF | slack at least 0 | +36.1 ps and +11.1 ps |
+| Partition static IR drop | at most 1.5% | 0.59% |
+| Partition utilization | at most 54% | 47.6% |
+| Top setup, func, SS, and hold, FF | slack at least 0 | +28.2 ps and +9.5 ps |
+| Top static IR drop | at most 1.5% | 1.30% |
+| Top DRC, LVS | no error beyond a stock block's, no open | pass |
+| Die | 592.704 by 406.08 um, at most 240,686 um2 (goal) | 240,685 um2 |
+| West, east and south pins and the clock pins, against the base | identical | 134, 132 and 2 identical (`make revision-pins REVISION=strip`) |
+| Scan-inserted netlists, against the base | the same | the same, connection by connection (`make scan-compare-partition`, `scan-compare-top`) |
+| clk_core insertion delay and skew, whole hierarchy, SS | at most 595 ps and 100 ps | 586.2 ps and 84.2 ps |
+| Flat setup and hold across the hierarchy, func | slack at least 0 | +10.3 ps at SS, +9.5 ps hold at FF |
+| Frame period and latency on the final netlists | at most 2,400 and 128 cycles | 2,151 and 115 cycles |
+
 | Level | Cells at synthesis | Cells after routing | Scan chains |
 |---|---|---|---|
 | `polc_partition` | 23,827 | 30,041 | 4 of 1,311 or 1,312 flops |
@@ -93,8 +123,18 @@ Closed:
 
 Open:
 
-- The strip revision (second floorplan revision) is not yet built or signed
-  off.
+- The strip revision has not been through `make signoff` on a clean
+  checkout. Its whole runs wrote their records with `--record` and are
+  confirmed by later runs only as README and runs/ say.
+- In the strip revision the insertion delay across the hierarchy keeps only
+  8.8 ps of its limit, and its chains take about three times the base's
+  wire, since they keep the base's order.
+- Two hazards that the strip met stand in the base too, where they happen not
+  to bite: the router may take the top's clock feed from the corner island to
+  the spine on low layers (closed off in the strip only, so that the base's
+  layout stays as signed off), and the functional case on `scan_en` hides its
+  tree's slew from the flow's timer (now repaired on extracted wires at both
+  revisions).
 - The clock insertion delay across the hierarchy is 12 ps under its limit at
   SS, and the skew 8 ps. The top's registers are balanced 25 ps later than the
   partition's views ask, because those views under-state the partition's
