@@ -306,3 +306,15 @@ with ``REVISION=strip``:
 
    utilization: 21532.6 um2 placed in a core of 45223.0 um2, 47.61%, target 47.6% +- 1.0, pass
 
+
+Confirming runs
+---------------
+
+Whole runs without ``--record`` then read the same layouts at commit 555feda,
+where the strip partition's configuration also runs the partition's port
+bench, and compared their figures with the recorded rows:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS polc_partition_strip: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
