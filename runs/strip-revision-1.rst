@@ -318,3 +318,8 @@ bench, and compared their figures with the recorded rows:
 
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS polc_partition_strip: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS polc_top_strip: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The second line pair is the top's run, which read the strip partition's
+passing run of 95a2866 for its ``levels`` check.

@@ -33,6 +33,9 @@ north edge to the neighboring block. It lays out the same scan-inserted
 netlists in a die 406.08 um high and passed a whole sign-off run at each
 level (`SIGNOFF PASS polc_partition_strip: 27 passed` and `SIGNOFF PASS
 polc_top_strip: 29 passed`, on the flow of commit 95a2866, with `--record`).
+Whole runs at commit 555feda then confirmed both and matched their records
+(`SIGNOFF PASS polc_partition_strip: 28 passed`, `SIGNOFF PASS
+polc_top_strip: 30 passed`).
 Its record is runs/strip-revision-1.rst, and you build it with `REVISION=strip`
 on any layout or sign-off target.
 
@@ -118,14 +121,14 @@ Closed:
 - The project's own checks of flat timing, clock insertion and skew, SLVT
   share, partition utilization, scan shift and the four-state reset check on
   both levels' final netlists (`checks/`, `tests/scan/`, `tests/reset/`).
-- Continuous integration: `make ci` passed 9 of 9 steps in 1,216 s on a clean
-  clone of commit 38737b5 with an empty home folder.
+- Continuous integration: `make ci` passed 9 of 9 steps in 1,175 s on a clean
+  clone of commit a53d364 with an empty home folder.
 
 Open:
 
 - The strip revision has not been through `make signoff` on a clean
-  checkout. Its whole runs wrote their records with `--record` and are
-  confirmed by later runs only as README and runs/ say.
+  checkout. Its layouts come from the flow of 95a2866, which later commits
+  leave as it is for the strip.
 - In the strip revision the insertion delay across the hierarchy keeps only
   8.8 ps of its limit, and its chains take about three times the base's
   wire, since they keep the base's order.
