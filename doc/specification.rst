@@ -796,7 +796,8 @@ um2 inside a die of 235.008 by 203.04 um, which is within 1% of that and gives
      - 423.36
 
 The die is 250,927 um2, and its width is exactly 1.4 times its height. The
-die area stands as a goal in the top's sign-off configuration.
+die area stands as a goal among the top's locked limits, 250,928 um2 for the
+base and 240,686 um2 for the strip revision.
 
 In the strip revision the die keeps its width and its height becomes 940 x
 0.432 = 406.08 um, which cedes 17.28 um (4.08%) along the north edge. Each

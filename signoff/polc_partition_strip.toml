@@ -1,5 +1,5 @@
 # Rosestone-POLC partition sign-off, strip revision
-include = "signoff/polc_partition.limits.toml"
+include = "signoff/polc_partition_strip.limits.toml"
 design = "designs/polc_partition.json"
 
 # The revision shares the base's synthesized netlist and lays it out in the lower outline.

@@ -64,3 +64,7 @@ max = 2400
 [[goal]]
 figure = "bench_latency_cycles"
 max = 128
+
+[[goal]]
+figure = "die_area_um2"
+max = 250928

@@ -92,8 +92,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement, so the synthesized netlist ties scan_out low"
 
-# Outline
-# The die derived in the specification's section Outline: 592.704 by 423.36 um.
-[[goal]]
-figure = "die_area_um2"
-max = 250928

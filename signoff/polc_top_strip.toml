@@ -1,5 +1,5 @@
 # Rosestone-POLC top-level sign-off, strip revision
-include = "signoff/polc_top.limits.toml"
+include = "signoff/polc_top_strip.limits.toml"
 design = "designs/polc_top.json"
 
 # The revision shares the base's synthesized netlist and lays it out in the lower outline.
@@ -93,8 +93,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement, so the synthesized netlist ties scan_out low"
 
-# Outline
-# The strip revision's die from the specification's section Outline: 592.704 by 406.08 um.
-[[goal]]
-figure = "die_area_um2"
-max = 240686
