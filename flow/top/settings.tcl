@@ -62,7 +62,12 @@ set port_islands {
     command {591.408 166.32 592.164 257.04}
 }
 set island_m5_offset 0.12
-set feed_corridors {}
+
+# Clock feed corridor
+# Left open, the global router may take the feed of about 240 um from the corner island to the spine's foot on
+# M2 and M4, whatever set_net_routing asks, and the partitions' clock pins then come about 100 ps late. M2 to M5
+# are closed along the south margin between the island and the spine, so that the feed runs on M6 and M7.
+set feed_corridors {{34.56 0.0 249.264 3.456}}
 set port_buffers {
     clk_core   BUFx24_ASAP7_75t_SL
     clk_link   BUFx8_ASAP7_75t_SL

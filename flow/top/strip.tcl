@@ -40,12 +40,6 @@ set spine_macros {
 # The link and command pins keep the base's coordinates, centred on its mid-height.
 set side_pin_centre 211.68
 
-# Clock feed corridor
-# Left open, the global router took the 284 um feed from the corner island to the spine's foot on M2 and M4,
-# whatever set_net_routing asked, and the partitions' clock pins came 100 ps later than in the base. M2 to M5
-# are closed along the south margin between the island and the spine, so that the feed runs on M6 and M7.
-set feed_corridors {{34.56 0.0 249.264 3.456}}
-
 # Scan chains
 # The scan-inserted netlist is frozen with the base, so the chains take the base's order, not this placement's.
 set scan_order build/pnr/polc_top/scan_chains.txt
