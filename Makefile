@@ -46,12 +46,22 @@ eq-partition: $(EQ_NETLIST)
 # Constraints and taps before routing
 early: early-partition early-top
 early-partition: $(PARTITION_PLACED_DEF)
-	@echo "== early sign-off of polc_partition on $(PARTITION_PLACED_DEF)"
-	$(SIGNOFF) run signoff/polc_partition.toml -j $(THREADS) --early $(PARTITION_PLACED_DEF) --out build/signoff-early-partition
+	@echo "== early sign-off of polc_partition$(REVISION_SUFFIX) on $(PARTITION_PLACED_DEF)"
+	$(SIGNOFF) run signoff/polc_partition$(REVISION_CONFIG).toml -j $(THREADS) --early $(PARTITION_PLACED_DEF) \
+	    --out build/signoff-early-partition$(REVISION_SUFFIX)
 
 early-top: build/synth/polc_top/synth.v
-	@echo "== early sign-off of polc_top on its synthesized netlist"
-	$(SIGNOFF) run signoff/polc_top.toml -j $(THREADS) --early build/synth/polc_top/synth.v --out build/signoff-early-top
+	@echo "== early sign-off of polc_top$(REVISION_SUFFIX) on its synthesized netlist"
+	$(SIGNOFF) run signoff/polc_top$(REVISION_CONFIG).toml -j $(THREADS) --early build/synth/polc_top/synth.v \
+	    --out build/signoff-early-top$(REVISION_SUFFIX)
+
+# The strip revision's settings, on its own placement and on the shared synthesized netlist
+.PHONY: early-partition-strip early-top-strip
+early-partition-strip:
+	$(MAKE) --no-print-directory REVISION=strip early-partition
+
+early-top-strip:
+	$(MAKE) --no-print-directory REVISION=strip early-top
 
 # Testbench checks of both levels
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -67,7 +77,7 @@ ci-bench-top:
 # Continuous integration
 # Run every step even after a failure, so that one run reports them all.
 CI_STEPS := ci-bench-partition ci-bench-top synth-partition place-partition eq-partition-placed \
-            synth-top early-partition early-top floorplan-check
+            synth-top early-partition early-top floorplan-check early-partition-strip early-top-strip
 
 .PHONY: eq-partition-placed
 eq-partition-placed:
@@ -90,9 +100,37 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of every level, the partition first, then the project's own checks
-signoff: signoff-partition signoff-top
+# Sign-off of every level of both revisions
+# make signoff REVISION=strip (or base) signs off one revision. Both revisions lay out the scan-inserted netlists
+# that the base's placement decides, so the strip waits for them, and the two are then built and signed off side
+# by side, each partition before its top and the project's own checks last.
+ifeq ($(origin REVISION),command line)
+signoff: signoff-revision
+else
+signoff:
+	+$(MAKE) --no-print-directory -j2 signoff-base signoff-strip
+endif
+
+REVISION_MAKE := $(MAKE) --no-print-directory -j1
+.PHONY: signoff-revision signoff-base signoff-strip base-partition-scan base-top-scan strip-partition-views
+
+signoff-revision: signoff-partition signoff-top
 	$(MAKE) --no-print-directory own-checks
+
+base-partition-scan:
+	+$(REVISION_MAKE) REVISION=base scan-netlist-partition
+
+base-top-scan: base-partition-scan
+	+$(REVISION_MAKE) REVISION=base scan-netlist-top
+
+strip-partition-views: base-partition-scan
+	+$(REVISION_MAKE) REVISION=strip views-partition
+
+signoff-base: base-top-scan
+	+$(REVISION_MAKE) REVISION=base signoff-revision
+
+signoff-strip: base-top-scan strip-partition-views
+	+$(REVISION_MAKE) REVISION=strip signoff-revision
 
 # Each revision has its own configurations, such as signoff/polc_partition_strip.toml.
 PARTITION_VIEWS := $(PARTITION_PNR)/views/polc_partition.lef \

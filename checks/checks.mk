@@ -41,7 +41,7 @@ endef
 # Run every check even after a failure, so that one run reports them all
 own-checks:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k flat-timing clock-tree vt-mix utilization \
-	    reset-check scan-check-partition scan-check-top
+	    reset-check scan-check-partition scan-check-top $(if $(filter-out base,$(REVISION)),revision-pins)
 
 flat-timing:
 	@failed=0; \
@@ -75,7 +75,8 @@ reset-check:
 	@timeout $(CHECKS_TIMEOUT) env SIM_RUN=$(SIM_RUN) YOSYS=$(YOSYS) tclsh tests/reset/reset_final.tcl $(CHECKS_DIR)/reset \
 	    $(TOP_SIGNOFF_OUT)/layout/final.v $(PARTITION_SIGNOFF_OUT)/layout/final.v
 
-# Compare a revision's top pins with the base's
+# Check a revision's north pins and die edges against the base's
+# Sign-off's frozen check compares the rest of the top's pins, its ports and its logic with the base's layout.
 revision-pins: $(BASE_PNR)/polc_top/6_final.def $(TOP_PNR)/6_final.def
 	@echo "== checks/revision_pins.py on $(TOP_PNR)/6_final.def"
 	@python3 checks/revision_pins.py $(BASE_PNR)/polc_top/6_final.def $(TOP_PNR)/6_final.def

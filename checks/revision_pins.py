@@ -5,8 +5,6 @@ import argparse
 import re
 import sys
 
-CLOCK_PINS = ("clk_core", "clk_link")
-
 
 def read_def(path):
     """Return the die as (x0, y0, x1, y1) and the signal pins as name: (layer, rectangle, status, location, orientation)."""
@@ -50,7 +48,7 @@ def edge_of(pin, die):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the top's pins of two floorplan revisions")
+    parser = argparse.ArgumentParser(description="Check the north pins and the die edges of a revision against the base")
     parser.add_argument("base", help="the base revision's DEF")
     parser.add_argument("revision", help="the other revision's DEF")
     arguments = parser.parse_args()
@@ -62,38 +60,30 @@ def main():
         failures.append(f"the die's west, south or east edge moved: {base_die} and {die}")
     north_shift = base_die[3] - die[3]
 
-    missing = sorted(set(base_pins) ^ set(pins))
-    if missing:
-        failures.append(f"{len(missing)} pins in one revision only, such as {missing[:3]}")
-
-    # Compare each pin by the edge that it stands on in the base
-    counts = {}
-    for name in sorted(set(base_pins) & set(pins)):
-        base, other = base_pins[name], pins[name]
-        edge = edge_of(base, base_die)
-        counts[edge] = counts.get(edge, 0) + 1
-        if edge == "north":
-            expected = base[:3] + ((base[3][0], base[3][1] - north_shift),) + base[4:]
-            rule = f"moved down {north_shift} units with the edge"
-        elif edge in ("west", "east", "south"):
-            expected = base
-            rule = "identical"
-        else:
-            failures.append(f"{name} stands on no die edge in the base")
+    # Compare the pins on the base's north edge
+    # Sign-off's frozen check compares every other pin's shape, and passes over these, which move with the edge.
+    north = [name for name in sorted(base_pins) if edge_of(base_pins[name], base_die) == "north"]
+    if not north:
+        failures.append("the base has no pin on its north edge")
+    for name in north:
+        base = base_pins[name]
+        if name not in pins:
+            failures.append(f"{name} is missing")
             continue
-        if other != expected:
-            failures.append(f"{name} on the {edge} edge is not {rule}: {base} in the base, {other} here")
-        elif name in CLOCK_PINS:
-            print(f"revision_pins: {name} on the {edge} edge, {rule}, {base[0]} at {other[3]}")
-    for edge in ("west", "east", "south", "north"):
-        print(f"revision_pins: {counts.get(edge, 0)} pins on the {edge} edge compared")
+        expected = base[:3] + ((base[3][0], base[3][1] - north_shift),) + base[4:]
+        if pins[name] != expected:
+            failures.append(f"{name} did not move down {north_shift} units with the edge: {base} in the base, "
+                            f"{pins[name]} here")
+        elif edge_of(pins[name], die) != "north":
+            failures.append(f"{name} is not on the north edge")
+    print(f"revision_pins: {len(north)} pins on the north edge compared, the edge {north_shift} units lower")
 
     for failure in failures[:20]:
         print(f"revision_pins: FAIL {failure}")
     if failures:
         print(f"revision_pins: FAIL, {len(failures)} differences")
         return 1
-    print("revision_pins: pass, the west, east and south pins are identical and the north pins moved with the edge")
+    print("revision_pins: pass, the die keeps its west, south and east edges and the north pins moved with the edge")
     return 0
 
 

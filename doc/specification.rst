@@ -706,7 +706,7 @@ power.
 Top level as built
 ~~~~~~~~~~~~~~~~~~
 
-The layout of the first revision adds four things to the plan above.
+The layout of the first revision adds five things to the plan above.
 
 Port islands
    The clock and reset pins at the south-west corner, the link pins and the
@@ -730,6 +730,13 @@ Grid pitch
    over the corner island, which halves the resistance of its 240 um feed from
    the spine.
 
+Clock feed corridor
+   M2 to M5 are closed along the south margin between the corner island and
+   the spine's foot. The clock feed from the island to the spine therefore runs
+   on M6 and M7 in every build. Left open, the global router took it on M2 and
+   M4 in the strip revision, and the partitions' clock pins came about 100 ps
+   late.
+
 Clock balance
    The trunk and the H-tree are placed SLVT buffers on M6 and M7 wires of the
    narrowest wide width, as in the partition's tree. The top's own registers
@@ -750,15 +757,18 @@ within the 54% allowed. The width is then 1.46 times the height.
 
 The west, east and south pins and the clock pin keep their coordinates, and
 the north scan pins move down with the edge. The scan-inserted netlists are
-the same as in the first revision, and only the layout changes.
+the same as in the first revision, and only the layout changes. The base's
+layout flow writes each level's scan-inserted netlist from its chain order,
+and the strip revision reads that file and neither swaps nor stitches again.
+The strip's sign-off compares its ports and logic at both levels, and its
+pins at the top, with the base's final layout, and the project's pin check
+covers the north pins, which that comparison passes over.
 
 As built, the bands are not equal. The north band carries the words to the
 final mux and holds the prefetch buffer, and with both bands at about 12.6
 um it overflowed global routing while the south band had room to spare. The
 columns therefore stand 8.64 um above the core's lower edge, which keeps the
-first revision's 17.12 um north band and leaves 8.1 um below. At the top,
-M2 to M5 are closed along the south margin between the corner island and
-the spine, so that the clock feed to the spine's foot runs on M6 and M7.
+first revision's 17.12 um north band and leaves 8.1 um below.
 
 Outline
 ~~~~~~~

@@ -15,8 +15,18 @@ PARTITION_REVISION_SETTINGS := flow/partition/$(REVISION).tcl
 TOP_REVISION_SETTINGS := flow/top/$(REVISION).tcl
 endif
 
-PARTITION_NETLIST ?= build/synth/polc_partition/synth.v
-TOP_NETLIST ?= build/synth/polc_top/synth.v
+# A later revision lays out the base's scan-inserted netlists, which the base's placement decides.
+PARTITION_SYNTH := build/synth/polc_partition/synth.v
+TOP_SYNTH := build/synth/polc_top/synth.v
+BASE_PARTITION_SCAN := $(BASE_PNR)/polc_partition/scan/scan.v
+BASE_TOP_SCAN := $(BASE_PNR)/polc_top/scan/scan.v
+ifeq ($(REVISION),base)
+PARTITION_NETLIST ?= $(PARTITION_SYNTH)
+TOP_NETLIST ?= $(TOP_SYNTH)
+else
+PARTITION_NETLIST ?= $(BASE_PARTITION_SCAN)
+TOP_NETLIST ?= $(BASE_TOP_SCAN)
+endif
 PARTITION_PNR := $(PNR_DIR)/polc_partition
 TOP_PNR := $(PNR_DIR)/polc_top
 

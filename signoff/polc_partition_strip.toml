@@ -73,3 +73,9 @@ reason = "the chains are stitched in the layout flow, so the synthesized netlist
 top = "polc_partition_tb"
 files = ["tb/polc_partition_tb.sv"]
 plusargs = ["+test=frames", "+test=frames +seed=2 +gaps=3", "+test=resets +seed=3"]
+
+# Frozen netlist
+# The revision lays out the base's scan-inserted netlist, so its ports and logic are the base layout's.
+[frozen]
+start = "build/pnr/polc_partition/6_final.def"
+keep = ["ports", "logic"]

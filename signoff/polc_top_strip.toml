@@ -93,3 +93,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement, so the synthesized netlist ties scan_out low"
 
+
+# Frozen netlist and pins
+# The revision lays out the base's scan-inserted netlist, and every pin but the scan pins, which move down with
+# the north edge, keeps the base's shape and place.
+[frozen]
+start = "build/pnr/polc_top/6_final.def"
+keep = ["ports", "logic", "pins"]
+except = ["scan_*"]
+reason = "the scan pins stand on the north edge, 17.28 um lower in this revision"

@@ -22,7 +22,9 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $di
     [expr {$core_right - $core_margin}] [expr {$core_top - $core_margin}]]
 
 # Swap the flip-flops for scan flip-flops
-source flow/scan/scan_swap.tcl
+if {![info exists scan_inserted]} {
+    source flow/scan/scan_swap.tcl
+}
 
 # Place the macro columns
 # The lower macro of each column sits on the band's edge and the upper one a small gap above it.

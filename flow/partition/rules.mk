@@ -31,13 +31,7 @@ picture-partition: doc/images/polc_partition$(REVISION_SUFFIX)_routed.png
 $(PARTITION_PNR)/1_floorplan.odb: $(PARTITION_NETLIST) flow/partition/floorplan.tcl flow/scan/scan_swap.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
 	$(call run_step,flow/partition/floorplan.tcl,$(PARTITION_PNR)/1_floorplan.log,NETLIST=$(PARTITION_NETLIST))
 
-# A later revision stitches its chains in the base's order
-ifneq ($(REVISION),base)
-PARTITION_SCAN_ORDER := $(BASE_PNR)/polc_partition/scan_chains.txt
-endif
-
-$(PARTITION_PNR)/2_place.odb: $(PARTITION_PNR)/1_floorplan.odb flow/partition/place.tcl flow/scan/scan_stitch.tcl $(PARTITION_SETTINGS) \
-                              $(FLOW_COMMON) $(PARTITION_SCAN_ORDER)
+$(PARTITION_PNR)/2_place.odb: $(PARTITION_PNR)/1_floorplan.odb flow/partition/place.tcl flow/scan/scan_stitch.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
 	$(call run_step,flow/partition/place.tcl,$(PARTITION_PNR)/2_place.log)
 
 $(PARTITION_PNR)/2_place.def $(PARTITION_PNR)/2_place.v $(PARTITION_PNR)/scan_chains.txt $(PARTITION_PNR)/polc_partition.lef $(PARTITION_PNR)/polc_partition.lib: $(PARTITION_PNR)/2_place.odb ;

@@ -55,5 +55,6 @@ set clock_taps {
 }
 
 # Scan chains
-# The scan-inserted netlist is frozen with the base, so the chains take the base's order, not this placement's.
-set scan_order build/pnr/polc_partition/scan_chains.txt
+# The revision lays out the base's scan-inserted netlist, whose flip-flops are swapped and stitched in the base's
+# order already.
+set scan_inserted 1

@@ -1,13 +1,14 @@
 # Scan insertion and shift simulation
 
 YOSYS ?= yosys
-SCAN_BUILD := build/scan
+SCAN_BUILD := build/scan$(REVISION_SUFFIX)
 
 # Scan-inserted netlists and chain reports of the layout flow
+# A later revision keeps the base's chains.
 SCAN_PARTITION_NETLIST ?= $(PARTITION_PNR)/6_final.v
-SCAN_PARTITION_CHAINS ?= $(PARTITION_PNR)/scan_chains.txt
+SCAN_PARTITION_CHAINS ?= $(BASE_PNR)/polc_partition/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(TOP_PNR)/6_final.v
-SCAN_TOP_CHAINS ?= $(TOP_PNR)/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(BASE_PNR)/polc_top/scan_chains.txt
 
 # Floorplans for scan insertion outside the flow
 SCAN_PARTITION_FLOORPLAN ?= $(PARTITION_PNR)/1_floorplan.def
@@ -17,8 +18,7 @@ SCAN_PARTITION_LEF ?= $(PARTITION_PNR)/views/polc_partition.lef
 SCAN_SHIFT := env SIM_RUN=$(SIM_RUN) YOSYS=$(YOSYS) tclsh tests/scan/scan_shift.tcl
 SCAN_INSERT := flow/scan/scan_insert.tcl flow/scan/scan_swap.tcl flow/scan/scan_stitch.tcl
 
-.PHONY: scan-check-partition scan-check-top scan-insert-partition scan-insert-top scan-netlist-partition scan-netlist-top \
-        scan-compare-partition scan-compare-top
+.PHONY: scan-check-partition scan-check-top scan-insert-partition scan-insert-top scan-netlist-partition scan-netlist-top
 
 # Shift a pattern through every chain
 scan-check-partition: $(SCAN_PARTITION_NETLIST) tests/scan/scan_shift.tcl tests/scan/scan_shift_tb.v tests/scan/scan_cells.v
@@ -51,13 +51,14 @@ scan-insert-top: $(SCAN_TOP_FLOORPLAN) $(SCAN_PARTITION_LEF) $(SCAN_INSERT)
 	if [ $$status -ne 0 ]; then tail -n 20 $(SCAN_BUILD)/polc_top/scan.log; fi; \
 	exit $$status
 
-# Write the scan-inserted netlist of a layout's chain order
-# Swap and stitch run on the synthesized netlist alone, so the file leaves out every placement repair.
+# Write the base's scan-inserted netlists
+# Swap and stitch run on the synthesized netlist alone, so the file leaves out every placement repair, and a later
+# revision lays it out as it stands.
 # $(1) level, $(2) synthesized netlist, $(3) layout folder
 define scan_netlist
 	@mkdir -p $(3)/scan
 	@echo "== flow/scan/scan_netlist.tcl, log in $(3)/scan/scan.log"
-	@env THREADS=$(THREADS) REVISION=$(REVISION) SCAN_LEVEL=$(1) SCAN_DIR=$(3)/scan NETLIST=$(2) SCAN_ORDER=$(3)/scan_chains.txt \
+	@env THREADS=$(THREADS) REVISION=base SCAN_LEVEL=$(1) SCAN_DIR=$(3)/scan NETLIST=$(2) SCAN_ORDER=$(3)/scan_chains.txt \
 	    $(PNR) -exit flow/scan/scan_netlist.tcl > $(3)/scan/scan.log 2>&1; status=$$?; \
 	grep -E '^scan' $(3)/scan/scan.log; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(3)/scan/scan.log; fi; \
@@ -65,25 +66,19 @@ define scan_netlist
 endef
 
 SCAN_NETLIST_SCRIPTS := flow/scan/scan_netlist.tcl flow/scan/scan_swap.tcl flow/scan/scan_stitch.tcl $(FLOW_COMMON)
-scan-netlist-partition: $(PARTITION_PNR)/scan/scan.v
-scan-netlist-top: $(TOP_PNR)/scan/scan.v
+scan-netlist-partition: $(BASE_PARTITION_SCAN)
+scan-netlist-top: $(BASE_TOP_SCAN)
 
-$(PARTITION_PNR)/scan/scan.v: $(PARTITION_NETLIST) $(PARTITION_PNR)/scan_chains.txt $(SCAN_NETLIST_SCRIPTS) $(PARTITION_SETTINGS)
-	$(call scan_netlist,partition,$(PARTITION_NETLIST),$(PARTITION_PNR))
+ifeq ($(REVISION),base)
+$(BASE_PARTITION_SCAN): $(PARTITION_SYNTH) $(PARTITION_PNR)/scan_chains.txt $(SCAN_NETLIST_SCRIPTS) $(PARTITION_SETTINGS)
+	$(call scan_netlist,partition,$(PARTITION_SYNTH),$(PARTITION_PNR))
 
-$(TOP_PNR)/scan/scan.v: $(TOP_NETLIST) $(TOP_PNR)/scan_chains.txt $(TOP_PARTITION_LEF) $(SCAN_NETLIST_SCRIPTS) $(TOP_SETTINGS)
-	$(call scan_netlist,top,$(TOP_NETLIST),$(TOP_PNR))
+$(BASE_TOP_SCAN): $(TOP_SYNTH) $(TOP_PNR)/scan_chains.txt $(TOP_PARTITION_LEF) $(SCAN_NETLIST_SCRIPTS) $(TOP_SETTINGS)
+	$(call scan_netlist,top,$(TOP_SYNTH),$(TOP_PNR))
+else
+# Ask the base's own rules, which know its placement
+$(BASE_PARTITION_SCAN) $(BASE_TOP_SCAN): base-layout-force
+	+$(MAKE) --no-print-directory REVISION=base $@
 
-# Compare a revision's scan-inserted netlist, and the chains of its final netlist, with the base's
-# Both scan-inserted netlists are written again from the chain orders at hand, without remaking any layout.
-scan-compare-partition:
-	$(call scan_netlist,partition,$(PARTITION_NETLIST),$(BASE_PNR)/polc_partition)
-	$(call scan_netlist,partition,$(PARTITION_NETLIST),$(PARTITION_PNR))
-	python3 checks/scan_compare.py $(BASE_PNR)/polc_partition/scan/scan.v $(PARTITION_PNR)/scan/scan.v
-	python3 checks/scan_compare.py $(BASE_PNR)/polc_partition/scan/scan.v $(PARTITION_PNR)/6_final.v --chains-only
-
-scan-compare-top:
-	$(call scan_netlist,top,$(TOP_NETLIST),$(BASE_PNR)/polc_top)
-	$(call scan_netlist,top,$(TOP_NETLIST),$(TOP_PNR))
-	python3 checks/scan_compare.py $(BASE_PNR)/polc_top/scan/scan.v $(TOP_PNR)/scan/scan.v
-	python3 checks/scan_compare.py $(BASE_PNR)/polc_top/scan/scan.v $(TOP_PNR)/6_final.v --chains-only
+base-layout-force: ;
+endif

@@ -217,7 +217,9 @@ foreach buffer $port_buffer_insts {
 }
 
 # Swap the flip-flops for scan flip-flops
-source flow/scan/scan_swap.tcl
+if {![info exists scan_inserted]} {
+    source flow/scan/scan_swap.tcl
+}
 
 # Widen the core over the islands
 # The grids are built, so the core now only has to hold every row, as the legalizer asks.

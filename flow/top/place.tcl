@@ -13,20 +13,13 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Stitch the chains in a given order before placement
-# A later revision keeps the base's chain order, which was found on another placement. Stitched first, the
-# chains are seen by the placer, which keeps each flip-flop near its neighbours on the chain.
-if {[info exists scan_order]} {
-    source flow/scan/scan_stitch.tcl
-}
-
 # Place globally against timing
 puts "place: global placement at density $place_density"
 global_placement -timing_driven -density $place_density
 
 # Stitch the scan chains
 # The chains follow the first placement, and the repair below buffers scan_en like any other wide net.
-if {![info exists scan_order]} {
+if {![info exists scan_inserted]} {
     source flow/scan/scan_stitch.tcl
 }
 

@@ -31,13 +31,7 @@ $(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_PARTITION_LEF) $(TOP_PARTITION_
                             flow/scan/scan_swap.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
 	$(call run_step,flow/top/floorplan.tcl,$(TOP_PNR)/1_floorplan.log,NETLIST=$(TOP_NETLIST))
 
-# A later revision stitches its chains in the base's order
-ifneq ($(REVISION),base)
-TOP_SCAN_ORDER := $(BASE_PNR)/polc_top/scan_chains.txt
-endif
-
-$(TOP_PNR)/2_place.odb: $(TOP_PNR)/1_floorplan.odb flow/top/place.tcl flow/scan/scan_stitch.tcl $(TOP_SETTINGS) $(FLOW_COMMON) \
-                        $(TOP_SCAN_ORDER)
+$(TOP_PNR)/2_place.odb: $(TOP_PNR)/1_floorplan.odb flow/top/place.tcl flow/scan/scan_stitch.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
 	$(call run_step,flow/top/place.tcl,$(TOP_PNR)/2_place.log)
 
 $(TOP_PNR)/2_place.def $(TOP_PNR)/2_place.v $(TOP_PNR)/scan_chains.txt: $(TOP_PNR)/2_place.odb ;
