@@ -132,6 +132,12 @@ signoff-base: base-top-scan
 signoff-strip: base-top-scan strip-partition-views
 	+$(REVISION_MAKE) REVISION=strip signoff-revision
 
+# Collect the testbench's throughput and latency on every final netlist of both revisions
+.PHONY: netlist-figures
+netlist-figures:
+	python3 checks/netlist_figures.py runs/netlist-figures.txt polc_partition=build/signoff-partition \
+	    polc_top=build/signoff-top polc_partition_strip=build/signoff-partition-strip polc_top_strip=build/signoff-top-strip
+
 # Each revision has its own configurations, such as signoff/polc_partition_strip.toml.
 PARTITION_VIEWS := $(PARTITION_PNR)/views/polc_partition.lef \
                    $(foreach corner,SS TT FF,$(PARTITION_PNR)/views/polc_partition_$(corner).lib)
