@@ -1,16 +1,27 @@
 # Flat design of both levels
 
 # Name the inputs
-set partition_out $::env(PARTITION_OUT)
-set top_out $::env(TOP_OUT)
+# The sign-off runs' outputs are read, unless the caller names all four files, as the hand-off does with the
+# flow's layouts.
 set corner $::env(CORNER)
-set partition_netlist $partition_out/layout/final.v
-set top_netlist $top_out/layout/final.v
-set partition_spef $partition_out/parasitics/$corner.spef
-set top_spef $top_out/parasitics/$corner.spef
+if {[info exists ::env(FLAT_TOP_NETLIST)]} {
+    set partition_netlist $::env(FLAT_PARTITION_NETLIST)
+    set top_netlist $::env(FLAT_TOP_NETLIST)
+    set partition_spef $::env(FLAT_PARTITION_SPEF)
+    set top_spef $::env(FLAT_TOP_SPEF)
+    set source_note "which the caller names"
+} else {
+    set partition_out $::env(PARTITION_OUT)
+    set top_out $::env(TOP_OUT)
+    set partition_netlist $partition_out/layout/final.v
+    set top_netlist $top_out/layout/final.v
+    set partition_spef $partition_out/parasitics/$corner.spef
+    set top_spef $top_out/parasitics/$corner.spef
+    set source_note "which the sign-off run of its level writes"
+}
 foreach file [list $partition_netlist $top_netlist $partition_spef $top_spef] {
     if {![file isfile $file]} {
-        error "$check_name: missing $file, which the sign-off run of its level writes"
+        error "$check_name: missing $file, $source_note"
     }
 }
 
