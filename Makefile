@@ -6,6 +6,7 @@
 -include tb/bench.mk
 -include checks/checks.mk
 -include flow/scan/scan.mk
+-include handoff/handoff.mk
 
 .DEFAULT_GOAL := synth
 THREADS ?= 4

@@ -1,0 +1,119 @@
+# Hand-off views
+
+# A plain make handoff builds every revision, and make handoff REVISION=NAME one.
+ifeq ($(origin REVISION),file)
+HANDOFF_REVISIONS := base strip
+else
+HANDOFF_REVISIONS := $(REVISION)
+endif
+
+HANDOFF_DIR := build/handoff/$(REVISION)
+HANDOFF_WORK := build/handoff/work/$(REVISION)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+# The top's model must give every port's slack and each clock's earliest and latest register within this of
+# flat timing.
+HANDOFF_TOLERANCE_PS := 5
+
+# The raw resets are bounded by a maximum delay that ignores clock latency, which no check arc of a model carries.
+HANDOFF_UNCOMPARED_PORTS := rst_core_n rst_link_n
+
+HANDOFF_LEVELS := polc_partition polc_top
+HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/polc_top_$(corner).lib)
+HANDOFF_PARTITION_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/polc_partition_$(corner).lib)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/polc_top_$(mode)_$(corner).sdc))
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/gds/$(level).gds $(HANDOFF_DIR)/lef/$(level).lef \
+                     $(HANDOFF_DIR)/netlist/$(level).v $(HANDOFF_DIR)/netlist/$(level)_pg.v \
+                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef)) \
+                 $(HANDOFF_TOP_LIBS) $(HANDOFF_PARTITION_LIBS) $(HANDOFF_SDCS)
+HANDOFF_COMPARISONS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare/$(corner).log)
+
+.PHONY: handoff handoff-revision
+
+handoff:
+	@for revision in $(HANDOFF_REVISIONS); do \
+	    echo "== handoff of the $$revision revision"; \
+	    $(MAKE) --no-print-directory handoff-revision REVISION=$$revision || exit 1; \
+	done
+
+handoff-revision: $(HANDOFF_DIR)/manifest.txt
+
+# Run one session of the router, keeping its log and printing its progress
+# $(1) script, $(2) log, $(3) NAME=VALUE pairs for the environment
+define handoff_step
+	@mkdir -p $(dir $(2))
+	@echo "== $(1), log in $(2)"
+	@env THREADS=$(THREADS) REVISION=$(REVISION) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	    CORNERS="$(HANDOFF_CORNERS)" $(3) $(PNR) -exit $(1) > $(2) 2>&1; status=$$?; \
+	grep -E '^[a-z_]+: ' $(2); \
+	if [ $$status -ne 0 ]; then grep -E '^Error' $(2) || tail -n 20 $(2); echo "== $(1) failed"; fi; \
+	exit $$status
+endef
+
+define handoff_copy
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "== copied $< to $@"
+endef
+
+# Flat design of both levels' hand-off netlists and parasitics at one corner
+handoff_flat = FLAT_PARTITION_NETLIST=$(HANDOFF_DIR)/netlist/polc_partition.v FLAT_TOP_NETLIST=$(HANDOFF_DIR)/netlist/polc_top.v \
+               FLAT_PARTITION_SPEF=$(HANDOFF_DIR)/spef/polc_partition_$(1).spef FLAT_TOP_SPEF=$(HANDOFF_DIR)/spef/polc_top_$(1).spef
+
+# Layouts and the partition's own views
+$(HANDOFF_DIR)/gds/polc_partition.gds: $(PARTITION_PNR)/6_final.gds
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/gds/polc_top.gds: $(TOP_PNR)/6_final.gds
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/lef/polc_partition.lef: $(PARTITION_PNR)/views/polc_partition.lef
+	$(handoff_copy)
+
+$(HANDOFF_PARTITION_LIBS): $(HANDOFF_DIR)/lib/polc_partition_%.lib: $(PARTITION_PNR)/views/polc_partition_%.lib
+	$(handoff_copy)
+
+# Netlists and parasitics of each level, and the top's abstract
+$(HANDOFF_DIR)/netlist/polc_partition.v: $(PARTITION_PNR)/6_final.odb handoff/level.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
+	$(call handoff_step,handoff/level.tcl,$(HANDOFF_WORK)/logs/polc_partition.log,LEVEL=polc_partition)
+
+$(HANDOFF_DIR)/netlist/polc_partition_pg.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/polc_partition_$(corner).spef): \
+    $(HANDOFF_DIR)/netlist/polc_partition.v ;
+
+$(HANDOFF_DIR)/netlist/polc_top.v: $(TOP_PNR)/6_final.odb $(TOP_PARTITION_LEF) handoff/level.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
+	$(call handoff_step,handoff/level.tcl,$(HANDOFF_WORK)/logs/polc_top.log,LEVEL=polc_top)
+
+$(HANDOFF_DIR)/netlist/polc_top_pg.v $(HANDOFF_DIR)/lef/polc_top.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/polc_top_$(corner).spef): $(HANDOFF_DIR)/netlist/polc_top.v ;
+
+# The top's timing model and port budgets, from the flat design at each corner, one session each
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/sdc/polc_top_%.sdc: $(HANDOFF_DIR)/netlist/polc_partition.v $(HANDOFF_DIR)/netlist/polc_top.v \
+                 handoff/top_views.tcl checks/flat_design.tcl constraints/polc_top.func.sdc constraints/polc_top.shift.sdc
+	$(call handoff_step,handoff/top_views.tcl,$(HANDOFF_WORK)/logs/top_views_$*.log,MODE=$(firstword $(subst _, ,$*)) \
+	    CORNER=$(lastword $(subst _, ,$*)) $(call handoff_flat,$(lastword $(subst _, ,$*))))
+
+$(HANDOFF_TOP_LIBS): $(HANDOFF_DIR)/lib/polc_top_%.lib: $(HANDOFF_DIR)/sdc/polc_top_func_%.sdc ;
+
+# Compare the top's model with flat timing at each corner
+$(HANDOFF_WORK)/compare/flat_%.tsv: $(HANDOFF_DIR)/sdc/polc_top_func_%.sdc checks/view_ports.tcl checks/flat_design.tcl
+	$(call handoff_step,checks/view_ports.tcl,$(HANDOFF_WORK)/logs/flat_ports_$*.log,SIDE=flat CORNER=$* \
+	    CHECK_DIR=$(HANDOFF_WORK)/compare TABLE=$@ SDC=$< $(call handoff_flat,$*))
+
+$(HANDOFF_WORK)/compare/model_%.tsv: $(HANDOFF_DIR)/lib/polc_top_%.lib $(HANDOFF_DIR)/sdc/polc_top_func_%.sdc checks/view_ports.tcl
+	$(call handoff_step,checks/view_ports.tcl,$(HANDOFF_WORK)/logs/model_ports_$*.log,SIDE=model CORNER=$* \
+	    CHECK_DIR=$(HANDOFF_WORK)/compare TABLE=$@ LIBERTY=$< SDC=$(HANDOFF_DIR)/sdc/polc_top_func_$*.sdc \
+	    NETLIST=$(HANDOFF_DIR)/netlist/polc_top.v)
+
+$(HANDOFF_COMPARISONS): $(HANDOFF_WORK)/compare/%.log: $(HANDOFF_WORK)/compare/flat_%.tsv $(HANDOFF_WORK)/compare/model_%.tsv \
+                        $(HANDOFF_DIR)/lib/polc_top_%.lib checks/compare_views.py
+	@echo "== checks/compare_views.py at $*, log in $@"
+	@python3 checks/compare_views.py --label "$(REVISION) $*" --flat $(word 1,$^) --model $(word 2,$^) --liberty $(word 3,$^) \
+	    --constraints constraints/polc_top.func.sdc --tolerance $(HANDOFF_TOLERANCE_PS) \
+	    --uncompared $(HANDOFF_UNCOMPARED_PORTS) > $@.part; status=$$?; cat $@.part; \
+	if [ $$status -eq 0 ]; then mv $@.part $@; fi; exit $$status
+
+# Manifest, once every view agrees with flat timing
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_COMPARISONS) handoff/manifest.py
+	@echo "== handoff/manifest.py, $(words $(HANDOFF_FILES)) files"
+	@python3 handoff/manifest.py --revision $(REVISION) --out $@ $(HANDOFF_FILES) | tail -n 2
