@@ -117,3 +117,14 @@ $(HANDOFF_COMPARISONS): $(HANDOFF_WORK)/compare/%.log: $(HANDOFF_WORK)/compare/f
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_COMPARISONS) handoff/manifest.py
 	@echo "== handoff/manifest.py, $(words $(HANDOFF_FILES)) files"
 	@python3 handoff/manifest.py --revision $(REVISION) --out $@ $(HANDOFF_FILES) | tail -n 2
+
+# Clock insertion delay and skew across the hierarchy on the hand-off's files
+# This stands in for make clock-tree where no sign-off run has written its own netlists and parasitics.
+.PHONY: handoff-clock-tree
+handoff-clock-tree: $(HANDOFF_DIR)/netlist/polc_partition.v $(HANDOFF_DIR)/netlist/polc_top.v
+	@failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(call check_session,clock_tree,checks/clock_tree.tcl,$(HANDOFF_WORK)/clock_tree/$$corner.log,CORNER=$$corner \
+	        MAX_INSERTION_PS=$(MAX_INSERTION_PS) MAX_SKEW_PS=$(MAX_SKEW_PS) $(call handoff_flat,$$corner)); \
+	done; \
+	test $$failed -eq 0
