@@ -154,3 +154,6 @@ Records
   the project's own checks.
 - strip-revision-1.rst: the strip revision's first builds of both levels,
   the fixes they needed and their sign-off runs.
+- Hand-off views of both revisions: what `make handoff` builds, the top's
+  timing model against flat timing at every corner, and the clock and port
+  figures for integration.
