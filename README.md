@@ -182,6 +182,8 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make signoff` | Every level to GDS, the sign-off command on each, then the project's own checks (`SIGNOFF_JOBS` sets the sign-off command's job count, `THREADS` the layout steps', whose results here were all made at 4) |
 | `make own-checks` | Flat timing, clock insertion and skew, SLVT share, partition utilization, scan shift of both levels and the four-state reset check on the final netlists |
 | `make scan-check-partition`, `make scan-check-top` | Scan shift simulation through every chain |
+| `make handoff` | The views that neighbours and chip integration take, for both revisions (`REVISION=base` or `strip` for one), with the top's timing model checked against flat timing at SS, TT and FF |
+| `make handoff-clock-tree` | Clock insertion delay and skew across the hierarchy on the hand-off's netlists and parasitics |
 
 `build/` holds every generated file and is never committed.
 
@@ -193,4 +195,5 @@ The test command is `make ci`, which `.ci/run` calls.
 | doc/interface.rst | Ports of both levels, packets, packet rules and resets |
 | doc/design_review.rst | Faults found in the plan, their fixes and the tests that cover them |
 | runs/runs.rst | The run table and a record of each run that decided something |
+| runs/handoff.rst | The hand-off views, their comparison with flat timing and the figures for integration |
 | tools/README.rst | The tools, their versions and which one runs each step |
