@@ -89,14 +89,15 @@ $(HANDOFF_DIR)/netlist/polc_top_pg.v $(HANDOFF_DIR)/lef/polc_top.lef \
 
 # The top's timing model and port budgets, from the flat design at each corner, one session each
 $(HANDOFF_SDCS): $(HANDOFF_DIR)/sdc/polc_top_%.sdc: $(HANDOFF_DIR)/netlist/polc_partition.v $(HANDOFF_DIR)/netlist/polc_top.v \
-                 handoff/top_views.tcl checks/flat_design.tcl constraints/polc_top.func.sdc constraints/polc_top.shift.sdc
+                 handoff/top_views.tcl checks/flat_design.tcl flow/setup.tcl constraints/polc_top.func.sdc \
+                 constraints/polc_top.shift.sdc
 	$(call handoff_step,handoff/top_views.tcl,$(HANDOFF_WORK)/logs/top_views_$*.log,MODE=$(firstword $(subst _, ,$*)) \
 	    CORNER=$(lastword $(subst _, ,$*)) $(call handoff_flat,$(lastword $(subst _, ,$*))))
 
 $(HANDOFF_TOP_LIBS): $(HANDOFF_DIR)/lib/polc_top_%.lib: $(HANDOFF_DIR)/sdc/polc_top_func_%.sdc ;
 
 # Compare the top's model with flat timing at each corner
-$(HANDOFF_WORK)/compare/flat_%.tsv: $(HANDOFF_DIR)/sdc/polc_top_func_%.sdc checks/view_ports.tcl checks/flat_design.tcl
+$(HANDOFF_WORK)/compare/flat_%.tsv: $(HANDOFF_DIR)/sdc/polc_top_func_%.sdc checks/view_ports.tcl checks/flat_design.tcl flow/setup.tcl
 	$(call handoff_step,checks/view_ports.tcl,$(HANDOFF_WORK)/logs/flat_ports_$*.log,SIDE=flat CORNER=$* \
 	    CHECK_DIR=$(HANDOFF_WORK)/compare TABLE=$@ SDC=$< $(call handoff_flat,$*))
 

@@ -24,14 +24,6 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 puts [format "handoff: %s %s flat setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner [worst_slack -max] [worst_slack -min]]
 
-# Write the model
-# The model is written in the functional mode alone, since shift timing stays with the block's own sign-off.
-if {$mode eq "func"} {
-    file mkdir $out/lib
-    write_timing_model -library_name polc_top_$corner $out/lib/polc_top_$corner.lib
-    puts "handoff: wrote $out/lib/polc_top_$corner.lib"
-}
-
 # Split the constraints into commands by paragraph
 set paragraphs {}
 set paragraph {}
@@ -136,3 +128,12 @@ foreach paragraph $paragraphs {
 }
 close $channel
 puts "handoff: wrote $budget_sdc"
+
+# Write the model
+# The model is written in the functional mode alone, since shift timing stays with the block's own sign-off.
+# It is written after the port budgets, so that make finds it newer than them.
+if {$mode eq "func"} {
+    file mkdir $out/lib
+    write_timing_model -library_name polc_top_$corner $out/lib/polc_top_$corner.lib
+    puts "handoff: wrote $out/lib/polc_top_$corner.lib"
+}
