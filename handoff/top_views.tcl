@@ -79,8 +79,8 @@ foreach paragraph $paragraphs {
 }
 
 # Rewrite each command for the parent
-# Derates and lib-cell lists name the block's inside, and the driving cell is the parent's own, so they are
-# left out. A comment is kept when its paragraph keeps a command.
+# Derates, lib-cell lists and exceptions from one of the block's clocks to the other cover its inside, and the
+# driving cell is the parent's own, so they are left out. A comment is kept when its paragraph keeps a command.
 set budget_sdc $out/sdc/polc_top_${mode}_$corner.sdc
 file mkdir $out/sdc
 set channel [open $budget_sdc w]
@@ -101,7 +101,8 @@ foreach paragraph $paragraphs {
             continue
         }
         if {[regexp {^(source|set_timing_derate|set_driving_cell)\M} $command] ||
-            [regexp {^set\s+\w+\s+\[(at_mean_arrival|get_lib_cells)\M} $command]} {
+            [regexp {^set\s+\w+\s+\[(at_mean_arrival|get_lib_cells)\M} $command] ||
+            [regexp {^set_\w+.*\s-from\s+\[get_clocks\M.*\s-to\s+\[get_clocks\M} $command]} {
             continue
         }
         if {[regexp {\{\*\}\$(\w+)} $command -> name]} {
