@@ -3,22 +3,23 @@ Hand-off views of both revisions
 
 The east neighbour (mirror drive) and the north neighbour (host interface)
 take Rosestone-POLC by its views, and chip integration balances its eight
-channels by the block's clock figures. `make handoff` builds those views for
-both floorplan revisions, and `make handoff REVISION=strip` (or `base`) builds
-one. Nothing under `build/handoff/` is committed.
+channels by the block's clock figures. ``make handoff`` builds those views for
+both floorplan revisions, and ``make handoff REVISION=strip`` (or ``base``) builds
+one. Nothing under ``build/handoff/`` is committed.
 
-The figures below come from `make handoff THREADS=4` and `make
-handoff-clock-tree` at commit e0cdff6, on the base and strip layouts of the
+The figures below come from ``make handoff THREADS=4`` and ``make
+handoff-clock-tree`` at commit 565c52a, on the base and strip layouts of the
 signed-off runs at f9cb9f8. No flow script has changed since f9cb9f8, so the
-layouts in `build/pnr` were marked current with `make -t finish-partition
-views-partition finish-top` for each revision instead of being rebuilt. A
-second run of `make handoff` from an empty `build/handoff` gave the same
-comparison logs and port budgets as the first.
+layouts in ``build/pnr`` were marked current with ``make -t finish-partition
+views-partition finish-top`` for each revision instead of being rebuilt. A
+run from an empty ``build/handoff`` at f1271c1, which still kept the two
+clocks' crossing exceptions in the SDC, gave byte-identical views and
+parasitics and the same comparison and clock logs.
 
 What make handoff builds
 ------------------------
 
-Each revision gets a folder `build/handoff/REVISION/` with 26 files and a
+Each revision gets a folder ``build/handoff/REVISION/`` with 26 files and a
 manifest.
 
 .. list-table::
@@ -26,33 +27,33 @@ manifest.
 
    * - File
      - Contents
-   * - `gds/polc_top.gds`, `gds/polc_partition.gds`
+   * - ``gds/polc_top.gds``, ``gds/polc_partition.gds``
      - The flow's final GDS of each level, the top's with the four
        partitions merged in
-   * - `lef/polc_top.lef`
+   * - ``lef/polc_top.lef``
      - The top's abstract, with its 285 signal pins and its VDD and VSS
        straps as placed on M6 and M7, and M1 to M7 blocked over the die
-   * - `lef/polc_partition.lef`
+   * - ``lef/polc_partition.lef``
      - The partition's abstract that the top was built with
-   * - `lib/polc_top_SS.lib`, `_TT`, `_FF`
+   * - ``lib/polc_top_SS.lib``, ``_TT``, ``_FF``
      - The top's timing model, written from the flat design of both levels
        in the functional mode
-   * - `lib/polc_partition_SS.lib`, `_TT`, `_FF`
+   * - ``lib/polc_partition_SS.lib``, ``_TT``, ``_FF``
      - The partition's timing views that the top was built with
-   * - `netlist/LEVEL.v`, `netlist/LEVEL_pg.v`
+   * - ``netlist/LEVEL.v``, ``netlist/LEVEL_pg.v``
      - The final netlist of each level, plain (without taps and fillers)
        and with supply pins (every cell)
-   * - `spef/LEVEL_SS.spef`, `_TT`, `_FF`
+   * - ``spef/LEVEL_SS.spef``, ``_TT``, ``_FF``
      - Parasitics of each level
-   * - `sdc/polc_top_MODE_CORNER.sdc`
+   * - ``sdc/polc_top_MODE_CORNER.sdc``
      - The top's clocks and port budgets in the func and shift modes at each
        corner, as an integrator loads them
-   * - `manifest.txt`
+   * - ``manifest.txt``
      - The revision, the commit and each file's sha256, in the form that
-       `sha256sum --check` reads in that folder
+       ``sha256sum --check`` reads in that folder
 
 Every timing view is written in a session of its own with one corner loaded,
-from constraints without `set_driving_cell`. The top's model comes from both
+from constraints without ``set_driving_cell``. The top's model comes from both
 levels' netlists and parasitics read as the flat timing check reads them, so
 it carries the clock latency and port arcs of flat timing across the
 hierarchy. The partition's views are the flow's, and they still give about
@@ -61,9 +62,9 @@ hierarchy. The partition's views are the flow's, and they still give about
 The parasitics are extracted again from each level's final database with the
 kit's extraction rules. Those rules hold a single model, so the kit has no
 RC corners, and the three SPEF files of a level are the same extraction under
-three names. The plain netlists are byte-identical to the flow's `6_final.v`.
+three names. The plain netlists are byte-identical to the flow's ``6_final.v``.
 The partition's SPEF has the flow's total capacitance on every net. The top's
-differs from the flow's `6_final.spef` on about 1,000 of some 35,000 nets, by
+differs from the flow's ``6_final.spef`` on about 1,000 of some 35,000 nets, by
 at most 0.8% (base) and 1.0% (strip).
 
 Port budgets at the parent
@@ -74,23 +75,25 @@ mean clock arrival, which names a pin inside the block. In the hand-off SDC
 each delay counts from the clock edge at the block's port. The early or late
 arrival at that register, as the check uses it, is added to each input delay
 and taken off each output delay. Since the arrival changes with the corner,
-each mode gets one SDC per corner. The derates, the lists of SRAM cells and
-the driving cell are left out.
+each mode gets one SDC per corner. The derates, the lists of SRAM cells, the
+driving cell and the exceptions between ``clk_link`` and ``clk_core``, which
+cover the crossings inside the block, are left out. The bounds on the raw
+resets stay, since they name only ports.
 
 Inputs give the same slack under both forms of the budgets. Outputs come out
 6 to 41 ps more pessimistic at the parent, because the project's form gets
 clock reconvergence credit between the output register and the reference
 register, which a parent can't have. The largest loss is in the strip
-revision at SS, where the reference register of `clk_core` sits in the
+revision at SS, where the reference register of ``clk_core`` sits in the
 integrator beside the command outputs.
 
 .. list-table:: Output slack lost by moving the budgets to the port, flat timing, functional mode
    :header-rows: 1
 
    * - Revision, corner
-     - `cmd_` outputs
-     - `link_ready`
-     - `scan_out`
+     - ``cmd_`` outputs
+     - ``link_ready``
+     - ``scan_out``
    * - base SS
      - 8.4 ps
      - 9.6 ps
@@ -111,21 +114,21 @@ integrator beside the command outputs.
 The top's model against flat timing
 -----------------------------------
 
-`checks/view_ports.tcl` times the top's ports twice at each corner under the
+``checks/view_ports.tcl`` times the top's ports twice at each corner under the
 hand-off SDC of the functional mode. The flat side reads both levels with
 every derate of the project's constraints. The model side wraps the top's
 Liberty in a netlist of its ports and applies the 5% derates on cell and net
 delay, which is what you must do at the parent too. The model's delay arcs
 and clock tree paths are written without the on-chip variation derates,
-while its setup and hold arcs already hold them. `checks/compare_views.py`
+while its setup and hold arcs already hold them. ``checks/compare_views.py``
 then compares each port's worst setup and hold slack and each clock's
-earliest and latest register, and fails on any difference over 5 ps. `make
-handoff` writes the manifest only after all three corners pass.
+earliest and latest register, and fails on any difference over 5 ps. ``make
+handoff`` writes the manifest only after all three corners pass.
 
 The two raw resets are not compared. Their bound is a maximum delay that
 ignores clock latency, and the model's recovery arc counts the latency in, so
-the model shows 100 to 150 ps more slack on `rst_core_n` and `rst_link_n` than
-flat timing. Their flat setup slack is at least 480.9 ps (`rst_core_n`, base,
+the model shows 100 to 150 ps more slack on ``rst_core_n`` and ``rst_link_n`` than
+flat timing. Their flat setup slack is at least 480.9 ps (``rst_core_n``, base,
 SS), so take the resets' figures from flat timing, not from the model.
 
 .. list-table:: Largest difference between model and flat timing
@@ -138,32 +141,32 @@ SS), so take the resets' figures from flat timing, not from the model.
      - Result
    * - base
      - SS
-     - 0.8 ps (`scan_out`)
+     - 0.8 ps (``scan_out``)
      - 0.0 ps
      - pass
    * - base
      - TT
-     - 0.8 ps (`scan_out`)
+     - 0.8 ps (``scan_out``)
      - 0.0 ps
      - pass
    * - base
      - FF
-     - 0.7 ps (`cmd_data`)
+     - 0.7 ps (``cmd_data``)
      - 0.0 ps
      - pass
    * - strip
      - SS
-     - 0.8 ps (`scan_out`)
+     - 0.8 ps (``scan_out``)
      - 0.0 ps
      - pass
    * - strip
      - TT
-     - 1.0 ps (`scan_out`)
+     - 1.0 ps (``scan_out``)
      - 0.0 ps
      - pass
    * - strip
      - FF
-     - 0.6 ps (`cmd_data`, `scan_out`)
+     - 0.6 ps (``cmd_data``, ``scan_out``)
      - 0.0 ps
      - pass
 
@@ -184,11 +187,11 @@ model under the FF budgets, and compared with flat timing at FF::
 Figures for integration
 -----------------------
 
-The insertion delay and skew of `clk_core` are those of the project's clock
+The insertion delay and skew of ``clk_core`` are those of the project's clock
 tree check, from the clock port with its driving cell, without derates, over
 every register and SRAM clock pin of both levels. They are measured on the
 hand-off's parasitics, which are the router's extraction, because these
-layouts have no sign-off run in `build/`. Sign-off's own parasitics give far
+layouts have no sign-off run in ``build/``. Sign-off's own parasitics give far
 later figures on the same base layout, 582.9 ps and 91.9 ps of skew at SS in
 the clean run of the README's results, against 498.7 ps and 69.0 ps here. The
 record of the partition's clock trunk traces part of such a gap to sign-off
@@ -204,10 +207,10 @@ hand-off SDC, worst over each group, in the functional mode.
 
    * - Revision
      - Corner
-     - `clk_core` insertion, earliest to latest register
-     - `clk_core` skew
-     - `clk_core` in the model, earliest to latest
-     - `clk_link` in the model, earliest to latest
+     - ``clk_core`` insertion, earliest to latest register
+     - ``clk_core`` skew
+     - ``clk_core`` in the model, earliest to latest
+     - ``clk_link`` in the model, earliest to latest
    * - base
      - SS
      - 429.7 to 498.7 ps
@@ -250,12 +253,12 @@ hand-off SDC, worst over each group, in the functional mode.
 
    * - Revision
      - Corner
-     - `link_data`, `link_type`, `link_valid`
-     - `link_ready`
-     - `cmd_ready`
-     - `cmd_data`, `cmd_type`, `cmd_valid`
-     - `scan_in`
-     - `scan_out`
+     - ``link_data``, ``link_type``, ``link_valid``
+     - ``link_ready``
+     - ``cmd_ready``
+     - ``cmd_data``, ``cmd_type``, ``cmd_valid``
+     - ``scan_in``
+     - ``scan_out``
    * - base
      - SS
      - +341.6 / +32.2 ps
@@ -317,5 +320,5 @@ Not checked
   supply pins were not simulated or compared with the layout.
 - The model's tables were compared at an undriven clock port, undriven inputs
   and a 10 fF load only, not over their whole range.
-- Hold at the `scan_in` ports of the strip revision keeps only 4.3 ps at SS
+- Hold at the ``scan_in`` ports of the strip revision keeps only 4.3 ps at SS
   and 7.3 ps at TT under the hand-off SDC.
