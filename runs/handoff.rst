@@ -8,8 +8,9 @@ both floorplan revisions, and ``make handoff REVISION=strip`` (or ``base``) buil
 one. Nothing under ``build/handoff/`` is committed.
 
 The figures below come from ``make handoff THREADS=4`` and ``make
-handoff-clock-tree`` at commit 565c52a, on the base and strip layouts of the
-signed-off runs at f9cb9f8. No flow script has changed since f9cb9f8, so the
+handoff-clock-tree`` with the scripts of commit 565c52a, on the base and strip
+layouts of the signed-off runs at f9cb9f8. The manifests name 4255d38, the
+commit checked out during that run, which changes only this record. No flow script has changed since f9cb9f8, so the
 layouts in ``build/pnr`` were marked current with ``make -t finish-partition
 views-partition finish-top`` for each revision instead of being rebuilt. A
 run from an empty ``build/handoff`` at f1271c1, which still kept the two
@@ -80,7 +81,8 @@ driving cell and the exceptions between ``clk_link`` and ``clk_core``, which
 cover the crossings inside the block, are left out. The bounds on the raw
 resets stay, since they name only ports.
 
-Inputs give the same slack under both forms of the budgets. Outputs come out
+Both forms were timed flat by hand on the files of that run. Inputs give the
+same slack under both forms of the budgets. Outputs come out
 6 to 41 ps more pessimistic at the parent, because the project's form gets
 clock reconvergence credit between the output register and the reference
 register, which a parent can't have. The largest loss is in the strip
@@ -173,8 +175,9 @@ SS), so take the resets' figures from flat timing, not from the model.
 A view from the wrong corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-To see the comparison fail, the model side was run by hand with the base SS
-model under the FF budgets, and compared with flat timing at FF::
+To see the comparison fail, the model side was run by hand on the files of
+that run with the base SS model under the FF budgets, and compared with flat
+timing at FF::
 
     compare_views: group        dir    ports setup flat    model  hold flat    model largest diff
     compare_views: cmd_data     output   128      292.3     20.2       58.6    268.2        281.8
