@@ -10,9 +10,10 @@ one. Nothing under ``build/handoff/`` is committed.
 The figures below come from ``make handoff THREADS=4`` and ``make
 handoff-clock-tree`` with the scripts of commit 565c52a, on the base and strip
 layouts of the signed-off runs at f9cb9f8. The manifests name 4255d38, the
-commit checked out during that run, which changes only this record. No flow script has changed since f9cb9f8, so the
-layouts in ``build/pnr`` were marked current with ``make -t finish-partition
-views-partition finish-top`` for each revision instead of being rebuilt. A
+commit checked out during that run, which changes only this record. No flow
+script has changed since f9cb9f8, so the layouts in ``build/pnr`` were marked
+current with ``make -t finish-partition views-partition finish-top`` for each
+revision instead of being rebuilt. A
 run from an empty ``build/handoff`` at f1271c1, which still kept the two
 clocks' crossing exceptions in the SDC, gave byte-identical views and
 parasitics and the same comparison and clock logs.
@@ -82,12 +83,12 @@ cover the crossings inside the block, are left out. The bounds on the raw
 resets stay, since they name only ports.
 
 Both forms were timed flat by hand on the files of that run. Inputs give the
-same slack under both forms of the budgets. Outputs come out
-6 to 41 ps more pessimistic at the parent, because the project's form gets
-clock reconvergence credit between the output register and the reference
-register, which a parent can't have. The largest loss is in the strip
-revision at SS, where the reference register of ``clk_core`` sits in the
-integrator beside the command outputs.
+same slack under both forms of the budgets. Outputs come out 6 to 41 ps more
+pessimistic at the parent, because the project's form gets clock
+reconvergence credit between the output register and the reference register,
+which a parent can't have. The largest loss is in the strip revision at SS,
+where the reference register of ``clk_core`` sits in ``u_integrator`` beside
+the command outputs.
 
 .. list-table:: Output slack lost by moving the budgets to the port, flat timing, functional mode
    :header-rows: 1
@@ -129,9 +130,10 @@ handoff`` writes the manifest only after all three corners pass.
 
 The two raw resets are not compared. Their bound is a maximum delay that
 ignores clock latency, and the model's recovery arc counts the latency in, so
-the model shows 100 to 150 ps more slack on ``rst_core_n`` and ``rst_link_n`` than
-flat timing. Their flat setup slack is at least 480.9 ps (``rst_core_n``, base,
-SS), so take the resets' figures from flat timing, not from the model.
+the model shows 100 to 150 ps more slack on ``rst_core_n`` and ``rst_link_n``
+than flat timing. Their flat setup slack is at least 480.9 ps
+(``rst_core_n``, base, SS), so take the resets' figures from flat timing, not
+from the model.
 
 .. list-table:: Largest difference between model and flat timing
    :header-rows: 1
@@ -323,5 +325,7 @@ Not checked
   supply pins were not simulated or compared with the layout.
 - The model's tables were compared at an undriven clock port, undriven inputs
   and a 10 fF load only, not over their whole range.
+- The model was compared only with the project's 5% derates applied at the
+  parent. Its check arcs hold those derates whatever the parent applies.
 - Hold at the ``scan_in`` ports of the strip revision keeps only 4.3 ps at SS
   and 7.3 ps at TT under the hand-off SDC.
