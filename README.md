@@ -149,6 +149,11 @@ Open:
   rest change no output at the top's ports, or only the cycle in which an
   output comes, which the specification does not fix.
 
+- The hand-off views (`make handoff`) take the router's extraction, on which
+  the clock insertion delay across the hierarchy reads 498.7 ps at SS in the
+  base revision, against 582.9 ps on sign-off's parasitics in the clean run.
+  Integration's clock figures should come from a sign-off run.
+
 Weaknesses found by probes and left as they are: a second draw of mutants
 (`--seed 2`) catches only 24 of 30 in the partition, below the bar of 26,
 also with the partition bench at 394eec3, with survivors that change only
