@@ -149,6 +149,11 @@ Open:
   rest change no output at the top's ports, or only the cycle in which an
   output comes, which the specification does not fix.
 
+- The hand-off views (`make handoff`) take the router's extraction, on which
+  the clock insertion delay across the hierarchy reads 498.7 ps at SS in the
+  base revision, against 582.9 ps on sign-off's parasitics in the clean run.
+  Integration's clock figures should come from a sign-off run.
+
 Weaknesses found by probes and left as they are: a second draw of mutants
 (`--seed 2`) catches only 24 of 30 in the partition, below the bar of 26,
 also with the partition bench at 394eec3, with survivors that change only
@@ -182,6 +187,8 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make signoff` | Every level to GDS, the sign-off command on each, then the project's own checks (`SIGNOFF_JOBS` sets the sign-off command's job count, `THREADS` the layout steps', whose results here were all made at 4) |
 | `make own-checks` | Flat timing, clock insertion and skew, SLVT share, partition utilization, scan shift of both levels and the four-state reset check on the final netlists |
 | `make scan-check-partition`, `make scan-check-top` | Scan shift simulation through every chain |
+| `make handoff` | The views that neighbours and chip integration take, for both revisions (`REVISION=base` or `strip` for one), with the top's timing model checked against flat timing at SS, TT and FF |
+| `make handoff-clock-tree` | Clock insertion delay and skew across the hierarchy on the hand-off's netlists and parasitics |
 
 `build/` holds every generated file and is never committed.
 
@@ -193,4 +200,5 @@ The test command is `make ci`, which `.ci/run` calls.
 | doc/interface.rst | Ports of both levels, packets, packet rules and resets |
 | doc/design_review.rst | Faults found in the plan, their fixes and the tests that cover them |
 | runs/runs.rst | The run table and a record of each run that decided something |
+| runs/handoff.rst | The hand-off views, their comparison with flat timing and the figures for integration |
 | tools/README.rst | The tools, their versions and which one runs each step |
