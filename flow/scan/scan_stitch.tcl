@@ -51,6 +51,26 @@ apply {{} {
         return ""
     }
 
+    # Find the clock gate above a clock net, or its clock port where no gate stands between
+    proc clock_group {net} {
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                return [clock_port $net]
+            }
+            if {[string match ICG* [[$driver getMaster] getName]]} {
+                return [$driver getName]
+            }
+            set net [[$driver getFirstInput] getNet]
+        }
+        return ""
+    }
+
     # Check that a net carries a tie cell's constant, through buffers and inverters
     proc tied_to_constant {net} {
         foreach iterm [$net getITerms] {
@@ -156,6 +176,32 @@ apply {{} {
         return [lmap entry $best {lindex $entry 0}]
     }
 
+    # Order a clock gate's flops as one run each
+    # Runs follow one another away from the pin edge or towards it, by their mean depth.
+    proc grouped_serpentine {entries outward dbu} {
+        set groups [dict create]
+        foreach entry $entries {
+            dict lappend groups [lindex $entry 3] $entry
+        }
+        set runs {}
+        dict for {group members} $groups {
+            set depth 0.0
+            foreach entry $members {
+                set depth [expr {$depth + [lindex $entry 2]}]
+            }
+            lappend runs [list [expr {$depth / [llength $members]}] $members]
+        }
+        set runs [lsort -real -index 0 $runs]
+        if {!$outward} {
+            set runs [lreverse $runs]
+        }
+        set order {}
+        foreach run $runs {
+            lappend order {*}[best_serpentine [lindex $run 1] $outward $dbu]
+        }
+        return $order
+    }
+
     # Read the chain order of an earlier layout
     # Every scan flip-flop stands exactly once in the order, on a chain of its own clock.
     proc read_order {file block flops_by_clock chain_clocks} {
@@ -217,7 +263,8 @@ apply {{} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        dict lappend flops_by_clock $clock [list $inst $x $y]
+        set group [clock_group [[$inst findITerm CLK] getNet]]
+        dict lappend flops_by_clock $clock [list $inst $x $y $group]
     }
     dict for {clock flops} $flops_by_clock {
         puts "scan_stitch: $clock has [llength $flops] scan flip-flops"
@@ -277,11 +324,24 @@ apply {{} {
             set edge [lindex [dict get $edges [lindex $clock_chains 0]] 0]
 
             set entries {}
+            set sums [dict create]
             foreach flop $flops {
-                lassign $flop inst x y
-                lappend entries [list $inst {*}[edge_coordinates $edge $die $x $y]]
+                lassign $flop inst x y group
+                set entry [list $inst {*}[edge_coordinates $edge $die $x $y] $group]
+                lappend entries $entry
+                dict lappend sums $group [lindex $entry 1]
             }
             set entries [lsort -real -index 1 $entries]
+
+            # Keep the flops of each clock gate together along the edge
+            # Neighbours under different gates see the skew between the gates' branches, which the hold repair
+            # pays for in buffers. Each gate's flops are sorted to its mean position, so a band or half cuts
+            # few gates.
+            set centres [dict map {group positions} $sums {
+                expr {[tcl::mathop::+ {*}$positions] / double([llength $positions])}
+            }]
+            set keyed [lmap entry $entries {list [dict get $centres [lindex $entry 3]] $entry}]
+            set entries [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
 
             set count [llength $clock_chains]
             set total [llength $entries]
@@ -297,11 +357,11 @@ apply {{} {
                 set upper [lrange $band_entries $half end]
                 set chain [lindex $clock_chains $band]
                 set in_along [lindex [dict get $edges $chain] 1]
-                set upper_start [lindex $upper 0 1]
+                set upper_start [dict get $centres [lindex $upper 0 3]]
                 if {$in_along < $upper_start} {
-                    set order [concat [best_serpentine $lower 1 $dbu] [best_serpentine $upper 0 $dbu]]
+                    set order [concat [grouped_serpentine $lower 1 $dbu] [grouped_serpentine $upper 0 $dbu]]
                 } else {
-                    set order [concat [best_serpentine $upper 1 $dbu] [best_serpentine $lower 0 $dbu]]
+                    set order [concat [grouped_serpentine $upper 1 $dbu] [grouped_serpentine $lower 0 $dbu]]
                 }
                 dict set chains $chain $order
             }
