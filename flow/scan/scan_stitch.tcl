@@ -9,13 +9,16 @@ apply {{} {
 
     # Chain clocks
     # Each chain stays in one clock domain, so no chain needs a lockup latch (DLLx1). At the top, chains 4 to 7 run
-    # through the partitions and are wired in the RTL.
+    # through the partitions and are wired in the RTL. Only the top stitches each clock gate's flops as one run.
+    # The partition's free registers hang on eight taps, and runs by gate gave it 1,974 hold buffers against 1,704.
     switch [$block getName] {
         polc_partition {
             set chain_clocks {0 clk_core 1 clk_core 2 clk_core 3 clk_core}
+            set gate_runs 0
         }
         polc_top {
             set chain_clocks {0 clk_link 1 clk_core 2 clk_core 3 clk_core}
+            set gate_runs 1
         }
         default {
             error "scan_stitch: no chain plan for [$block getName]"
@@ -263,7 +266,7 @@ apply {{} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set group [clock_group [[$inst findITerm CLK] getNet]]
+        set group [expr {$gate_runs ? [clock_group [[$inst findITerm CLK] getNet]] : ""}]
         dict lappend flops_by_clock $clock [list $inst $x $y $group]
     }
     dict for {clock flops} $flops_by_clock {
@@ -337,11 +340,15 @@ apply {{} {
             # Neighbours under different gates see the skew between the gates' branches, which the hold repair
             # pays for in buffers. Each gate's flops are sorted to its mean position, so a band or half cuts
             # few gates.
-            set centres [dict map {group positions} $sums {
-                expr {[tcl::mathop::+ {*}$positions] / double([llength $positions])}
-            }]
-            set keyed [lmap entry $entries {list [dict get $centres [lindex $entry 3]] $entry}]
-            set entries [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+            if {$gate_runs} {
+                set centres [dict map {group positions} $sums {
+                    expr {[tcl::mathop::+ {*}$positions] / double([llength $positions])}
+                }]
+                set entries [lmap entry $entries {linsert $entry end [dict get $centres [lindex $entry 3]]}]
+                set entries [lsort -real -index 4 $entries]
+            } else {
+                set entries [lmap entry $entries {linsert $entry end [lindex $entry 1]}]
+            }
 
             set count [llength $clock_chains]
             set total [llength $entries]
@@ -357,7 +364,7 @@ apply {{} {
                 set upper [lrange $band_entries $half end]
                 set chain [lindex $clock_chains $band]
                 set in_along [lindex [dict get $edges $chain] 1]
-                set upper_start [dict get $centres [lindex $upper 0 3]]
+                set upper_start [lindex $upper 0 4]
                 if {$in_along < $upper_start} {
                     set order [concat [grouped_serpentine $lower 1 $dbu] [grouped_serpentine $upper 0 $dbu]]
                 } else {
