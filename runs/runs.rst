@@ -136,6 +136,15 @@ the table cover each run that decided something.
      - 17 edges over the adjusted capacity, with free tracks
      - 0
      - 240,685 die, 4,668 of cells
+   * - Chains stitched by clock gate, build from placement and sign-off's slack check (d818c16)
+     - top
+     - sign-off, slack only
+     - +24.0 ps
+     - 0
+     - +4.8 ps
+     - 44 edges over the adjusted capacity, with free tracks
+     - 0
+     - 250,927 die, 4,595 of cells
 
 Records
 -------
@@ -154,3 +163,5 @@ Records
   the project's own checks.
 - strip-revision-1.rst: the strip revision's first builds of both levels,
   the fixes they needed and their sign-off runs.
+- top-hold-repair.rst: the top's hold buffers by class and mode, and the
+  chains stitched by clock gate that remove most of them.
