@@ -145,6 +145,15 @@ the table cover each run that decided something.
      - 44 edges over the adjusted capacity, with free tracks
      - 0
      - 250,927 die, 4,595 of cells
+   * - Strip, chains in the new base order, build from placement and sign-off's slack check (1b58938)
+     - top
+     - sign-off, slack only
+     - +18.4 ps
+     - 0
+     - +6.9 ps
+     - 30 edges over the adjusted capacity, with free tracks
+     - 0
+     - 240,685 die, 4,564 of cells
 
 Records
 -------

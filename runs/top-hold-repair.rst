@@ -98,9 +98,11 @@ Results
 -------
 
 Both top layouts were rebuilt from placement with ``make finish-top
-THREADS=4`` on the partition as signed off, the strip with ``REVISION=strip``
-after the base. The base was built a second time on the flow of commit
-d818c16, and its DEF equalled the first build's byte for byte.
+THREADS=4`` on the partition as signed off, first on the flow of commit
+1b58938 and the strip with ``REVISION=strip`` after the base. The base was
+built a second time on the flow of commit d818c16, which changes only the
+partition's stitching, and its DEF equalled the first build's byte for
+byte.
 
 .. list-table::
    :header-rows: 1
@@ -159,12 +161,12 @@ d818c16, and its DEF equalled the first build's byte for byte.
      - +12.6 ps (clean run)
      - +24.0 ps
      - +28.2 ps (whole run at 95a2866)
-     - not run
+     - +18.4 ps
    * - Hold, sign-off, FF
      - +11.5 ps (clean run)
      - +4.8 ps
      - +9.5 ps (whole run at 95a2866)
-     - not run
+     - +6.9 ps
    * - Chain wire, flop to flop, estimated at stitching
      - 9.8 mm
      - 17.2 mm
@@ -197,8 +199,10 @@ signoff/polc_top.toml --only slack -j 4 --out build/so-top-slack``, after
    PASS  slack        36 of 36 items passed, 290 s
    figures: period_ns=0.909 setup_slack_ns=0.023995 hold_slack_ns=0.004831
 
-Its worst hold path is the same chain start, from ``scan_in[2]`` to
-``u_integrator.ctl_drain[1]/SI``, in both modes. The port's minimum input
+The strip's slack check, after ``--only slack`` on its partition (which
+gave +36.1 ps and +11.1 ps, as its record), passed with setup +18.4 ps and
+hold +6.9 ps. Both revisions' worst hold path is the same chain start, from
+``scan_in[2]`` to ``u_integrator.ctl_drain[1]/SI``, in both modes. The port's minimum input
 delay counts from a register near the mean clock arrival, which sign-off
 takes at 348.9 ps, and ``ctl_drain[1]`` on the free registers' tree is
 clocked at 403.0 ps. The flow's timer gives that path 3.2 ps more than
@@ -261,13 +265,16 @@ partition as signed off, ``make clock-tree flat-timing`` on the two
    flat_timing: shift FF hold WNS 10.0 ps, TNS 0.0 ps, pass
 
 The skew keeps 9.2 ps of its limit, against 8.1 ps on the clean run, and
-flat setup is +19.9 ps against +12.2 ps.
+flat setup is +19.9 ps against +12.2 ps. The same checks on the strip's two
+slack runs gave an insertion delay of 578.5 ps and a skew of 86.1 ps at SS
+(586.2 ps and 84.2 ps in its record), flat setup of +10.3 ps and flat hold
+of +10.3 ps at FF, all passing.
 
-Not run: whole sign-off runs of either revision, sign-off's ``--only
-slack`` on the strip, the project's other own checks (utilization, SLVT
+Not run: whole sign-off runs of either revision, the project's other own
+checks (utilization, SLVT
 share, the reset check and the partition's scan check), and the
 equivalence of the new top netlist. The strip's scan-inserted netlist was
 written again from the new base order and matched the base's (``make
 scan-compare-top REVISION=strip``), and ``make scan-check-top`` passed 8 of
-8 chains on the new base. Every top run, the margin trial and both sign-off
+8 chains on the new base, but it was not run on the strip. Every top run, the margin trial and both sign-off
 runs used the partition's layout as signed off.
