@@ -5,8 +5,8 @@ The top's flow repairs hold after the clock tree and after global routing
 with a margin of 10 ps (``hold_margin``), and on extracted wires with 5 ps
 (``routed_hold_margin``), on top of the 8 ps hold uncertainty. The layout as
 signed off (flow of commit d34f91b) held 4,720 hold buffers among its 32,593
-cells without fillers and taps, more than the 3,440 that the README gives.
-They were counted as the instances that the repair names ``hold``, and each
+cells without fillers and taps, more than the figure of about 3,440 among
+the project's open points (Closed and open). They were counted as the instances that the repair names ``hold``, and each
 was classed by the endpoint that it feeds, traced through buffers.
 
 Every run below used ``THREADS=4``. Hold is at FF and setup at SS, in the
@@ -202,10 +202,10 @@ signoff/polc_top.toml --only slack -j 4 --out build/so-top-slack``, after
 The strip's slack check, after ``--only slack`` on its partition (which
 gave +36.1 ps and +11.1 ps, as its record), passed with setup +18.4 ps and
 hold +6.9 ps. Both revisions' worst hold path is the same chain start, from
-``scan_in[2]`` to ``u_integrator.ctl_drain[1]/SI``, in both modes. The port's minimum input
-delay counts from a register near the mean clock arrival, which sign-off
-takes at 348.9 ps, and ``ctl_drain[1]`` on the free registers' tree is
-clocked at 403.0 ps. The flow's timer gives that path 3.2 ps more than
+``scan_in[2]`` to ``u_integrator.ctl_drain[1]/SI``, in both modes. The
+port's minimum input delay counts from a register near the mean clock
+arrival, which sign-off takes at 348.9 ps in the base, and ``ctl_drain[1]``
+on the free registers' tree is clocked at 403.0 ps. The flow's timer gives that path 3.2 ps more than
 sign-off, so the routed repair, at 5 ps, left it alone. The next paths, at
 +10.7 ps and more, are chain links inside ``u_covariance.u_datapath`` and
 ``u_integrator`` that the repair brought to its target.
