@@ -271,10 +271,10 @@ slack runs gave an insertion delay of 578.5 ps and a skew of 86.1 ps at SS
 of +10.3 ps at FF, all passing.
 
 Not run: whole sign-off runs of either revision, the project's other own
-checks (utilization, SLVT
-share, the reset check and the partition's scan check), and the
-equivalence of the new top netlist. The strip's scan-inserted netlist was
-written again from the new base order and matched the base's (``make
-scan-compare-top REVISION=strip``), and ``make scan-check-top`` passed 8 of
-8 chains on the new base, but it was not run on the strip. Every top run, the margin trial and both sign-off
-runs used the partition's layout as signed off.
+checks (utilization, SLVT share, the reset check and the partition's scan
+check), and the equivalence of the new top netlist. The strip's
+scan-inserted netlist was written again from the new base order and matched
+the base's (``make scan-compare-top REVISION=strip``), and ``make
+scan-check-top`` passed 8 of 8 chains on the new base and on the strip.
+Every top run, the margin trial and the sign-off runs used the partitions'
+layouts as signed off.
