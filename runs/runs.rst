@@ -136,6 +136,24 @@ the table cover each run that decided something.
      - 17 edges over the adjusted capacity, with free tracks
      - 0
      - 240,685 die, 4,668 of cells
+   * - Chains stitched by clock gate, build from placement and sign-off's slack check (d818c16)
+     - top
+     - sign-off, slack only
+     - +24.0 ps
+     - 0
+     - +4.8 ps
+     - 44 edges over the adjusted capacity, with free tracks
+     - 0
+     - 250,927 die, 4,595 of cells
+   * - Strip, chains in the new base order, build from placement and sign-off's slack check (1b58938)
+     - top
+     - sign-off, slack only
+     - +18.4 ps
+     - 0
+     - +6.9 ps
+     - 30 edges over the adjusted capacity, with free tracks
+     - 0
+     - 240,685 die, 4,564 of cells
 
 Records
 -------
@@ -157,3 +175,5 @@ Records
 - Hand-off views of both revisions: what `make handoff` builds, the top's
   timing model against flat timing at every corner, and the clock and port
   figures for integration.
+- top-hold-repair.rst: the top's hold buffers by class and mode, and the
+  chains stitched by clock gate that remove most of them.
