@@ -172,7 +172,7 @@ Records
   the project's own checks.
 - strip-revision-1.rst: the strip revision's first builds of both levels,
   the fixes they needed and their sign-off runs.
-- Hand-off views of both revisions: what `make handoff` builds, the top's
+- handoff.rst: the hand-off views of both revisions, what `make handoff` builds, the top's
   timing model against flat timing at every corner, and the clock and port
   figures for integration.
 - top-hold-repair.rst: the top's hold buffers by class and mode, and the
