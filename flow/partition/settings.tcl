@@ -116,19 +116,20 @@ set clock_max_slew 50
 # Clock trunk
 # Horizontal layers are closed over the macro columns, so the trunk reaches channels 0 to 2 along the die's
 # north and south edges and drops into each channel half at a tap. There no supply vias stop a wide M4 wire,
-# which inside the rows steps down to M3 past the vias at every strap. One root at the clock pin keeps the
-# pin's load low. The tree builder makes only the trees below the taps and the clock gates, and delay buffers
-# then bring the trees close to the latest one.
+# which inside the rows steps down to M3 past the vias at every strap. The tree builder makes only the trees
+# below the taps and the clock gates, and delay buffers then bring the trees close to the latest one.
+# The three first buffers hang on the clock pin itself. A single root buffer in front of them cost a stage of
+# about 26 ps at the slow corner on every sink. Without it the pin takes about 9 fF instead of 3, which costs
+# the top's arms 4 to 8 ps.
 # The trunk's nets are 0.12 um wide on M4 and M5, the next width these layers allow, which cuts their
 # resistance by five. Each entry is {name x y parent}, the parent "pin" being the clock port.
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_rule_width {M4 0.12 M5 0.12}
 set trunk_rule_spacing {M4 0.072 M5 0.072}
 set clock_trunk {
-    root        229.0  101.52 pin
-    root_north  226.0  110.0  root
-    root_core   226.0  101.52 root
-    root_south  226.0   93.0  root
+    root_north  226.0  110.0  pin
+    root_core   226.0  101.52 pin
+    root_south  226.0   93.0  pin
     north_1     154.0  202.3  root_north
     north_2      60.0  202.3  north_1
     south_1     154.0    0.6  root_south

@@ -34,10 +34,9 @@ set pin_groups {
 
 # Clock trunk
 set clock_trunk {
-    root        229.0   97.2  pin
-    root_north  226.0  105.68 root
-    root_core   226.0   97.2  root
-    root_south  226.0   88.68 root
+    root_north  226.0  105.68 pin
+    root_core   226.0   97.2  pin
+    root_south  226.0   88.68 pin
     north_1     154.0  193.66 root_north
     north_2      60.0  193.66 north_1
     south_1     154.0    0.6  root_south
