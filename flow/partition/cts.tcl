@@ -77,6 +77,29 @@ set tree_nets [concat [lmap {name x y parent} $clock_taps {string cat clock_${na
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_max_slew \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
 report_cts -out_file $build_dir/3_cts_tree.rpt
+
+# Hand each tap's tree to the tap itself
+# The builder heads every tree with a root buffer, which below a tap stood 10 to 32 um from it and only added a
+# stage of 20 to 25 ps on every sink. Its loads go to the tap's net and the buffer is removed.
+set removed 0
+foreach {name x y parent} $clock_taps {
+    set root [$block findInst clkbuf_0_clock_${name}_net]
+    if {$root eq "NULL"} {
+        continue
+    }
+    set tap_net [$block findNet clock_${name}_net]
+    set root_net [[$root findITerm Y] getNet]
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $tap_net
+        }
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    incr removed
+}
+puts "cts: $removed taps drive their trees directly"
 set clock_tree_built 1
 set_propagated_clock [all_clocks]
 
