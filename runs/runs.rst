@@ -136,6 +136,15 @@ the table cover each run that decided something.
      - 17 edges over the adjusted capacity, with free tracks
      - 0
      - 240,685 die, 4,668 of cells
+   * - Clock tree without the partition's root and tap root buffers, base and strip (003c057)
+     - both
+     - sign-off extraction and clock-tree check
+     - top +16.2 ps and +48.2 ps, partition +30.8 ps and +31.5 ps
+     - 0
+     - top +9.9 ps and +5.2 ps, partition +9.2 ps and +8.8 ps
+     - not recorded
+     - 0
+     - 21,524 and 21,532 placed in the partition
 
 Records
 -------
@@ -154,3 +163,6 @@ Records
   the project's own checks.
 - strip-revision-1.rst: the strip revision's first builds of both levels,
   the fixes they needed and their sign-off runs.
+- clock-insertion.rst: the clock path across the hierarchy in segments, and
+  the two partition changes that take about 40 ps off its insertion delay in
+  both revisions.
