@@ -72,4 +72,4 @@ reason = "the chains are stitched in the layout flow, so the synthesized netlist
 [[extra_bench]]
 top = "polc_partition_tb"
 files = ["tb/polc_partition_tb.sv"]
-plusargs = ["+test=frames", "+test=frames +seed=2 +gaps=3", "+test=resets +seed=3"]
+plusargs = ["+test=frames", "+test=frames +seed=2 +gaps=3", "+test=resets +seed=3", "+test=orders +seed=4"]

@@ -67,10 +67,14 @@ module polc_partition_tb;
   localparam int ROUNDS = 8;
   localparam int PAIRS = 16;
   localparam int SLOPE_SPACING = 4;
+  localparam int BEAT_SPACING = 8;
 
   // Waits for an answer that the specification leaves untimed
   localparam int ANSWER_LIMIT = 64;
   localparam int ERROR_LIMIT = 20;
+
+  // Cycles between an R pass start and a drain of its cleared sums, which no rule times
+  localparam int START_SETTLE_CYCLES = 16;
 
   localparam bit [1:0] KIND_RESIDUAL = 2'd0;
   localparam bit [1:0] KIND_D = 2'd1;
@@ -92,6 +96,7 @@ module polc_partition_tb;
   bit     judging = 1'b0;
   int     reset_edges = 0;
   longint abort_cycle = 0;
+  longint release_cycle = 0;
   int     drains_wanted = 0;
   phase_t phase = PHASE_IDLE;
   bit     pass_bank = 1'b0;
@@ -117,6 +122,11 @@ module polc_partition_tb;
   endfunction
 
   function automatic void finish_run();
+    if (pol_expected.size() != 0) begin
+      error_count++;
+      $display("[%10.1f ns] ERROR %s: %0d POL slopes of residual beats never returned", $realtime, test_name,
+               pol_expected.size());
+    end
     if (error_count == 0) begin
       note($sformatf("all checks passed: %0d residual beats, %0d R passes, %0d prediction passes, %0d sum pairs",
                      residual_beats, rpass_done_count, ppass_done_count, sums_seen));
@@ -200,6 +210,7 @@ module polc_partition_tb;
     pol_expected.delete();
     pol_returned.delete();
     for (int k = 0; k < 64; k++) prediction[k] = 0;
+    for (int a = 0; a < 32; a++) reconstructor_sum[a] = 0;
   endfunction
 
   function automatic void check_reset_outputs();
@@ -415,6 +426,7 @@ module polc_partition_tb;
     wait_cycles(length);
     rst_core_n = 1'b1;
     judging = 1'b1;
+    release_cycle = core_cycle;
   endtask
 
   // Give up the run when an answer never comes, since later steps depend on it
@@ -464,33 +476,54 @@ module polc_partition_tb;
     wait_cycles(spacing - 1);
   endtask
 
+  // A beat taken during the zeroing after a reset may wait for the zeroing to end
   task automatic wait_pol_slope(output shortint value);
     int waited;
+    longint limit;
     waited = 0;
+    limit = ANSWER_LIMIT;
+    if (release_cycle + ZEROING_CYCLES > core_cycle) limit += release_cycle + ZEROING_CYCLES - core_cycle;
     while (pol_returned.size() == 0) begin
-      if (waited++ >= ANSWER_LIMIT) give_up($sformatf("no POL slope within %0d cycles of its residual beat", ANSWER_LIMIT));
+      if (waited++ >= limit) give_up($sformatf("no POL slope within %0d cycles of its residual beat", limit));
       wait_cycles(1);
     end
     value = pol_returned.pop_front();
   endtask
 
-  // Run an R pass over count slopes, with the partition's own 64 slopes at a random place
-  task automatic run_r_pass(bit bank, int count, bit shadow_writes);
+  // Run an R pass over count slopes, with the partition's own 64 slopes at a random place or at own_position
+  task automatic run_r_pass(bit bank, int count, bit shadow_writes, int own_position = -1, bit drain_first = 1'b0,
+                            bit burst = 1'b0);
     int position;
     int local_slope;
-    int last_beat_cycle;
     shortint value;
-    position = $urandom_range(3);
+    position = own_position < 0 ? $urandom_range(3) : own_position;
     note($sformatf("R pass on bank %0d, own slopes at %0d, %0d slopes", bank, 64 * position, count));
     ctl_bank = bank;
     ctl_rpass_start = 1'b1;
     wait_cycles(1);
     ctl_rpass_start = 1'b0;
+
+    // Drain before the first slope, when the sums have just been cleared
+    if (drain_first) begin
+      note($sformatf("draining the cleared sums %0d cycles after the start", START_SETTLE_CYCLES));
+      wait_cycles(START_SETTLE_CYCLES);
+      drain(PAIRS);
+      wait_sums();
+    end
+
     wait_cycles($urandom_range(1, 8));
     for (int j = 0; j < count && !aborted(); j++) begin
       local_slope = j - 64 * position;
       if (local_slope >= 0 && local_slope < 64) begin
-        if (local_slope % 8 == 0) send_down(KIND_RESIDUAL, 10'(local_slope / 8), random_word());
+        if (burst && local_slope == 0) begin
+          note("own residual beats at the full rate, one every 8 cycles");
+          for (int b = 0; b < 8; b++) begin
+            send_down(KIND_RESIDUAL, 10'(b), random_word());
+            wait_cycles(BEAT_SPACING - 1);
+          end
+        end else if (!burst && local_slope % 8 == 0) begin
+          send_down(KIND_RESIDUAL, 10'(local_slope / 8), random_word());
+        end
         wait_pol_slope(value);
       end else begin
         value = random_value();
@@ -628,6 +661,55 @@ module polc_partition_tb;
     run_frame(1'b0, 1'b0);
   endtask
 
+  // Inputs that the port table allows and the top does not make
+  task automatic test_orders();
+    int abandon_at;
+    reset_partition(RESET_CYCLES);
+    wait_cycles(ZEROING_CYCLES);
+    load_matrices();
+    run_frame(1'b0, 1'b0);
+
+    // Reset while the lanes are idle, then drain the sums that the reset cleared
+    note("reset while the lanes are idle, then a drain of the reset sums");
+    reset_partition(RESET_CYCLES + $urandom_range(4));
+    wait_cycles(1 + $urandom_range(3));
+    drain(PAIRS);
+    wait_sums();
+
+    // Send beat 0 before the zeroing ends
+    note("residual beat 0 during the zeroing, which must meet zero predictions");
+    run_r_pass(1'b1, SLOPES, 1'b0, 0);
+    wait_rpass_done();
+    drain(PAIRS);
+    wait_sums();
+    run_p_pass();
+
+    // Drain an R pass that has no slope yet
+    note("drain between an R pass start and its first slope");
+    run_r_pass(1'b0, SLOPES, 1'b0, -1, 1'b1);
+    wait_rpass_done();
+    drain(PAIRS);
+    wait_sums();
+    run_p_pass();
+
+    // Cut an R pass, then check that a prediction pass keeps its sums
+    abandon_at = $urandom_range(8, SLOPES - 8);
+    note($sformatf("R pass cut after %0d slopes, then a prediction pass that must keep its sums", abandon_at));
+    run_r_pass(1'b1, abandon_at, 1'b0);
+    wait_cycles($urandom_range(1, 8));
+    run_p_pass();
+    drain(PAIRS);
+    wait_sums();
+
+    // Send the own beats back to back
+    run_r_pass(1'b0, SLOPES, 1'b0, -1, 1'b0, 1'b1);
+    wait_rpass_done();
+    drain(PAIRS);
+    wait_sums();
+    run_p_pass();
+    run_frame(1'b1, 1'b0);
+  endtask
+
   initial begin
     read_settings();
     clear_tracking();
@@ -641,6 +723,7 @@ module polc_partition_tb;
     case (test_name)
       "frames": test_frames();
       "resets": test_resets();
+      "orders": test_orders();
       default: fail($sformatf("unknown +test=%s", test_name));
     endcase
     wait_cycles(ANSWER_LIMIT);
