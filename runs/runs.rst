@@ -149,7 +149,8 @@ Records
 - top-signoff-1.rst: the first whole sign-off run of the top, and the flat
   timing across the hierarchy on it.
 - testbench-mutants.rst: the surviving mutants of both levels in the default
-  draw and a second draw, and why the top's ports can't show them.
+  draw and a second draw, the partition bench's runs that catch some of
+  them, why the ports can't show the rest, and the frame counter's wrap.
 - clean-signoff-1.rst: make signoff on a clean checkout, both levels and
   the project's own checks.
 - strip-revision-1.rst: the strip revision's first builds of both levels,

@@ -10,47 +10,64 @@ reads. The partition level runs the same testbench, with the mutated
 shows only through the top's ports too.
 
 No survivor could be answered with a check at the top's ports that the
-specification states. Three partition survivors, however, break rules of
-the interface specification's partition port table. The partition bench
+specification states. Some partition survivors, however, break rules of the
+interface specification's partition port table, or show only under port
+orders that the table allows and the top never makes. The partition bench
 (``tb/polc_partition_tb.sv``, commit c7a20b6) drives ``polc_partition`` on
 its own ports and checks those rules. It has been an extra bench of
-``signoff/polc_partition.toml`` since commit 394eec3, at which the
-partition level was run again. The top level was not run again, because its
+``signoff/polc_partition.toml`` since commit 394eec3, and its fourth run,
+``+test=orders +seed=4``, was added at commit 4bd112d. The partition level
+was run again at both commits. The top level was not run again, because its
 configuration and testbench are unchanged.
 
-.. list-table::
+.. list-table:: Mutants caught, of 30 in all modules (bar 26) and of 20 in control logic (bar 14)
    :header-rows: 1
 
    * - Level
      - Draw
-     - All modules, caught of 30 (bar 26), at 7001a67
-     - All modules at 394eec3
-     - Control logic, caught of 20 (bar 14), at 7001a67
-     - Control logic at 394eec3
+     - Bench at
+     - All modules
+     - Control logic
    * - ``polc_partition``
      - default
+     - 7001a67
      - 27
-     - 29
      - 16
+   * - ``polc_partition``
+     - default
+     - 394eec3
+     - 29
+     - 17
+   * - ``polc_partition``
+     - default
+     - 4bd112d
+     - 29
      - 17
    * - ``polc_partition``
      - ``--seed 2``
-     - 24 (FAIL)
+     - 7001a67
      - 24 (FAIL)
      - 16
+   * - ``polc_partition``
+     - ``--seed 2``
+     - 394eec3, and unchanged at d34f91b
+     - 24 (FAIL)
+     - 17
+   * - ``polc_partition``
+     - ``--seed 2``
+     - 4bd112d
+     - 28
      - 17
    * - ``polc_top``
      - default
+     - 7001a67
      - 30
-     - not run
      - 16
-     - not run
    * - ``polc_top``
      - ``--seed 2``
+     - 7001a67
      - 26
-     - not run
      - 18
-     - not run
 
 Method
 ------
@@ -81,6 +98,12 @@ cycles) and the latency (128 cycles) but fixes no exact cycle, and these
 mutants stay inside both bounds, so no rule of the specification separates
 them from the RTL. A check pinned to the RTL's own cycle counts would be
 written from the RTL, which the testbench may not be.
+
+The survivors of the second draw were judged again at commit 4bd112d, at the
+partition's own ports. Each was run alone on the four runs of the partition
+bench, from all-ones and from random start states. Every POL slope, sum pair
+and pass pulse, with its cycle, was compared with the unmutated RTL's, in a
+scratch copy of the bench that printed them. The copy is not committed.
 
 Survivors
 ---------
@@ -137,36 +160,72 @@ Survivors
   ``fire``. Class A. A POL slope could use an invalid buffer entry whose tag
   matches. Only a reset or a prediction write makes such an entry, in a
   prediction pass or the zeroing after reset, and the entry is fetched again
-  within about 10 cycles. No residual beat reaches a partition during a prediction pass or
-  before the 260-cycle zeroing ends.
+  within about 10 cycles. No residual beat reaches a partition during a
+  prediction pass or before the 260-cycle zeroing ends.
+  Caught at 4bd112d by the partition bench, ``+test=orders``: ``POL slope 0
+  of beat: got c998, expected 1b2e``. The run resets the partition after a
+  prediction pass and sends residual beat 0 during the zeroing. The reset
+  clears the buffer's valid bits but keeps its words, so the mutant returns
+  the last pass's predictions at once, where the interface specification,
+  section Arithmetic, makes every prediction 0 after a core reset.
 - 7 (all), ``polc_clock_gate.v:13``, ``reset`` inverted in ``enable |
   reset`` (lane 4). Class A. The lane's clock runs free outside reset, and
   during reset follows the lane enable. Extra edges come only where the
   lane's accumulate flags are 0. The R sums are cleared at each R pass start
   and the prediction sum restarts each round, so registers that miss the
   reset are rewritten before use.
+  Caught at 4bd112d by ``+test=orders``: ``sum pair 2: got
+  0000000000_fff696651b, expected 0000000000_0000000000``. The run resets
+  the partition while the lanes are idle and drains the sums before any R
+  pass. Lane 4's gate stays shut through that reset, so its sums keep the
+  last frame's values. A core reset resets every core register (interface
+  specification, section Resets), and the gates open in reset so that gated
+  registers see it (specification, section Resets), so the bench expects
+  zero sums.
 - 11 (all), ``polc_prediction.v:214``, bit 1 of the fourth stage of the fill
   priority stuck at 1, in ``fill_offset``. Class A. When the first miss lies
   at rotated offset 4 or 5, the fill goes to 6 or 7. Once a beat starts, the
   rotation by the step brings entries 4, 5 and 7 to offset 3 or less, and
-  each is fetched just before the step reaches it.
+  each is fetched just before the step reaches it. At 4bd112d the four runs of
+  the partition bench give the same outputs in the same cycles as the RTL.
 - 20 (all), ``polc_partition_control.v:135``, ``op_valid_1`` set instead of
   cleared on reset and pass start. Class A. One extra operation follows each
   pass start. It is a prediction operation, which the round's first command
   overwrites, or an R operation, which the R pass's clear removes, and it
   never ends a pass.
+  Caught at 4bd112d by ``+test=orders``: ``sum pair 0: got
+  00034d93d8_fff283e141, expected 003328bee6_001fe24a04``. The run cuts an R
+  pass short and then starts a prediction pass. The cut pass never ended, so
+  the extra operation after that start is an R operation with no clear
+  behind it, and it rotates the R sums and adds a product into them. The
+  port table has the sums hold until the next R pass starts.
 - 26 (all), ``polc_prediction.v:206``, ``fill_first[2]`` inverted. Class B.
   The buffer fills from entry 4 instead of 0, so a beat that arrives while
   its predictions are still being fetched returns its slopes up to a cycle
   later. In the ``resets`` and ``rules`` runs the first difference is a beat
   1 cycle late after an abandoned frame. The testbench waits for the output
   before it goes on, so later beats shift by the sum of such delays.
+  At the partition's ports ``+test=orders`` shows the same kind of change.
+  Residual beat 0, sent during the zeroing, returns its slopes 46 cycles
+  after the beat instead of 42, and the later outputs of the run come 4 or
+  8 cycles later, with the same values in the same order. The port table
+  gives no cycle for the return.
 - 28 (all), ``polc_partition_control.v:159``, ``clear_2`` stuck at 0.
   Class A. The lanes' clock is not opened in the second cycle of the clear.
   The held clear clears the sums at the next open edge, before any product
   is added.
+  Caught at 4bd112d by ``+test=orders``: ``sum pair 0: got
+  ffbd5434f2_fffe3eb3f8, expected 0000000000_0000000000``. The run drains
+  the sums 16 cycles after ``ctl_rpass_start`` and before the first slope.
+  The port table has the start clear the sums, and with the mutant the
+  lanes' clock stays shut, and the sums uncleared, until the first issue.
 - 90 (control), ``polc_partition_control.v:172``, ``op_valid_2`` stuck at 1
-  in ``lane_enable``. Class A. The lanes' clocks run free.
+  in ``lane_enable``. Class A. The lanes' clocks run free. An operation
+  loads its operands, its product and its accumulate flags on consecutive
+  edges, all of which the unmutated enable opens too, so the extra edges
+  fall between operations and only reload registers whose flags are 0.
+  The four runs of the partition bench give the same outputs in the same
+  cycles as the RTL.
 - 96 (control), ``polc_partition_control.v:207``, reset value of
   ``sum_valid`` inverted. Class A. The partition shows ``sum_valid`` in reset
   and the cycle after. The integrator takes sums only on its own drain tags,
@@ -175,11 +234,20 @@ Survivors
   with no drain pending, in the first cycle after the reset is released.
 - 107 (control), ``polc_prediction.v:150``, ``capture`` stuck at 0 in
   ``write_lane``. Class A. ``write_lane`` is 0 at every capture anyway: it is
-  reset to 0 and wraps to 0 after each round's eight writes.
+  reset to 0 and wraps to 0 after each round's eight writes. A capture
+  needs 128 issues of a prediction pass after the last capture, pass start
+  or reset, and by then the eight writes are done, even when the 64 cycles of
+  zeroing after a reset have held them. No input reaches a difference, and
+  the four runs of the partition bench give the same outputs in the same
+  cycles as the RTL.
 - 110 (control), ``polc_prediction.v:214``, ``miss_rotated[2]`` inverted in
   ``fill_found``. Class B. An entry at offset 2 that is the only miss waits
   until the step moves. As with 26, the first difference is a beat 1 cycle
-  late after an abandoned frame.
+  late after an abandoned frame. In ``+test=orders`` at 4bd112d the
+  first of the partition's eight beats sent one every 8 cycles returns its
+  slopes 2 cycles later than on the RTL. The 64 slopes still come on
+  consecutive cycles with the same values, and every later output is 2
+  cycles late.
 
 ``polc_top``, default draw:
 
@@ -240,7 +308,9 @@ The partition bench answers the three survivors that break rules of the
 partition port table: ``ppass_done`` as an 8-cycle pulse (default 11), a
 ``ppass_done`` pulse at the end of an R pass (default 106) and ``sum_valid``
 with no drain after reset (``--seed 2`` 96). It also catches default 22,
-which needs gaps in a prediction pass.
+which needs gaps in a prediction pass. Its ``+test=orders`` run, added at
+4bd112d, catches ``--seed 2`` survivors 2, 7, 20 and 28, each under a port
+order that the port table allows and the top never makes.
 
 .. list-table:: Runs of the partition bench
    :header-rows: 1
@@ -259,6 +329,13 @@ which needs gaps in a prediction pass.
      - An R pass cut short and restarted, a reset in an R pass and one in a
        prediction pass, each followed by a residual beat 80 cycles after the
        release
+   * - ``+test=orders +seed=4``
+     - Reset, all of D and both R banks and one frame. Then a reset while
+       the lanes are idle and a drain before any R pass, residual beat 0
+       during the zeroing, a drain between an R pass start and its first
+       slope, an R pass cut short and followed by a prediction pass with its
+       drains, the partition's eight residual beats one every 8 cycles, and
+       a last frame
 
 The bench checks, at every edge, the rules of the port table: both pass
 pulses last one cycle, ``rpass_done`` comes only after the 256th slope of
@@ -304,13 +381,36 @@ in the four-state simulator with ``+test=resets +seed=3``.
      - ``control output unknown: pol_valid 0 sum_valid x``
      - ``resets``, four-state
 
-The ``--seed 2`` draw of the whole partition stays below its bar, at 24 of
-30. Mutants 26 and 110 of that draw return a beat's POL slopes a cycle
-later, and the port table gives no latency for the return. For the others
-(2, 7, 11, 20, 28, 90 and 107) no rule of the port table was found that
-they break, and no run of the bench shows them. In a scratch copy that was
-not committed, mutants 20 and 28 were also run with slope 0 broadcast in the
-cycle after ``ctl_rpass_start``, and neither showed.
+The ``orders`` run relies on a few more rules. A core reset resets every core
+register (interface specification, section Resets), so a drain before the
+first R pass after a reset returns zero sums. ``ctl_rpass_start`` clears the
+sums, so a drain between the start and the first slope returns zeros. That
+drain begins 16 cycles after the start, because no rule gives the cycle of
+the clear. The sums hold until the next R pass starts, and so they also
+survive a prediction pass that follows a cut R pass. A residual beat that
+arrives during the zeroing after a reset meets zero predictions, and its
+slopes may wait for the zeroing to end. At the end of every run, each
+residual beat must have returned its eight POL slopes.
+
+The first four of these checks were each seen failing on the mutant that
+they answer, in the second draw's run at 4bd112d. The last, on beats left
+unanswered, has not been seen failing. The ``orders`` run also failed on
+each of mutants 2, 7, 20 and 28 with seeds 1 to 7, from all-ones and from
+random start states, and passed on the RTL with seeds 1 to 8.
+
+At 4bd112d the ``--seed 2`` draw of the whole partition reaches 28 of 30,
+above its bar of 26, and control logic stays at 17 of 20. Survivors 11 and
+26 remain in all modules, and 90, 107 and 110 in control logic. Mutants 26
+and 110 move only the cycle of a POL return, at the partition's ports as at
+the top's, and no rule gives a cycle for the return. No run of the partition
+bench changes any output of 11, 90 and 107 in any cycle, and the reasons
+above argue from the RTL that no allowed input can. The default draw stays
+at 29 of 30 and 17 of 20, with the same survivors (16, 103, 105 and 111).
+
+The sign-off command counts the partition bench towards both bars, but not at
+a release. There the main bench alone binds, and it catches 27 of 30 of the
+default draw and 24 of 30 of the second, with 16 of 20 in control logic in
+both.
 
 These runs were made at commit 394eec3:
 
@@ -342,3 +442,75 @@ The partition bench's ``+test=frames`` and ``+test=resets +seed=3`` runs
 also pass in the four-state simulator. The gate-level runs (``--only
 gatesim``) were not made, because no synthesized netlist of the partition was
 at hand. The top level's mutant check was not run again.
+
+These runs were made at commit 4bd112d, and the first of them at d34f91b
+before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/polc_partition.toml --only mutants --seed 2 -j
+       4``, at d34f91b
+     - 24 of 30 (FAIL) and 17 of 20, survivors 2, 7, 11, 20, 26, 28, 90,
+       107 and 110
+   * - The same at 4bd112d
+     - 28 of 30 and 17 of 20, PASS
+   * - ``signoff run signoff/polc_partition.toml --only mutants -j 4``
+     - 29 of 30 and 17 of 20, PASS
+   * - ``signoff run signoff/polc_partition.toml --only
+       lock,design,bench,coverage -j 4``
+     - PASS; bench 14 of 14 items, coverage 100% of lines and branches
+   * - ``signoff run signoff/polc_partition_strip.toml --only design,bench
+       -j 4``, then ``--only lock,coverage``
+     - PASS, with the partition bench's four runs passing in the coverage
+       check
+   * - ``make bench-partition THREADS=4``
+     - 4 of 4 runs
+   * - ``make bench THREADS=4``
+     - 11 of 11 runs, ``frame_cycles 2151``, ``latency_cycles 115``
+   * - ``+test=orders +seed=4`` in the four-state simulator
+     - BENCH PASS
+
+The gate-level runs were again not made, since this build folder holds no
+synthesized or routed netlist of the partition, and the top level's mutant
+check was not run again.
+
+Frame counter wrap
+------------------
+
+The decoder counts the frames that it completes modulo 2^16, and orders the
+covariance commands against the frames by that count (specification,
+section Order of requests). The covariance engine keeps its own 16-bit count
+of the frames that it has dealt with, and the STATUS counters wrap at 2^16
+(interface specification, section Output packets). No port or packet sets
+these counts, so a run reaches the wrap only after 65,536 complete frames,
+about 141 million core cycles.
+
+No run of the testbench or of sign-off reaches the wrap, because it takes far
+longer than a bench run may. One workload run of 65,552 frames was made
+once, at commit 4bd112d, on the testbench that ``make bench`` builds:
+
+::
+
+   build/bench/obj/polc_tb +test=workload +frames=65552 +period_ns=0.909
+
+It passed in 28 min 41 s, at 74.5 us of simulated time a second. Its last
+lines were:
+
+::
+
+   [128121072.6 ns] workload: steady frame period 2150.0 core cycles
+   [128125111.3 ns] workload: status checked after the workload
+   [128125474.9 ns] workload: 2171415 input beats, 1116436 output beats, 65552 frames, 2 replies
+   [128125474.9 ns] workload: all checks passed
+   BENCH PASS
+
+Every frame header's 32-bit count went past 65,536 in that run. The STATUS
+reply after the workload gave ``frames_done`` and ``cov_frames`` wrapped to
+16, and the COV_READ after it, queued with the count 16, returned the sums of
+all 65,552 frames, both as the scoreboard expected. No covariance command
+waited in the queue across the wrap, so that case is not exercised. The run
+belongs to no bench and to no step of ``make ci``, so a later change to the
+counts would not be caught.
