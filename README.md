@@ -110,7 +110,7 @@ Closed:
   (`model/`, `tests/cases/`).
 - Full-size RTL of both levels, with every SRAM, clock gate and synchronizer
   behind a wrapper (`rtl/`), frozen at b15f427.
-- Self-checking testbench with eleven runs, and a partition bench with three
+- Self-checking testbench with eleven runs, and a partition bench with four
   runs on the partition's own ports, all passing on the RTL (`tb/`).
 - Constraints of both levels in the functional and shift modes
   (`constraints/`).
@@ -145,15 +145,21 @@ Open:
 - About 3,440 of the top's cells are hold buffers, mostly on scan paths,
   from the hold margins of the repair steps. Smaller margins were not tried.
 - Surviving mutants: 27 in all over both levels and two draws, each judged in
-  runs/testbench-mutants.rst. The partition bench catches four of them. The
+  runs/testbench-mutants.rst. The partition bench catches eight of them. The
   rest change no output at the top's ports, or only the cycle in which an
-  output comes, which the specification does not fix.
+  output comes, which the specification does not fix. The sign-off command
+  counts the partition bench towards the mutant bars but not at a release,
+  where the main bench alone catches 27 of 30 of the partition's default
+  draw and 24 of 30 of its second.
 
 Weaknesses found by probes and left as they are: a second draw of mutants
-(`--seed 2`) catches only 24 of 30 in the partition, below the bar of 26,
-also with the partition bench at 394eec3, with survivors that change only
-the timing of buffer fills or no output at all. Counter wrap at 2^16 and
-covariance wrap at 2^64 are not exercised.
+(`--seed 2`) caught only 24 of 30 in the partition, below the bar of 26,
+until the partition bench's `+test=orders` run raised it to 28 of 30 at
+commit 4bd112d. Its survivors change only the timing of buffer fills or no
+output at all. The 16-bit frame counts wrap in one workload run of 65,552
+frames, which passed once but takes 29 minutes and belongs to no bench or
+CI step. No covariance command has waited in its queue across that wrap,
+and the covariance wrap at 2^64 is not exercised.
 
 ## RTL freeze
 
