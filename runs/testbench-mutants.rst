@@ -395,8 +395,9 @@ residual beat must have returned its eight POL slopes.
 The first four of these checks were each seen failing on the mutant that
 they answer, in the second draw's run at 4bd112d. The last, on beats left
 unanswered, has not been seen failing. The ``orders`` run also failed on
-each of mutants 2, 7, 20 and 28 with seeds 1 to 7, from all-ones and from
-random start states, and passed on the RTL with seeds 1 to 8.
+each of mutants 2, 7, 20 and 28 with seeds 1 to 7, from all-ones start
+states and, for every seed but 4, from random ones. It passed on the RTL
+with seeds 1 to 8.
 
 At 4bd112d the ``--seed 2`` draw of the whole partition reaches 28 of 30,
 above its bar of 26, and control logic stays at 17 of 20. Survivors 11 and
