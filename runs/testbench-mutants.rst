@@ -474,9 +474,11 @@ before it:
    * - ``+test=orders +seed=4`` in the four-state simulator
      - BENCH PASS
 
-The gate-level runs were again not made, since this build folder holds no
-synthesized or routed netlist of the partition, and the top level's mutant
-check was not run again.
+Both draws and the lock, design, bench and coverage checks were run again at
+92bf400, where only documents had changed since 4bd112d, and gave the same
+figures and the same survivors. The gate-level runs were again not made,
+since this build folder holds no synthesized or routed netlist of the
+partition, and the top level's mutant check was not run again.
 
 Frame counter wrap
 ------------------
