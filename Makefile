@@ -113,7 +113,7 @@ signoff:
 endif
 
 REVISION_MAKE := $(MAKE) --no-print-directory -j1
-.PHONY: signoff-revision signoff-base signoff-strip base-partition-scan base-top-scan strip-partition-views
+.PHONY: signoff-revision signoff-base signoff-strip base-partition-scan base-layouts strip-partition-views
 
 signoff-revision: signoff-partition signoff-top
 	$(MAKE) --no-print-directory own-checks
@@ -121,16 +121,16 @@ signoff-revision: signoff-partition signoff-top
 base-partition-scan:
 	+$(REVISION_MAKE) REVISION=base scan-netlist-partition
 
-base-top-scan: base-partition-scan
-	+$(REVISION_MAKE) REVISION=base scan-netlist-top
+base-layouts: base-partition-scan
+	+$(REVISION_MAKE) REVISION=base views-partition finish-top scan-netlist-top
 
 strip-partition-views: base-partition-scan
 	+$(REVISION_MAKE) REVISION=strip views-partition
 
-signoff-base: base-top-scan
+signoff-base: base-layouts
 	+$(REVISION_MAKE) REVISION=base signoff-revision
 
-signoff-strip: base-top-scan strip-partition-views
+signoff-strip: base-layouts strip-partition-views
 	+$(REVISION_MAKE) REVISION=strip signoff-revision
 
 # Collect the testbench's throughput and latency on every final netlist of both revisions
@@ -144,8 +144,15 @@ PARTITION_VIEWS := $(PARTITION_PNR)/views/polc_partition.lef \
                    $(foreach corner,SS TT FF,$(PARTITION_PNR)/views/polc_partition_$(corner).lib)
 REVISION_CONFIG := $(subst -,_,$(REVISION_SUFFIX))
 
-signoff-partition: build/synth/polc_partition/synth.v $(PARTITION_PNR)/6_final.def $(PARTITION_PNR)/6_final.gds
+# A later revision's sign-off compares its layouts with the base's.
+ifneq ($(REVISION),base)
+FROZEN_PARTITION_START := $(BASE_PNR)/polc_partition/6_final.def
+FROZEN_TOP_START := $(BASE_PNR)/polc_top/6_final.def
+endif
+
+signoff-partition: build/synth/polc_partition/synth.v $(PARTITION_PNR)/6_final.def $(PARTITION_PNR)/6_final.gds $(FROZEN_PARTITION_START)
 	$(SIGNOFF) run signoff/polc_partition$(REVISION_CONFIG).toml -j $(SIGNOFF_JOBS) --out $(PARTITION_SIGNOFF_OUT)
 
-signoff-top: signoff-partition build/synth/polc_top/synth.v $(TOP_PNR)/6_final.def $(TOP_PNR)/6_final.gds $(PARTITION_VIEWS)
+signoff-top: signoff-partition build/synth/polc_top/synth.v $(TOP_PNR)/6_final.def $(TOP_PNR)/6_final.gds $(PARTITION_VIEWS) \
+            $(FROZEN_TOP_START)
 	$(SIGNOFF) run signoff/polc_top$(REVISION_CONFIG).toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT)

@@ -76,8 +76,8 @@ $(BASE_PARTITION_SCAN): $(PARTITION_SYNTH) $(PARTITION_PNR)/scan_chains.txt $(SC
 $(BASE_TOP_SCAN): $(TOP_SYNTH) $(TOP_PNR)/scan_chains.txt $(TOP_PARTITION_LEF) $(SCAN_NETLIST_SCRIPTS) $(TOP_SETTINGS)
 	$(call scan_netlist,top,$(TOP_SYNTH),$(TOP_PNR))
 else
-# Ask the base's own rules, which know its placement
-$(BASE_PARTITION_SCAN) $(BASE_TOP_SCAN): base-layout-force
+# Ask the base's own rules for the base's files
+$(BASE_PARTITION_SCAN) $(BASE_TOP_SCAN) $(BASE_PNR)/polc_partition/6_final.def $(BASE_PNR)/polc_top/6_final.def: base-layout-force
 	+$(MAKE) --no-print-directory REVISION=base $@
 
 base-layout-force: ;
