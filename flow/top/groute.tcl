@@ -29,8 +29,14 @@ estimate_parasitics -global_routing
 report_stage groute_before_repair
 
 # Repair on the routes
+# Both modes hold scan_en constant, which leaves its tree without slews in the router's timer, while sign-off
+# judges them. The case is lifted for a first repair of slew and load, with a margin for the routed wires, and
+# set again as the functional constraints have it.
 puts "groute: repair"
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $scan_enable_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin

@@ -139,6 +139,10 @@ set max_balance_buffers 24
 set hold_margin 10
 set routed_hold_margin 5
 
+# Slew margin of scan_en's tree at global route, in percent of the limit
+# Built on estimated wires without it, the tree came out up to 4% over the limit on sign-off's extracted wires.
+set scan_enable_slew_margin 15
+
 # Routing
 set route_adjustment 0.25
 set route_seed 1
