@@ -34,6 +34,23 @@ repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.
     -hold_margin $routed_hold_margin -repair_args -skip_pin_swap -hold_args -skip_pin_swap
 check_antennas -report_file $build_dir/5_route_antennas.rpt
 detailed_route -check_only -output_drc $build_dir/5_route_drc.rpt
+
+# Route again the nets of the violations left
+# A wide trunk wire that must narrow near a pin is written as a taper, and one that narrows on M7 is not a
+# rectangle. Each net of a violation is routed anew, and every other wire stays where it is.
+set channel [open $build_dir/5_route_drc.rpt]
+set violation_nets [lsort -unique [regexp -all -inline -line {net:\S+} [read $channel]]]
+close $channel
+if {[llength $violation_nets]} {
+    foreach name $violation_nets {
+        set net [[ord::get_db_block] findNet [string range $name 4 end]]
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "route: [llength $violation_nets] nets of violations routed again"
+    detailed_route -output_drc $build_dir/5_route_drc.rpt -or_seed $route_seed -verbose 1
+    check_antennas -report_file $build_dir/5_route_antennas.rpt
+    detailed_route -check_only -output_drc $build_dir/5_route_drc.rpt
+}
 set channel [open $build_dir/5_route_drc.rpt]
 puts "route: [regexp -all -line {^violation type} [read $channel]] router violations"
 close $channel
