@@ -3,65 +3,65 @@ polc_partition,bench_frame_cycles,2151
 polc_partition,bench_latency_cycles,115
 polc_partition,bench_workload_from_ns,15384
 polc_partition,bench_workload_to_ns,32973
-polc_partition,cell_area_um2,4393.38
+polc_partition,cell_area_um2,4382.57
 polc_partition,core_area_um2,47244.1
 polc_partition,die_area_um2,47716
 polc_partition,excepted_endpoints,0
 polc_partition,exceptions,2
-polc_partition,hold_slack_ns,0.010045
+polc_partition,hold_slack_ns,0.009162
 polc_partition,period_ns,0.909
-polc_partition,power_mw,92.0036
-polc_partition,setup_slack_ns,0.0289
+polc_partition,power_mw,91.8144
+polc_partition,setup_slack_ns,0.030839
 polc_partition,synth_cells,23827
 polc_partition,timed_endpoints,24592
-polc_partition,wire_length_um,444276
+polc_partition,wire_length_um,444996
 polc_partition_strip,bench_frame_cycles,2151
 polc_partition_strip,bench_latency_cycles,115
 polc_partition_strip,bench_workload_from_ns,15384
 polc_partition_strip,bench_workload_to_ns,32973
-polc_partition_strip,cell_area_um2,4397.68
+polc_partition_strip,cell_area_um2,4390.1
 polc_partition_strip,core_area_um2,45223
 polc_partition_strip,die_area_um2,45685.6
 polc_partition_strip,excepted_endpoints,0
 polc_partition_strip,exceptions,2
-polc_partition_strip,hold_slack_ns,0.011085
+polc_partition_strip,hold_slack_ns,0.009468
 polc_partition_strip,period_ns,0.909
-polc_partition_strip,power_mw,92.2171
-polc_partition_strip,setup_slack_ns,0.036109
+polc_partition_strip,power_mw,91.8969
+polc_partition_strip,setup_slack_ns,0.033788
 polc_partition_strip,synth_cells,23827
 polc_partition_strip,timed_endpoints,24592
-polc_partition_strip,wire_length_um,459805
+polc_partition_strip,wire_length_um,477563
 polc_top,bench_frame_cycles,2151
 polc_top,bench_latency_cycles,115
 polc_top,bench_workload_from_ns,15384
 polc_top,bench_workload_to_ns,32973
-polc_top,cell_area_um2,4842.82
+polc_top,cell_area_um2,4590.34
 polc_top,core_area_um2,249831
 polc_top,die_area_um2,250927
 polc_top,excepted_endpoints,72
 polc_top,exceptions,14
-polc_top,hold_slack_ns,0.011465
+polc_top,hold_slack_ns,0.010025
 polc_top,max_delays_ns,0.909
 polc_top,period_ns,0.909
 polc_top,power_mw,430.414
-polc_top,setup_slack_ns,0.012637
+polc_top,setup_slack_ns,0.02638
 polc_top,synth_cells,22278
 polc_top,timed_endpoints,27222
-polc_top,wire_length_um,608121
+polc_top,wire_length_um,612432
 polc_top_strip,bench_frame_cycles,2151
 polc_top_strip,bench_latency_cycles,115
 polc_top_strip,bench_workload_from_ns,15384
 polc_top_strip,bench_workload_to_ns,32973
-polc_top_strip,cell_area_um2,4667.89
+polc_top_strip,cell_area_um2,4634.49
 polc_top_strip,core_area_um2,239608
 polc_top_strip,die_area_um2,240685
 polc_top_strip,excepted_endpoints,72
 polc_top_strip,exceptions,14
-polc_top_strip,hold_slack_ns,0.009458
+polc_top_strip,hold_slack_ns,0.009055
 polc_top_strip,max_delays_ns,0.909
 polc_top_strip,period_ns,0.909
 polc_top_strip,power_mw,430.673
-polc_top_strip,setup_slack_ns,0.02817
+polc_top_strip,setup_slack_ns,0.054525
 polc_top_strip,synth_cells,22278
 polc_top_strip,timed_endpoints,27222
-polc_top_strip,wire_length_um,586016
+polc_top_strip,wire_length_um,594242
