@@ -550,6 +550,12 @@ specification, section Scan chains. Each partition has four chains, all on
 ``clk_core``. The number of chains is fixed at scan insertion and
 frozen with the scan-inserted netlists, which both layout revisions share.
 
+Each chain follows the placement from one end of its band to the other. At
+the top, the flip-flops behind one clock gate stand together on their chain,
+so that neighbours on a chain share a clock branch and their shift paths need
+few hold buffers. The partition's registers hang on taps without gates, and
+there the chains follow position alone.
+
 Clock gates take ``scan_en`` on their test input and are open during shift.
 Synchronizer stages, of the resets and of the FIFO pointers, are kept off the
 chains. The kit's scan flip-flop has only an inverted output, so a
@@ -739,7 +745,10 @@ Clock feed corridor
 
 Clock balance
    The trunk and the H-tree are placed SLVT buffers on M6 and M7 wires of the
-   narrowest wide width, as in the partition's tree. The top's own registers
+   narrowest wide width, as in the partition's tree. In the partition the
+   three first trunk buffers hang on the clock pin itself, and each tap
+   drives its registers' tree directly, which leaves out two buffer stages of
+   about 25 ps each at the slow corner. The top's own registers
    are balanced to the partitions' clock pins at the slow corner, 25 ps later
    than the partition's timing views alone ask, because those views give about
    25 ps less clock latency inside the partition than flat timing over both
