@@ -163,6 +163,33 @@ the table cover each run that decided something.
      - not recorded
      - 0
      - 21,524 and 21,532 placed in the partition
+   * - Base top on the new partition clock tree, sign-off's slack, clocks and electrical checks (003c057)
+     - top
+     - sign-off, three checks, electrical FAIL (8 pins of ``scan_en``'s tree at up to 0.333 ns against 0.32 ns)
+     - +16.2 ps
+     - 0
+     - +9.9 ps
+     - not recorded
+     - 0
+     - not recorded
+   * - Both revisions rebuilt with the ``scan_en`` repair, partial sign-off runs with their records (b89d333)
+     - all four
+     - sign-off, eight to ten checks; the base top's routing FAIL (one Rect Only shape on M7)
+     - partition +30.8 and +33.8 ps, top +26.4 and +54.5 ps
+     - 0
+     - partition +9.2 and +9.5 ps, top +10.0 and +9.1 ps
+     - not recorded
+     - base top 1 (router), strip 0
+     - 4,383 and 4,390 of cells in the partition, 4,590 and 4,634 in the top
+   * - make signoff on a clean checkout of 5da1942, both revisions, SIGNOFF PASS at all four configurations
+     - all four
+     - sign-off and own checks
+     - partition +30.8 and +33.8 ps, top +26.4 and +54.5 ps
+     - 0
+     - partition +9.2 and +9.5 ps, top +10.0 and +9.1 ps
+     - not recorded
+     - 0
+     - 21,524 and 21,525 placed in the partition, 250,927 and 240,685 die
 
 Records
 -------
@@ -190,3 +217,5 @@ Records
 - clock-insertion.rst: the clock path across the hierarchy in segments, and
   the two partition changes that take about 40 ps off its insertion delay in
   both revisions.
+- clean-signoff-2.rst: make signoff of both revisions on one clean checkout,
+  the changes that led to it and the failures on the way.
