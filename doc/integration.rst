@@ -1,0 +1,336 @@
+Rosestone-POLC integration notes
+================================
+
+Rosestone-POLC is delivered as one hard block, ``polc_top``, with four
+copies of the hardened partition ``polc_partition`` inside it. It comes in
+two floorplan revisions: the base, 592.704 by 423.36 um, and the strip
+revision, which keeps the width and cedes 17.28 um along the north edge to
+the host interface. Both revisions lay out the same scan-inserted netlists
+and keep every west, east and south pin where the base has it, so the mirror
+drive (east) and the input link (west) see the same block in both.
+
+``make handoff`` builds the views for both revisions into
+``build/handoff/base`` and ``build/handoff/strip``: the merged GDS, LEF
+abstracts, Liberty models at SS, TT and FF, netlists with and without supply
+pins, SPEF, the top's constraints for each mode and a manifest of checksums.
+The LEF is the reference for every shape given here. Unless a table says
+otherwise, every figure comes from ``make signoff`` and ``make handoff`` on
+a clean checkout of commit 5da1942 (run record "Both revisions from one
+clean build"): the sign-off command's reports, the project's own checks on
+sign-off's netlists and parasitics, and the hand-off's comparison of the
+top's model with flat timing.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Die, um
+     - Area, um2
+     - Partitions, um
+   * - Base
+     - 592.704 by 423.36
+     - 250,927
+     - 235.008 by 203.04
+   * - Strip
+     - 592.704 by 406.08
+     - 240,685
+     - 235.008 by 194.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+   * - West
+     - M6
+     - ``clk_link``, ``rst_link_n``, ``link_data[127:0]``, ``link_type[1:0]``,
+       ``link_valid``, ``link_ready`` (134)
+     - y = 166.68 to 256.68 um in both revisions
+   * - East
+     - M6
+     - ``cmd_data[127:0]``, ``cmd_type[1:0]``, ``cmd_valid``, ``cmd_ready``
+       (132)
+     - y = 166.68 to 256.68 um in both revisions
+   * - South
+     - M7
+     - ``clk_core``, ``rst_core_n`` (2)
+     - x = 6.0 to 30.0 um, at the south-west corner
+   * - North
+     - M7
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (17)
+     - x = 262.0 to 331.0 um, on the north edge of each revision
+
+Supply pins
+~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are pairs of vertical M7 straps, 0.544 um wide, across the
+whole height of the die: at a pitch of 10.8 um over the spine and 2.7 um over
+the partitions, which draw most of the current. Every strap is a pin. Your
+grid must land on them with M8 straps and V7 vias over the whole block, not
+at its edge alone, and must keep its own drop within its share. The block
+uses none of M8 and above.
+
+The specification allows 3% of static IR drop for a cell inside a partition,
+shared between the levels at 1.5% each. The block's own drops, measured by
+sign-off with an ideal supply at the M7 pins, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Top
+     - Partition
+   * - Base
+     - 1.40% (9.8 mV)
+     - 0.81% (5.7 mV)
+   * - Strip
+     - 1.29% (9.1 mV)
+     - 0.64% (4.5 mV)
+
+The top's figure includes the four partitions as loads at their own
+sign-off's power. A cell inside a partition therefore sees at most 2.2% (base)
+and 1.9% (strip) below the voltage at the block's M7 pins.
+
+Clocks
+------
+
+``clk_core`` (909 ps) enters at the south-west corner. Its port buffer stands
+on a small island of rows beside the pin, and a feed on M6 and M7 runs along
+the south margin to the foot of the spine, where a riser and an H-tree carry
+it to the top's registers and to each partition's clock pin. Each partition
+has its own trunk and taps. ``clk_link`` (1,250 ps) enters on the west edge
+with the link pins and clocks only the link side of the top.
+
+The insertion delay of ``clk_core`` below runs from the ``clk_core`` pin,
+driven by the specification's driving cell, to every register and SRAM clock
+pin of both levels, on sign-off's parasitics and without derates. Balance
+your sibling channels against these figures.
+
+.. list-table:: ``clk_core`` on sign-off's parasitics
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - Earliest register
+     - Latest register
+     - Skew
+   * - Base
+     - SS
+     - 464.6 ps
+     - 550.4 ps
+     - 85.8 ps
+   * - Base
+     - FF
+     - 348.2 ps
+     - 421.5 ps
+     - 73.3 ps
+   * - Strip
+     - SS
+     - 461.8 ps
+     - 527.0 ps
+     - 65.2 ps
+   * - Strip
+     - FF
+     - 331.5 ps
+     - 401.9 ps
+     - 70.3 ps
+
+The latest sinks are registers inside the partitions in every case. Sign-off's extraction reads
+the clock trunk's wide wires at their normal width, so these figures are
+pessimistic. The router's extraction, which models the wide wires and from
+which the top's Liberty model is written, gives the figures below. Balance
+against the sign-off figures where you need a bound, and take the model's for
+timing the channel in your own analysis, since the model carries them.
+
+.. list-table:: ``clk_core`` and ``clk_link`` on the router's extraction (``make handoff-clock-tree`` and the top's model)
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - ``clk_core``, earliest to latest register
+     - ``clk_core`` skew
+     - ``clk_core`` in the model, with 5% derates
+     - ``clk_link`` in the model, with 5% derates
+   * - Base
+     - SS
+     - 395.0 to 482.9 ps
+     - 87.9 ps
+     - 351.1 to 491.4 ps
+     - 131.7 to 152.8 ps
+   * - Base
+     - TT
+     - 318.2 to 381.0 ps
+     - 62.8 ps
+     - 285.7 to 389.7 ps
+     - 102.2 to 119.0 ps
+   * - Base
+     - FF
+     - 276.5 to 326.6 ps
+     - 50.1 ps
+     - 249.9 to 335.7 ps
+     - 86.6 to 101.3 ps
+   * - Strip
+     - SS
+     - 384.7 to 452.9 ps
+     - 68.2 ps
+     - 344.5 to 460.0 ps
+     - 149.8 to 173.1 ps
+   * - Strip
+     - TT
+     - 312.0 to 362.5 ps
+     - 50.5 ps
+     - 281.3 to 370.3 ps
+     - 117.0 to 135.7 ps
+   * - Strip
+     - FF
+     - 274.0 to 316.1 ps
+     - 42.1 ps
+     - 248.5 to 324.7 ps
+     - 99.4 to 116.4 ps
+
+Sign-off's clock check gives ``clk_link`` an arrival of 161.7 ps at SS and 117.9 ps at
+FF in the base, and 180.9 ps and 131.8 ps in the strip revision.
+
+In shift mode (``scan_en`` high) both clocks run at 10 ns, and the port
+budgets of the scan pins are 3.0 ns.
+
+Port timing
+-----------
+
+The specification gives each interface a share of its clock's cycle. Inside
+the block, inputs and outputs are registered, and the block's figures assume
+a ``BUFx2_ASAP7_75t_R`` driving each input and a 10 fF load on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block, input and output
+   * - ``link_*``
+     - ``clk_link``
+     - 560 ps
+   * - ``cmd_*``
+     - ``clk_core``
+     - 365 ps
+   * - ``scan_*``, shift mode
+     - both, 10 ns
+     - 3.0 ns
+   * - ``scan_*``, functional mode
+     - ``clk_core``
+     - 365 ps
+
+The slack left at each port group, worst over the group, setup then hold,
+is flat timing of both levels in the functional mode under the hand-off's
+constraints, in which each budget counts from the clock edge at the block's
+port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - ``link_data``, ``link_type``, ``link_valid``
+     - ``link_ready``
+     - ``cmd_ready``
+     - ``cmd_data``, ``cmd_type``, ``cmd_valid``
+     - ``scan_in``
+     - ``scan_out``
+   * - Base SS
+     - +303.3 / +33.8 ps
+     - +431.1 / +126.5 ps
+     - +134.6 / +33.5 ps
+     - +98.5 / +130.4 ps
+     - +86.9 / +17.2 ps
+     - +74.1 / +185.8 ps
+   * - Base TT
+     - +399.1 / +30.6 ps
+     - +482.5 / +105.2 ps
+     - +217.2 / +31.3 ps
+     - +220.3 / +93.4 ps
+     - +191.7 / +15.0 ps
+     - +211.0 / +124.8 ps
+   * - Base FF
+     - +455.8 / +25.8 ps
+     - +511.6 / +92.0 ps
+     - +260.5 / +27.9 ps
+     - +280.0 / +69.1 ps
+     - +244.6 / +7.7 ps
+     - +271.1 / +82.5 ps
+   * - Strip SS
+     - +336.3 / +33.9 ps
+     - +177.9 / +330.4 ps
+     - +163.1 / +69.2 ps
+     - +174.9 / +102.2 ps
+     - +89.4 / +22.1 ps
+     - +67.5 / +205.4 ps
+   * - Strip TT
+     - +416.5 / +32.1 ps
+     - +312.9 / +242.9 ps
+     - +233.7 / +59.4 ps
+     - +266.4 / +70.6 ps
+     - +195.7 / +18.6 ps
+     - +209.6 / +129.7 ps
+   * - Strip FF
+     - +464.7 / +26.6 ps
+     - +387.6 / +193.4 ps
+     - +272.6 / +53.1 ps
+     - +312.6 / +52.3 ps
+     - +247.1 / +15.9 ps
+     - +276.7 / +85.1 ps
+
+In shift mode the worst slack over the whole block, ports included, is
++324.8 ps of setup at SS and +9.2 ps of hold at FF in the base, and +368.1
+ps and +9.0 ps in the strip revision (the project's flat timing check). The
+top's Liberty model is written in the functional mode only. Its check arcs
+hold the 5% on-chip variation, and its delay arcs and clock latency do not,
+so apply 5% on cell and net delay at the parent, as the comparison did. Take
+the raw resets' timing from flat timing: their bound ignores clock latency,
+which the model counts, so the model shows 100 to 150 ps more slack on
+them. The SRAMs' timing views are typical only and are derated by 10% at
+SS and FF, so every figure that passes through an SRAM is an estimate.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_link_n`` are active low and asynchronous. Each is
+synchronized by two flip-flops in every clock domain that it reaches, so you
+may assert and release them at any time. Each must be held for at least 16
+cycles of ``clk_core`` and 16 cycles of ``clk_link``, with both clocks
+running. After ``rst_core_n`` the block zeroes its state memories, which
+takes 260 core cycles, before it takes a packet. ``link_ready`` stays low
+while the link side or the input buffer is in reset, and ``cmd_valid`` stays
+low while the core is in reset.
+
+Scan
+~~~~
+
+The block has eight muxed-D chains: chain 0 on ``clk_link``, chains 1 to 3 on
+``clk_core`` in the top, and chains 4 to 7 through the four partitions. Hold
+``scan_en`` low in functional mode. The kit's scan flip-flop has an inverting
+output, so a chain may invert its data.
+
+Power
+-----
+
+At the workload of the testbench's ``+test=workload`` run, sign-off gives
+429.3 mW for the base and 429.8 mW for the strip revision, the four
+partitions (91.8 and 91.9 mW each) included. Of that, about 419 mW is the
+SRAMs', taken at the specification's figure for each macro, since the kit's
+SRAM models carry no power. The figures are estimates.
+
+Strip revision
+--------------
+
+The strip revision changes only the layout. Its netlists are the base's
+scan-inserted netlists, which sign-off compares with the base's final layout
+at both levels, and its west, east, south and clock pins have the base's
+shapes. The north scan pins keep their x positions and layer and move down
+17.28 um with the edge. Each partition is 8.64 um lower (235.008 by 194.4
+um), the south pair keeps its place, and the north pair stands 8.64 um lower
+than in the base. The timing, clock and IR figures of the two revisions
+differ as the tables give, and both meet every limit of the specification.
