@@ -314,6 +314,16 @@ The block has eight muxed-D chains: chain 0 on ``clk_link``, chains 1 to 3 on
 ``scan_en`` low in functional mode. The kit's scan flip-flop has an inverting
 output, so a chain may invert its data.
 
+Throughput and latency
+----------------------
+
+With all eight lanes, a frame of 256 slopes takes 2,151 core cycles against
+the specification's 2,400, and the last command beat leaves 115 cycles after
+the last slope beat, against 128. The testbench measured both on the RTL and
+on the final netlist of every level in both revisions, from four start
+states each (sign-off's gate-level runs, whose lines the project keeps as
+runs/netlist-figures.txt).
+
 Power
 -----
 

@@ -192,6 +192,13 @@ timing at FF::
 Figures for integration
 -----------------------
 
+The tables below are from the layouts of f9cb9f8. ``make handoff`` on the
+clean checkout of 5da1942, whose layouts have the partition's new clock tree
+and the top's chains stitched by clock gate, passed the comparison at SS, TT
+and FF in both revisions, again within 1 ps on every port group, and the
+integration notes give its figures.
+
+
 The insertion delay and skew of ``clk_core`` are those of the project's clock
 tree check, from the clock port with its driving cell, without derates, over
 every register and SRAM clock pin of both levels. They are measured on the
