@@ -114,8 +114,9 @@ Closed:
   `tests/scan/`, `tests/reset/`).
 - The hand-off views of both revisions (`make handoff`, runs/handoff.rst),
   with the top's timing model within 1 ps of flat timing at every corner.
-- Continuous integration: `make ci` passed 11 of 11 steps in 1,677 s on a
-  clean clone of commit 5da1942 with an empty home folder.
+- Continuous integration: `make ci` passed 11 of 11 steps on clean clones
+  with an empty home folder, in 1,677 s at commit 5da1942 and in 1,265 s at
+  ca9b685, after which only this file changed.
 
 Open:
 
