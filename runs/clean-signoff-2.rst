@@ -174,8 +174,14 @@ to 550.4 ps in the base and from 586.2 to 527.0 ps in the strip, with the
 skew at 85.8 ps (91.9 before) and 65.2 ps (84.2 before). The base's flat
 setup fell from +12.2 to +4.5 ps, on a lane sum path of ``u_partition_0``
 whose copies in the other partitions keep 24.0 to 29.2 ps. Its launch clock
-arrives at 544.6 ps, late in the partition's tree. The cause of the
-difference between the copies was not found.
+arrives at 544.6 ps, late in the partition's tree. A report of the same path
+(``g_lane[4]``, ``product[2]`` to ``r_sum_3[39]``) in each copy gave 4.5,
+35.6, 35.6 and 26.5 ps. The clocks of copies 0 and 1 differ by about 5 ps,
+and the rest is three full adders of the sum chain (``_29749_``,
+``_29751_``, ``_29753_``), each 10 to 12 ps slower in copy 0 at the same
+input slew and load. Each copy's ports are driven differently at the top,
+and arcs of the full adder that depend on the state of its other inputs are a
+likely cause, which was not verified.
 
 The hand-off's comparison of the top's model with flat timing passed at SS,
 TT and FF in both revisions, within 1 ps on every port group. On the

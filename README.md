@@ -131,9 +131,10 @@ Open:
   wide clock trunk wires at their normal width. Both sets of figures are
   given in doc/integration.rst.
 - Flat setup across the hierarchy in the base keeps 4.5 ps, on a lane sum
-  path inside `u_partition_0`. The same path keeps 24.0 to 29.2 ps in the
-  other three copies and 30.8 ps in the partition's own sign-off. The cause
-  was not found.
+  path inside `u_partition_0`, against 26.5 to 35.6 ps for the same path in
+  the other three copies. Three full adders of the path are each 10 to 12 ps
+  slower in that copy at the same slew and load; the cause is not confirmed
+  (runs/clean-signoff-2.rst).
 - Hold at FF keeps 9 to 10 ps at every level and revision, just above the
   repair margins, and the top's hold repair still places about 1,600
   buffers, most of them before SRAM inputs, whose hold time is 50 ps.
