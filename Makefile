@@ -13,6 +13,8 @@ THREADS ?= 4
 SIGNOFF ?= signoff
 # Sign-off's results don't depend on its job count, unlike the layout steps'
 SIGNOFF_JOBS ?= $(THREADS)
+# SIGNOFF_FLAGS=--release judges the release bars: nothing may stand pending, and extra benches don't count
+SIGNOFF_FLAGS ?=
 
 COMMON_RTL := $(wildcard rtl/common/*.v)
 PARTITION_RTL := $(wildcard rtl/partition/*.v)
@@ -151,8 +153,8 @@ FROZEN_TOP_START := $(BASE_PNR)/polc_top/6_final.def
 endif
 
 signoff-partition: build/synth/polc_partition/synth.v $(PARTITION_PNR)/6_final.def $(PARTITION_PNR)/6_final.gds $(FROZEN_PARTITION_START)
-	$(SIGNOFF) run signoff/polc_partition$(REVISION_CONFIG).toml -j $(SIGNOFF_JOBS) --out $(PARTITION_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/polc_partition$(REVISION_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(PARTITION_SIGNOFF_OUT)
 
 signoff-top: signoff-partition build/synth/polc_top/synth.v $(TOP_PNR)/6_final.def $(TOP_PNR)/6_final.gds $(PARTITION_VIEWS) \
             $(FROZEN_TOP_START)
-	$(SIGNOFF) run signoff/polc_top$(REVISION_CONFIG).toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/polc_top$(REVISION_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_OUT)

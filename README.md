@@ -178,7 +178,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make synth` | Synthesis of both levels |
 | `make finish-partition`, `make finish-top` | Each level from its netlist to GDS |
 | `make views-partition` | The partition's LEF and its Liberty at SS, TT and FF |
-| `make signoff` | Every level of both revisions to GDS, the sign-off command on all four configurations, then the project's own checks on each revision; `REVISION=base` or `strip` does one (`SIGNOFF_JOBS` sets the sign-off command's job count, `THREADS` the layout steps', whose results here were all made at 4) |
+| `make signoff` | Every level of both revisions to GDS, the sign-off command on all four configurations, then the project's own checks on each revision; `REVISION=base` or `strip` does one (`SIGNOFF_JOBS` sets the sign-off command's job count, `THREADS` the layout steps', whose results here were all made at 4; `SIGNOFF_FLAGS=--release` judges the release bars) |
 | `make own-checks` | Flat timing, clock insertion and skew, SLVT share, partition utilization, scan shift of both levels, the four-state reset check and, in the strip, the north pins, on the final netlists of one revision |
 | `make netlist-figures` | The testbench's frame and latency figures from sign-off's gate-level runs of every final netlist, into runs/netlist-figures.txt |
 | `make scan-check-partition`, `make scan-check-top` | Scan shift simulation through every chain |
