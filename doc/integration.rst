@@ -14,11 +14,14 @@ drive (east) and the input link (west) see the same block in both.
 abstracts, Liberty models at SS, TT and FF, netlists with and without supply
 pins, SPEF, the top's constraints for each mode and a manifest of checksums.
 The LEF is the reference for every shape given here. Unless a table says
-otherwise, every figure comes from ``make signoff`` and ``make handoff`` on
-a clean checkout of commit 5da1942 (run record "Both revisions from one
-clean build"): the sign-off command's reports, the project's own checks on
-sign-off's netlists and parasitics, and the hand-off's comparison of the
-top's model with flat timing.
+otherwise, every figure comes from the run of release 1.0: ``make signoff``
+with the release bars, ``make handoff`` and ``make handoff-clock-tree`` on a
+clean checkout of commit 1e43863 (run record "Release 1.0"): the sign-off
+command's reports, the project's own checks on sign-off's netlists and
+parasitics, and the hand-off's comparison of the top's model with flat
+timing. That run rebuilt, byte for byte, the layouts of the clean run at
+5da1942 (run record "Both revisions from one clean build"), and gave the same
+figures.
 
 Outline and pins
 ----------------

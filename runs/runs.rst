@@ -190,6 +190,15 @@ the table cover each run that decided something.
      - not recorded
      - 0
      - 21,524 and 21,525 placed in the partition, 250,927 and 240,685 die
+   * - Release 1.0: make signoff with the release bars on a clean checkout of 1e43863, both revisions, SIGNOFF PASS at all four configurations; make handoff on the same checkout
+     - all four
+     - sign-off, own checks and hand-off views
+     - partition +30.8 and +33.8 ps, top +26.4 and +54.5 ps
+     - 0
+     - partition +9.2 and +9.5 ps, top +10.0 and +9.1 ps
+     - not recorded
+     - 0
+     - 21,524 and 21,525 placed in the partition, 250,927 and 240,685 die
 
 Records
 -------
@@ -219,3 +228,6 @@ Records
   both revisions.
 - clean-signoff-2.rst: make signoff of both revisions on one clean checkout,
   the changes that led to it and the failures on the way.
+- release-1.0.rst: release 1.0, make signoff with the release bars and make
+  handoff on one clean checkout, the views' manifests, the cause of the
+  base's flat setup margin, and what was not run.

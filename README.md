@@ -12,11 +12,17 @@ partition, `polc_partition`, with 61 SRAMs in all.
 
 <img src="doc/images/polc_top_routed.png" alt="Routed top level" width="480">
 
-The block is **signed off** at both levels in both floorplan revisions.
-`make signoff THREADS=4` on a clean checkout of commit 5da1942 rebuilt both
-levels of both revisions to GDS, ran the sign-off command on all four
-configurations and then the project's own checks on each revision, and every
-one passed, in 112 minutes:
+## Release 1.0
+
+**Release 1.0 is commit 1e43863.** The block is **signed off** at both
+levels in both floorplan revisions, at the release bars. `make signoff
+THREADS=4 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--release` on a clean checkout of
+1e43863 rebuilt both levels of both revisions to GDS, ran the sign-off
+command with `--release` on all four configurations (nothing pending, and
+the partition's own bench not counted) and then the project's own checks on
+each revision, and every one passed, in 86 minutes. `make handoff` on the
+same checkout then built the views of both revisions, and the top's timing
+model agreed with flat timing at SS, TT and FF.
 
 ```
 SIGNOFF PASS polc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
@@ -25,25 +31,28 @@ SIGNOFF PASS polc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faul
 SIGNOFF PASS polc_top_strip: 31 passed; not applicable: antenna, rebuilt, faults
 ```
 
-The run record is runs/clean-signoff-2.rst, and the commits after 5da1942
-change only documents and records. The second floorplan revision, the strip
-revision, cedes 17.28 um along the north edge to the neighboring block. It
-lays out the base's scan-inserted netlists in a die 406.08 um high, and its
-sign-off compares its ports and logic at both levels, and its pins at the
-top, with the base's final layouts. You build one revision with
-`REVISION=base` or `REVISION=strip` on any layout or sign-off target, and a
-plain `make signoff` builds and signs off both.
+The run record is runs/release-1.0.rst. The commits after 1e43863 change
+only documents, records and a timing probe in tools/. Its layouts are byte
+for byte those of the clean run at 5da1942 (runs/clean-signoff-2.rst), and
+every sign-off figure but the mutant shares and run times is the same.
+
+The second floorplan revision, the strip revision, cedes 17.28 um along the
+north edge to the neighboring block. It lays out the base's scan-inserted
+netlists in a die 406.08 um high, and its sign-off compares its ports and
+logic at both levels, and its pins at the top, with the base's final
+layouts. You build one revision with `REVISION=base` or `REVISION=strip` on
+any layout or sign-off target, and a plain `make signoff` builds and signs
+off both.
 
 <img src="doc/images/polc_top-strip_routed.png" alt="Routed top level, strip revision" width="480">
 
-Release 1.0 is not made yet: `signoff run --release` has not been run.
-
-## Results
+## Targets and results
 
 The RTL is frozen at commit b15f427 (see below). Every figure in the two
-tables comes from the clean run at 5da1942: the sign-off command's report of
-the configuration named, or the project's own checks on that run's final
-netlists and sign-off's parasitics.
+tables comes from the release run at 1e43863: the sign-off command's report
+of the configuration named, or the project's own checks on that run's final
+netlists and sign-off's parasitics. The hold buffers were counted on the
+same layouts in the clean run at 5da1942.
 
 | Target | Limit | Base | Strip |
 |---|---|---|---|
@@ -69,7 +78,7 @@ netlists and sign-off's parasitics.
 | Netlists and pins against the base | the same logic and ports; pins but the north scan pins identical | not applicable | frozen check passes at both levels; north pins moved with the edge (`make revision-pins`) |
 | Power at the workload, top with its four partitions | none (estimate, see below) | 429.3 mW | 429.8 mW |
 | Testbench coverage | 90% of lines and branches | top 99.5% and 98.9%, partition 100% | the same |
-| Mutants caught, default draw | 26 of 30, 14 of 20 in control | top 30 and 16, partition 29 and 17 | the same |
+| Mutants caught, default draw, at the release (main bench only) | 26 of 30, 14 of 20 in control | top 30 and 16, partition 27 and 16 | the same |
 
 Power is an estimate: the SRAMs' power is the specification's figure for
 each macro, and the kit's SRAM models have typical timing only. The frame
@@ -99,10 +108,13 @@ Closed:
 - Both levels of both revisions from netlist to GDS with scan chains,
   flow-built clock trunks, routing and the partition's views (`flow/`). The
   strip revision reads the base's scan-inserted netlists.
-- Sign-off of all four configurations from one clean checkout (`make signoff`
-  at 5da1942), with the main figures of each recorded in `runs/signoff.csv`,
-  and the strip's netlists and pins judged against the base by the frozen
-  check.
+- Release 1.0 at commit 1e43863: sign-off of all four configurations at the
+  release bars from one clean checkout (`make signoff
+  SIGNOFF_FLAGS=--release`), the project's own checks on both revisions and
+  the hand-off views of both, from the same checkout (runs/release-1.0.rst).
+  The main figures of each configuration are recorded in `runs/signoff.csv`,
+  and the strip's netlists and pins are judged against the base by the
+  frozen check.
 - Clock insertion delay across the hierarchy, from 582.9 and 586.2 ps to
   550.4 and 527.0 ps at SS (runs/clock-insertion.rst), and the top's hold
   buffers, from 4,720 to 1,639 in the base (runs/top-hold-repair.rst).
@@ -113,18 +125,14 @@ Closed:
   the strip's north pins on both revisions' final netlists (`checks/`,
   `tests/scan/`, `tests/reset/`).
 - The hand-off views of both revisions (`make handoff`, runs/handoff.rst),
-  with the top's timing model within 1 ps of flat timing at every corner.
+  with the top's timing model within 1 ps of flat timing at every corner,
+  and the integration notes (doc/integration.rst) on the release run.
 - Continuous integration: `make ci` passed 11 of 11 steps on clean clones
   with an empty home folder, in 1,677 s at commit 5da1942 and in 1,265 s at
   ca9b685, after which only this file changed.
 
 Open:
 
-- Release 1.0: `signoff run --release` has not been run on the four
-  configurations, and `make handoff` has not been run on a release commit.
-  The sign-off command counts the partition bench towards the mutant bars but
-  not at a release, where the main bench alone catches 27 of 30 of the
-  partition's default draw.
 - The hand-off's timing model and the integration notes' second clock table
   take the router's extraction, on which the insertion delay reads 65 to
   75 ps earlier at SS than on sign-off's parasitics, since sign-off reads the
@@ -132,9 +140,11 @@ Open:
   given in doc/integration.rst.
 - Flat setup across the hierarchy in the base keeps 4.5 ps, on a lane sum
   path inside `u_partition_0`, against 26.5 to 35.6 ps for the same path in
-  the other three copies. Three full adders of the path are each 10 to 12 ps
-  slower in that copy at the same slew and load; the cause is not confirmed
-  (runs/clean-signoff-2.rst).
+  the other three copies. The router's timer counts two inputs of each of
+  the path's three full adders as switching together in that copy, which
+  adds 9 to 10 ps to each arc; with that term off, all four copies read
+  37.2 ps and the design's worst flat setup 26.2 ps (a probe described in
+  tools/README.rst). The flat timing check keeps the term.
 - Hold at FF keeps 9 to 10 ps at every level and revision, just above the
   repair margins, and the top's hold repair still places about 1,600
   buffers, most of them before SRAM inputs, whose hold time is 50 ps.
