@@ -265,5 +265,7 @@ Not run or not checked
   netlist, in CI.
 - The hold buffers of the final layouts were not counted again; the layouts
   are those of the clean run, whose counts the README gives.
-- Continuous integration ran on later commits, which change no file that it
-  reads but documents (README).
+- Continuous integration (``make ci`` through ``.ci/run``, on a clean clone
+  with an empty home folder) ran at 791c25b, two commits after the release,
+  which add the timing probe in ``tools/`` and documents: 11 passed, 0
+  failed, in 1,266 s. It was not run at 1e43863 itself.

@@ -128,8 +128,8 @@ Closed:
   with the top's timing model within 1 ps of flat timing at every corner,
   and the integration notes (doc/integration.rst) on the release run.
 - Continuous integration: `make ci` passed 11 of 11 steps on clean clones
-  with an empty home folder, in 1,677 s at commit 5da1942 and in 1,265 s at
-  ca9b685, after which only this file changed.
+  with an empty home folder, in 1,677 s at commit 5da1942 and in 1,266 s at
+  791c25b, after which only this file and runs/release-1.0.rst changed.
 
 Open:
 
@@ -151,7 +151,9 @@ Open:
 - Surviving mutants: each judged in runs/testbench-mutants.rst. The
   partition bench catches eight of them. The rest change no output at the
   top's ports, or only the cycle in which an output comes, which the
-  specification does not fix.
+  specification does not fix. At the release, which does not count the
+  partition bench, the main bench alone caught 27 of 30 of the partition's
+  default draw and 16 of 20 in its control logic.
 
 Weaknesses found by probes and left as they are: a second draw of mutants
 (`--seed 2`) catches 28 of 30 in the partition with the partition bench's
