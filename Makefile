@@ -7,6 +7,7 @@
 -include checks/checks.mk
 -include flow/scan/scan.mk
 -include handoff/handoff.mk
+-include eco/eco.mk
 
 .DEFAULT_GOAL := synth
 THREADS ?= 4
