@@ -25,7 +25,7 @@ UTILIZATION_TOLERANCE_PCT := 1
 TIMING_MODES := func shift
 CHECK_CORNERS := SS FF
 
-.PHONY: own-checks flat-timing clock-tree vt-mix utilization reset-check revision-pins
+.PHONY: own-checks flat-timing clock-tree vt-mix utilization reset-check revision-pins power-breakdown
 
 # Run one session of the router's timer, keeping its log and printing its progress
 # $(1) check, $(2) script, $(3) log, $(4) NAME=VALUE pairs for the environment
@@ -80,3 +80,17 @@ reset-check:
 revision-pins: $(BASE_PNR)/polc_top/6_final.def $(TOP_PNR)/6_final.def
 	@echo "== checks/revision_pins.py on $(TOP_PNR)/6_final.def"
 	@python3 checks/revision_pins.py $(BASE_PNR)/polc_top/6_final.def $(TOP_PNR)/6_final.def
+
+# Power of both levels' sign-off runs by group, from each run's final netlist, parasitics and workload activity
+power-breakdown:
+	@failed=0; \
+	mkdir -p $(CHECKS_DIR)/power; \
+	for run in polc_partition:$(PARTITION_SIGNOFF_OUT) polc_top:$(TOP_SIGNOFF_OUT); do \
+	    design=$${run%%:*}; run_dir=$${run#*:}; log=$(CHECKS_DIR)/power/$$design.log; \
+	    echo "== checks/power_breakdown.tcl on $$run_dir, log in $$log"; \
+	    timeout $(CHECKS_TIMEOUT) env RUN_DIR=$$run_dir DESIGN=$$design REPORT=$(CHECKS_DIR)/power/$$design.rpt \
+	        $(STA) -no_splash -exit checks/power_breakdown.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^power_breakdown: ' $$log; \
+	    if [ $$status -ne 0 ]; then grep -E '^Error' $$log || tail -n 3 $$log; echo "== $$design failed with status $$status"; failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
