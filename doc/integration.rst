@@ -331,10 +331,82 @@ Power
 -----
 
 At the workload of the testbench's ``+test=workload`` run, sign-off gives
-429.3 mW for the base and 429.8 mW for the strip revision, the four
-partitions (91.8 and 91.9 mW each) included. Of that, about 419 mW is the
-SRAMs', taken at the specification's figure for each macro, since the kit's
-SRAM models carry no power. The figures are estimates.
+429.3 mW for the base and 429.8 mW for the strip revision (release 1.0 run
+at commit 1e43863). The top counts each of its four partitions at the power
+of the partition's own sign-off run, 91.8 mW in the base and 91.9 mW in the
+strip revision.
+
+Sign-off counts every SRAM twice. It takes the power in the SRAM's own
+Liberty view, which at the workload is about 3.1 mW for each ``fakeram`` and
+5.2 mW for each ``fakeregfile_32x46``, and adds the specification's figure
+for the macro on top of it: 3 mW for each ``fakeram7_256x256`` and
+``fakeram_256x128``, and 1 mW for every other SRAM. The totals are therefore
+upper estimates, and so are the IR drops under "Supply pins", which sign-off
+computes at the same power. Less the added figures, 165 mW in all, the same
+run's power is 264.3 mW for the base and 264.8 mW for the strip revision.
+
+.. list-table:: Power at the workload in mW, release 1.0 run at commit 1e43863
+   :header-rows: 1
+
+   * - Share
+     - Base top
+     - Base partition, each
+     - Strip top
+     - Strip partition, each
+   * - Clock network cells, dynamic
+     - 2.66
+     - 4.02
+     - 2.69
+     - 4.04
+   * - Sequential cells, dynamic
+     - 2.93
+     - 6.75
+     - 2.94
+     - 6.70
+   * - Combinational cells, dynamic
+     - 4.68
+     - 3.75
+     - 4.86
+     - 3.87
+   * - Standard cells' leakage
+     - 0.09
+     - 0.04
+     - 0.14
+     - 0.04
+   * - SRAMs by their own Liberty views (9 at the top, 13 in a partition)
+     - 34.66
+     - 40.25
+     - 34.61
+     - 40.25
+   * - Specification's figure added for the SRAMs
+     - 17.00
+     - 37.00
+     - 17.00
+     - 37.00
+   * - Partitions as counted at the top
+     - 367.26
+     -
+     - 367.59
+     -
+   * - Total
+     - 429.27
+     - 91.81
+     - 429.83
+     - 91.90
+
+The totals, the partitions' figures and the power of each standard-cell
+group with its leakage (``clock_power_mw``, ``sequential_power_mw`` and
+``combinational_power_mw``) are sign-off's. ``make power-breakdown`` splits
+each group into dynamic power and leakage and sums the SRAMs. It runs
+OpenSTA's ``report_power`` on the sign-off run's final netlist, typical
+parasitics and workload activity, with the run's own copies of the macro
+views, and traces the clock network from the clock ports to the register and
+macro clock pins. Its group totals and its SRAM sum equal sign-off's
+figures to within 0.001 mW at both levels and in both revisions. The added
+figure is the count of each SRAM times the specification's figure, and the
+top's ``macro_power_mw`` (418.9 mW in the base) is the sum of the last three
+rows. Over the whole block, the base's 429.3 mW holds 68.6 mW of standard
+cells, 195.6 mW from the SRAMs' own views and 165.0 mW of added figures.
 
 Strip revision
 --------------

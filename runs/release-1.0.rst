@@ -104,8 +104,10 @@ bench).
      - 2,151 and 115
      - 2,151 and 115
 
-The top's power counts its four partitions; the SRAMs' share is the
-specification's figure for each macro, so power is an estimate.
+The top's power counts its four partitions at their own sign-off power. It
+counts every SRAM twice, by its own Liberty view and again by the
+specification's figure for the macro, so power and the static IR drops are
+upper estimates (section "Power breakdown" below).
 ``make netlist-figures`` wrote the same 64 lines as runs/netlist-figures.txt
 (``frame_cycles 2151`` and ``latency_cycles 115`` from every start state of
 every final netlist).
@@ -254,6 +256,42 @@ The three SPEF files of each level share one checksum because the router's
 extraction has one set of rules for the kit; the Liberty views and SDC
 differ by corner.
 
+Power breakdown
+---------------
+
+Sign-off's ``macro_power_mw`` of the base top, 418.9 mW, had been read in
+the integration notes as about 419 mW of SRAM power. It holds the four
+partitions at 91.8 mW each, 34.7 mW from the top's nine SRAMs' Liberty views
+and 17 mW of the specification's figures, which sign-off adds to each SRAM
+on top of its view. The partitions' 91.8 mW likewise holds 40.2 mW from
+their 13 SRAMs' views and 37 mW of added figures.
+
+``make power-breakdown``, added after the release, reads the kept files of
+this run (final netlist, typical parasitics, workload activity and the
+run's macro views) and splits each level's power with OpenSTA's
+``report_power``. It was run with ``PARTITION_SIGNOFF_OUT`` and
+``TOP_SIGNOFF_OUT`` set to this run's sign-off folders of each revision.
+Every group total that it prints equals sign-off's figure to within 0.001
+mW. The base's lines, the partition's first:
+
+::
+
+   power_breakdown: 30105 cells, 0 pins without workload activity
+   power_breakdown: clock internal 1.8554 switching 2.1640 leakage 0.0101 total 4.0295 mW
+   power_breakdown: sequential internal 6.2408 switching 0.5115 leakage 0.0038 total 6.7562 mW
+   power_breakdown: combinational internal 1.3398 switching 2.4148 leakage 0.0286 total 3.7833 mW
+   power_breakdown: macro internal 38.4725 switching 0.0973 leakage 1.6757 total 40.2455 mW
+
+   power_breakdown: 29393 cells, 0 pins without workload activity
+   power_breakdown: clock internal 1.3770 switching 1.2819 leakage 0.0238 total 2.6828 mW
+   power_breakdown: sequential internal 2.7195 switching 0.2072 leakage 0.0037 total 2.9304 mW
+   power_breakdown: combinational internal 1.1313 switching 3.5479 leakage 0.0621 total 4.7412 mW
+   power_breakdown: macro internal 33.1299 switching 0.3725 leakage 1.1601 total 34.6625 mW
+
+The integration notes give the breakdown of both revisions (section
+"Power"). Of the base's 429.3 mW, 165.0 mW are the added figures, so the same
+run without them gives 264.3 mW.
+
 Not run or not checked
 ----------------------
 
@@ -269,3 +307,7 @@ Not run or not checked
   with an empty home folder) ran at 791c25b, two commits after the release,
   which add the timing probe in ``tools/`` and documents: 11 passed, 0
   failed, in 1,266 s. It was not run at 1e43863 itself.
+- No run tells whether the SRAMs' Liberty power or the specification's
+  figure is the better estimate. Sign-off's power and IR figures were not
+  rerun without the added figures, and the 264.3 mW above is the
+  difference of the reported figures.

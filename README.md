@@ -80,8 +80,11 @@ same layouts in the clean run at 5da1942.
 | Testbench coverage | 90% of lines and branches | top 99.5% and 98.9%, partition 100% | the same |
 | Mutants caught, default draw, at the release (main bench only) | 26 of 30, 14 of 20 in control | top 30 and 16, partition 27 and 16 | the same |
 
-Power is an estimate: the SRAMs' power is the specification's figure for
-each macro, and the kit's SRAM models have typical timing only. The frame
+Power is an upper estimate. Sign-off adds the specification's figure for
+each SRAM to the power in the SRAM's own Liberty view, so every SRAM is
+counted twice, and the static IR drops rest on that power. The integration
+notes break the power down (section "Power"). The kit's SRAM models have
+typical timing only. The frame
 and latency lines of the gate-level runs are in runs/netlist-figures.txt
 (written by `make netlist-figures`). The channels between the partitions and
 the spine are 10.8 um, and 10.368 um between north and south partitions
