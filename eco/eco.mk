@@ -30,3 +30,30 @@ $(ECO_SOURCE)/patched: $(ECO_SOURCE_INPUTS)
 $(ECO_SYNTH): $(ECO_SOURCE)/patched $(SYNTH_SCRIPT)
 	@echo "== synthesis of the patched polc_top"
 	cd $(ECO_SOURCE) && $(SYNTH) $(CURDIR)/$(SYNTH_SCRIPT) polc_top $(CURDIR)/$(ECO_DIR)/synth/polc_top $(THREADS)
+
+# Edit each revision's released top
+# The base builds into build/eco/pnr/polc_top and the strip revision into build/eco/pnr/strip/polc_top.
+ECO_PNR := $(ECO_DIR)/pnr$(if $(filter base,$(REVISION)),,/$(REVISION))/polc_top
+ECO_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_MACRO_LEFS) \
+            $(TOP_PARTITION_LEF)
+
+.PHONY: eco-edits eco-top
+
+eco-edits: $(ECO_PNR)/eco_edits.tcl
+eco-top: $(ECO_PNR)/6_final.odb $(ECO_PNR)/6_final.gds
+
+$(ECO_PNR)/eco_edits.tcl: $(ECO_SYNTH) $(TOP_SYNTH) $(TOP_PNR)/6_final.v $(TOP_PNR)/6_final.def eco/eco_edits.py
+	@mkdir -p $(ECO_PNR)
+	python3 eco/eco_edits.py $(ECO_SYNTH) $(TOP_SYNTH) $(TOP_PNR)/6_final.v $(TOP_PNR)/6_final.def $@ $(ECO_PNR)/eco_edits.txt \
+	    $(ECO_LEFS)
+
+$(ECO_PNR)/6_final.odb: $(ECO_PNR)/eco_edits.tcl $(TOP_PNR)/6_final.odb eco/eco_top.tcl eco/settings.tcl $(TOP_STAGE)
+	$(call top_step,eco/eco_top.tcl,$(ECO_PNR)/eco.log,ECO_PNR=$(ECO_PNR))
+
+$(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.v $(ECO_PNR)/6_final.spef: $(ECO_PNR)/6_final.odb ;
+
+# Merge the cells' and the partition's layouts into the ECO's GDS
+$(ECO_PNR)/6_final.gds: $(ECO_PNR)/6_final.def $(PARTITION_PNR)/6_final.gds $(TOP_PARTITION_LEF) flow/top/merge_gds.py
+	@echo "== flow/top/merge_gds.py, log in $(ECO_PNR)/6_final_gds.log"
+	@$(PYTHON_EXE) flow/top/merge_gds.py $< $@ $(PARTITION_PNR)/6_final.gds $(TOP_MACRO_LEFS) $(TOP_PARTITION_LEF) \
+	    > $(ECO_PNR)/6_final_gds.log 2>&1; status=$$?; cat $(ECO_PNR)/6_final_gds.log; exit $$status
