@@ -71,4 +71,4 @@ reason = "the chains are stitched after the first global placement, so the synth
 [[extra_bench]]
 top = "polc_partition_tb"
 files = ["tb/polc_partition_tb.sv"]
-plusargs = ["+test=frames", "+test=frames +seed=2 +gaps=3", "+test=resets +seed=3", "+test=orders +seed=4"]
+plusargs = ["+test=frames", "+test=frames +seed=2 +gaps=3", "+test=resets +seed=3", "+test=orders +seed=4", "+test=release +seed=5"]

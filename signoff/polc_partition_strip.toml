@@ -72,7 +72,7 @@ reason = "the chains are stitched in the layout flow, so the synthesized netlist
 [[extra_bench]]
 top = "polc_partition_tb"
 files = ["tb/polc_partition_tb.sv"]
-plusargs = ["+test=frames", "+test=frames +seed=2 +gaps=3", "+test=resets +seed=3", "+test=orders +seed=4"]
+plusargs = ["+test=frames", "+test=frames +seed=2 +gaps=3", "+test=resets +seed=3", "+test=orders +seed=4", "+test=release +seed=5"]
 
 # Frozen netlist
 # The revision lays out the base's scan-inserted netlist, so its ports and logic are the base layout's.

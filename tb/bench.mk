@@ -67,7 +67,8 @@ PARTITION_BENCH_RUNS := \
     test=frames \
     test=frames,seed=2,gaps=3 \
     test=resets,seed=3 \
-    test=orders,seed=4
+    test=orders,seed=4 \
+    test=release,seed=5
 
 $(PARTITION_BENCH_PROGRAM): $(PARTITION_BENCH_DESIGN) $(PARTITION_BENCH_FILES)
 	@mkdir -p $(PARTITION_BENCH_DIR)

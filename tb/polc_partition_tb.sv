@@ -98,6 +98,7 @@ module polc_partition_tb;
   longint abort_cycle = 0;
   longint release_cycle = 0;
   int     drains_wanted = 0;
+  bit     drain_by_test = 1'b0;
   phase_t phase = PHASE_IDLE;
   bit     pass_bank = 1'b0;
   int     slopes_taken = 0;
@@ -367,11 +368,12 @@ module polc_partition_tb;
       if (judging && reset_edges >= 3) check_reset_outputs();
       clear_tracking();
     end else begin
-      reset_edges = 0;
+      // The partition's registered reset still holds at the first edge after the release, so it drops what it samples there
       if (judging) begin
         check_outputs();
-        take_inputs();
+        if (reset_edges == 0) take_inputs();
       end
+      reset_edges = 0;
     end
   end
 
@@ -403,7 +405,7 @@ module polc_partition_tb;
       if (rst_core_n && drains_wanted > 0 && (gap_max == 0 || $urandom_range(3) != 0)) begin
         ctl_drain = 1'b1;
         drains_wanted--;
-      end else begin
+      end else if (!drain_by_test) begin
         ctl_drain = 1'b0;
       end
     end
@@ -574,6 +576,20 @@ module polc_partition_tb;
     end
   endtask
 
+  // Offer a residual beat and a drain in the same cycle, beside the drain driver
+  task automatic send_beat_and_drain(logic [127:0] data);
+    drain_by_test = 1'b1;
+    ctl_drain = 1'b1;
+    send_down(KIND_RESIDUAL, 10'd0, data);
+    ctl_drain = 1'b0;
+    drain_by_test = 1'b0;
+  endtask
+
+  task automatic wait_pol_beat();
+    shortint value;
+    repeat (8) wait_pol_slope(value);
+  endtask
+
   // Prediction pass, with the second drain of the sums during its first round
   task automatic run_p_pass();
     shortint commands [COMMANDS];
@@ -710,6 +726,42 @@ module polc_partition_tb;
     run_frame(1'b1, 1'b0);
   endtask
 
+  // Transfers at the first and second edges after a release
+  task automatic test_release();
+    longint slopes_before;
+
+    // Offer at the first edge, which the partition drops
+    reset_partition(RESET_CYCLES + $urandom_range(4));
+    note("residual beat 0 and a drain at the first edge after the release, both to be dropped");
+    slopes_before = pol_slopes_seen;
+    send_beat_and_drain(random_word());
+    wait_cycles(ZEROING_CYCLES + ANSWER_LIMIT);
+    if (pol_slopes_seen != slopes_before || sums_seen != 0) begin
+      fail($sformatf("the transfer at the first edge after the release gave %0d POL slopes and %0d sum pairs",
+                     pol_slopes_seen - slopes_before, sums_seen));
+    end
+    pol_returned.delete();
+
+    // The dropped beat leaves its data in the unreset holding registers, which the next beat must replace
+    note("residual beat 0 and a drain after the zeroing, to return the new beat's slopes and pair 0");
+    send_beat_and_drain(random_word());
+    wait_pol_beat();
+    wait_sums();
+
+    // Offer at the second edge, which the partition takes during its zeroing
+    reset_partition(RESET_CYCLES + $urandom_range(4));
+    wait_cycles(1);
+    note("residual beat 0 and a drain at the second edge after the release, both to be taken");
+    slopes_before = pol_slopes_seen;
+    send_beat_and_drain(random_word());
+    wait_sums();
+    wait_pol_beat();
+    if (pol_slopes_seen - slopes_before != 8 || sums_seen != 1) begin
+      fail($sformatf("the transfer at the second edge after the release gave %0d POL slopes and %0d sum pairs",
+                     pol_slopes_seen - slopes_before, sums_seen));
+    end
+  endtask
+
   initial begin
     read_settings();
     clear_tracking();
@@ -724,6 +776,7 @@ module polc_partition_tb;
       "frames": test_frames();
       "resets": test_resets();
       "orders": test_orders();
+      "release": test_release();
       default: fail($sformatf("unknown +test=%s", test_name));
     endcase
     wait_cycles(ANSWER_LIMIT);
