@@ -568,3 +568,14 @@ drain releases pairs 0 to 15 and then starts again at pair 0. The sums hold
 until the next R pass starts, so they can be drained twice. D and R words are
 written only while no pass reads the matrix concerned. After its reset a
 partition zeroes its 64 predictions within 80 cycles.
+
+A partition registers ``rst_core_n`` once more and resets its input
+registers from that register. It takes its first transfer at the second
+rising edge of ``clk_core`` at which ``rst_core_n`` is sampled high, one
+cycle after the first. A ``down_valid``, ``bcast_valid``,
+``ctl_rpass_start``, ``ctl_ppass_start`` or ``ctl_drain`` that is sampled
+high at the first such edge, or while ``rst_core_n`` is low, is dropped and
+changes no state or output. The holding registers of ``down_kind``,
+``down_addr``, ``down_data`` and ``bcast_data`` are not reset and may load
+a dropped transfer's values, but nothing reads them until a transfer that is
+taken loads them again. The top offers no transfer before the second edge.
