@@ -80,7 +80,7 @@ ci-bench-top:
 
 # Continuous integration
 # Run every step even after a failure, so that one run reports them all.
-CI_STEPS := ci-bench-partition ci-bench-top synth-partition place-partition eq-partition-placed \
+CI_STEPS := ci-bench-partition ci-bench-top bench synth-partition place-partition eq-partition-placed \
             synth-top early-partition early-top floorplan-check early-partition-strip early-top-strip
 
 .PHONY: eq-partition-placed

@@ -73,20 +73,31 @@ twelve runs failed, for example:
    [      23.7 ns] ERROR resets: partition 2 offered a transfer at the first edge after its reset (down, bcast, R pass start, prediction pass start, drain: 00001)
    BENCH FAIL
 
-The monitor is not in the committed bench. The sign-off's design check
-forbids a bench that reaches inside the design, and with the monitor in
-``tb/polc_tb.sv`` it failed:
+The sign-off's design check forbids a bench that reaches inside the design,
+and with the monitor in ``tb/polc_tb.sv`` it failed:
 
 ::
 
    FAIL  design       13 of 14 items passed, 6 s
            fail bench/inside: 24 places where the bench reaches inside the design: tb/polc_tb.sv:249 dut.u_partition_3, ...
 
-The top's side of the rule therefore rests on that scratch run and on the
-RTL, in which the top's own units are reset by the same synchronized reset
-and the block takes no packet for 260 cycles after it. No committed check
-would catch a later change that offers a partition a transfer at the first
-edge.
+The check therefore stands in a file of its own,
+``tb/polc_partition_entry_monitor.sv``, which ``make bench`` compiles with the
+main bench and binds into every partition instance, and which sign-off's
+bench leaves out. It stops the run with ``$fatal`` when a partition's
+``down_valid``, ``bcast_valid``, ``ctl_rpass_start``, ``ctl_ppass_start`` or
+``ctl_drain`` is high at an edge after one that sampled its ``rst_core_n``
+low. A transfer at the edge where a reset begins is cut by that reset with
+everything else in flight, so the monitor passes it. ``make bench`` passed
+all eleven runs with the monitor bound in, and CI runs ``make bench``. On a
+scratch copy of the RTL that ORs a pulse at the first edge after each release
+into ``u_partition_2``'s ``ctl_drain``, both runs tried failed:
+
+::
+
+   %Fatal: polc_partition_entry_monitor.sv:20: Assertion failed in polc_tb.dut.u_partition_2.u_entry_monitor: ERROR polc_tb.dut.u_partition_2.u_entry_monitor: transfer offered at the first edge after its reset (down, bcast, R pass start, prediction pass start, drain: 00001)
+
+The sign-off runs themselves don't carry this check.
 
 Results
 -------

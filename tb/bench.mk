@@ -4,7 +4,8 @@ BENCH_TOP := polc_tb
 BENCH_DIR := build/bench
 BENCH_PROGRAM := $(BENCH_DIR)/obj/$(BENCH_TOP)
 BENCH_DESIGN = $(wildcard rtl/common/*.v rtl/partition/*.v rtl/top/*.v tb/macros/*.v)
-BENCH_FILES := tb/polc_tb_pkg.sv tb/polc_tb.sv
+# The partition entry monitor reaches inside the design, so only the project's own runs bind it in
+BENCH_FILES := tb/polc_tb_pkg.sv tb/polc_tb.sv tb/polc_partition_entry_monitor.sv
 BENCH_CORE_PERIOD_NS := 0.909
 
 # One run a word, its plusargs separated by commas
