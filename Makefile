@@ -118,14 +118,15 @@ endif
 REVISION_MAKE := $(MAKE) --no-print-directory -j1
 .PHONY: signoff-revision signoff-base signoff-strip base-partition-scan base-layouts strip-partition-views
 
-signoff-revision: signoff-partition signoff-top
+signoff-revision: signoff-partition signoff-top signoff-eco
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks-eco
 
 base-partition-scan:
 	+$(REVISION_MAKE) REVISION=base scan-netlist-partition
 
 base-layouts: base-partition-scan
-	+$(REVISION_MAKE) REVISION=base views-partition finish-top scan-netlist-top
+	+$(REVISION_MAKE) REVISION=base views-partition finish-top scan-netlist-top eco-source eco-reference
 
 strip-partition-views: base-partition-scan
 	+$(REVISION_MAKE) REVISION=strip views-partition

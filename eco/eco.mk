@@ -9,10 +9,17 @@ ECO_SOURCE_INPUTS := $(ECO_PATCHES) $(COMMON_RTL) $(PARTITION_RTL) $(TOP_RTL) $(
                      tests/cases/* constraints/*.sdc)
 ECO_SYNTH := $(ECO_DIR)/synth/polc_top/synth.v
 
-.PHONY: eco-source eco-synth
+# The equivalence reference is the released synthesized netlist with the same edits as the layouts. A plain
+# synthesis of the patched RTL maps the covariance multipliers anew, which the equivalence check can't pair
+# with the released ones, so that netlist serves only as the source of the new logic.
+ECO_REFERENCE_DIR := $(ECO_DIR)/reference
+ECO_REFERENCE := $(ECO_REFERENCE_DIR)/synth.v
+
+.PHONY: eco-source eco-synth eco-reference
 
 eco-source: $(ECO_SOURCE)/patched
 eco-synth: $(ECO_SYNTH)
+eco-reference: $(ECO_REFERENCE)
 
 # Copy the release's sources, apply the patches and generate the vectors with the patched model
 $(ECO_SOURCE)/patched: $(ECO_SOURCE_INPUTS)
@@ -30,6 +37,14 @@ $(ECO_SOURCE)/patched: $(ECO_SOURCE_INPUTS)
 $(ECO_SYNTH): $(ECO_SOURCE)/patched $(SYNTH_SCRIPT)
 	@echo "== synthesis of the patched polc_top"
 	cd $(ECO_SOURCE) && $(SYNTH) $(CURDIR)/$(SYNTH_SCRIPT) polc_top $(CURDIR)/$(ECO_DIR)/synth/polc_top $(THREADS)
+
+# Apply the edits to the released synthesized netlist
+$(ECO_REFERENCE_DIR)/eco_edits.tcl: $(ECO_SYNTH) $(TOP_SYNTH) eco/eco_edits.py
+	@mkdir -p $(ECO_REFERENCE_DIR)
+	python3 eco/eco_edits.py $(ECO_SYNTH) $(TOP_SYNTH) $(TOP_SYNTH) - $@ $(ECO_REFERENCE_DIR)/eco_edits.txt $(ECO_LEFS)
+
+$(ECO_REFERENCE): $(ECO_REFERENCE_DIR)/eco_edits.tcl eco/eco_synth.tcl $(TOP_SYNTH) $(TOP_PARTITION_LEF)
+	$(call run_step,eco/eco_synth.tcl,$(ECO_REFERENCE_DIR)/eco_reference.log,ECO_REFERENCE_DIR=$(ECO_REFERENCE_DIR) NETLIST=$(TOP_SYNTH))
 
 # Edit each revision's released top
 # The base builds into build/eco/pnr/polc_top and the strip revision into build/eco/pnr/strip/polc_top.
@@ -57,3 +72,17 @@ $(ECO_PNR)/6_final.gds: $(ECO_PNR)/6_final.def $(PARTITION_PNR)/6_final.gds $(TO
 	@echo "== flow/top/merge_gds.py, log in $(ECO_PNR)/6_final_gds.log"
 	@$(PYTHON_EXE) flow/top/merge_gds.py $< $@ $(PARTITION_PNR)/6_final.gds $(TOP_MACRO_LEFS) $(TOP_PARTITION_LEF) \
 	    > $(ECO_PNR)/6_final_gds.log 2>&1; status=$$?; cat $(ECO_PNR)/6_final_gds.log; exit $$status
+
+# Sign off the ECO'd top of a revision, and run the own checks on it
+ECO_SIGNOFF_OUT := build/signoff-top-eco1$(REVISION_SUFFIX)
+ECO_CHECKS_DIR := build/checks-eco1$(REVISION_SUFFIX)
+
+.PHONY: signoff-eco own-checks-eco
+
+signoff-eco: signoff-partition $(ECO_SOURCE)/patched $(ECO_REFERENCE) $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds $(PARTITION_VIEWS) \
+             $(TOP_PNR)/6_final.def
+	$(SIGNOFF) run signoff/polc_top$(REVISION_CONFIG)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+
+own-checks-eco:
+	$(MAKE) --no-print-directory own-checks TOP_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	    SCAN_TOP_NETLIST=$(ECO_PNR)/6_final.v TOP_PNR=$(ECO_PNR) SCAN_BUILD=build/scan-eco1$(REVISION_SUFFIX)

@@ -121,7 +121,8 @@ def main():
     patched, patched_ports = parse_netlist(patched_path)
     released, _ = parse_netlist(released_path)
     layout, layout_ports = parse_netlist(layout_path)
-    places = parse_def_places(def_path)
+    # Without a layout, as for the synthesized netlist, every cell stands at the origin
+    places = parse_def_places(def_path) if def_path != "-" else defaultdict(lambda: (0, 0))
     print(f"eco_edits: {len(patched)} patched cells, {len(released)} released, {len(layout)} in the layout")
 
     patched_drivers, patched_loads = nets_of(patched, outputs)
@@ -229,7 +230,7 @@ def main():
                         neighbours[name].add(other)
                     elif other != name and other in places and other in layout:
                         fixed_points[name].append(places[other])
-    every_fixed = [point for points in fixed_points.values() for point in points]
+    every_fixed = [point for points in fixed_points.values() for point in points] or [(0, 0)]
     centre = (sum(x for x, _ in every_fixed) / len(every_fixed), sum(y for _, y in every_fixed) / len(every_fixed))
     position = {name: centre for name in new_cells}
     for _ in range(50):

@@ -3,7 +3,7 @@ include = "signoff/polc_top_eco1.limits.toml"
 design = "designs/polc_top_eco1.json"
 
 [files]
-synth = "build/eco/synth/polc_top/synth.v"
+synth = "build/eco/reference/synth.v"
 def = "build/eco/pnr/polc_top/6_final.def"
 gds = "build/eco/pnr/polc_top/6_final.gds"
 

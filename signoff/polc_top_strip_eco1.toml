@@ -4,7 +4,7 @@ design = "designs/polc_top_eco1.json"
 
 # The revision shares the base's synthesized netlist and lays it out in the lower outline.
 [files]
-synth = "build/eco/synth/polc_top/synth.v"
+synth = "build/eco/reference/synth.v"
 def = "build/eco/pnr/strip/polc_top/6_final.def"
 gds = "build/eco/pnr/strip/polc_top/6_final.gds"
 
