@@ -28,7 +28,8 @@
       "+test=vectors +case=saturation",
       "+test=vectors +case=config +ready=random:50",
       "+test=vectors +case=covariance +ready=random:50",
-      "+test=vectors +case=rewrite +gaps=2"
+      "+test=vectors +case=rewrite +gaps=2",
+      "+test=health"
     ]
   },
   "spec": "doc/interface.rst",
