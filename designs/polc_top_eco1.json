@@ -24,11 +24,11 @@
       "+test=rules",
       "+test=rules +seed=2 +gaps=3 +withdraw=20",
       "+test=replies",
-      "+test=vectors +case=basic",
-      "+test=vectors +case=saturation",
-      "+test=vectors +case=config +ready=random:50",
-      "+test=vectors +case=covariance +ready=random:50",
-      "+test=vectors +case=rewrite +gaps=2",
+      "+test=vectors +case=basic +case_dir=build/eco/source/tests/cases",
+      "+test=vectors +case=saturation +case_dir=build/eco/source/tests/cases",
+      "+test=vectors +case=config +ready=random:50 +case_dir=build/eco/source/tests/cases",
+      "+test=vectors +case=covariance +ready=random:50 +case_dir=build/eco/source/tests/cases",
+      "+test=vectors +case=rewrite +gaps=2 +case_dir=build/eco/source/tests/cases",
       "+test=health"
     ]
   },

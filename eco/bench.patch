@@ -165,7 +165,16 @@ diff -ruN a/tb/polc_tb.sv b/tb/polc_tb.sv
          reply_index++;
          reply_left--;
          if (reply_left == 0) replies_seen++;
-@@ -618,7 +688,13 @@
+@@ -441,6 +511,8 @@
+   // Stimulus and test sequences; a class, so that its steps stay out of line
+   class bench_steps;
+ 
++    string case_dir = "tests/cases";
++
+     // Stimulus
+     function bit [127:0] junk();
+       return {$urandom, $urandom, $urandom, $urandom};
+@@ -618,7 +690,13 @@
        expect_frame.delete();
        expect_reply.delete();
        frame_marks.delete();
@@ -179,7 +188,7 @@ diff -ruN a/tb/polc_tb.sv b/tb/polc_tb.sv
        frame_left = 0;
        reply_left = 0;
        hold_pending = 1'b0;
-@@ -798,6 +874,7 @@
+@@ -798,13 +876,14 @@
        int commands;
        int replies;
        longint gaps;
@@ -187,7 +196,15 @@ diff -ruN a/tb/polc_tb.sv b/tb/polc_tb.sv
        polc_scoreboard model_check;
        expected_t entry;
        logic [129:0] line;
-@@ -857,7 +934,16 @@
+       logic [3:0] top [$];
+ 
+       // Read the three files
+-      base = {"tests/cases/", name};
++      base = {case_dir, "/", name};
+       foreach (beats_file[n]) beats_file[n] = {4'hf, 148'd0};
+       foreach (cmd_file[n]) cmd_file[n] = {4'hf, 132'd0};
+       foreach (reply_file[n]) reply_file[n] = {4'hf, 132'd0};
+@@ -857,7 +936,16 @@
        cycle_limit = core_cycle + longint'(real'(gaps + beats) * link_period / core_period) * 2 + 200000;
        reset_start();
        for (int n = 1; n <= commands; n++) expect_frame.push_back(exact(data_beat(cmd_file[n][129:128], cmd_file[n][127:0])));
@@ -205,7 +222,17 @@ diff -ruN a/tb/polc_tb.sv b/tb/polc_tb.sv
        for (int n = 1; n <= beats; n++) offer(data_beat(beats_file[n][129:128], beats_file[n][127:0]), int'(beats_file[n][147:132]));
        wait_output_idle(400000);
        wait_core(2000);
-@@ -1365,6 +1451,203 @@
+@@ -869,6 +957,9 @@
+       string names [$];
+       int start;
+       use_scoreboard = 1'b0;
++
++      // Sign-off runs the bench from the project's root, so a patched copy names its own vectors
++      if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
+       if (!$value$plusargs("cases=%s", list) && !$value$plusargs("case=%s", list)) begin
+         list = "basic,saturation,config,covariance,rewrite";
+       end
+@@ -1365,6 +1456,203 @@
        reset_then_status();
      endtask
  
@@ -367,7 +394,7 @@ diff -ruN a/tb/polc_tb.sv b/tb/polc_tb.sv
 +
 +      // The scoreboard counts the whole frame at the STATUS packet, so the ports judge fields 0 and 14 here
 +      note("STATUS replies between a frame's command beats");
-+      offsets = '{100, 104, 110, 118, 126, 140};
++      offsets = '{38, 52, 65, 79, 90, 99};
 +      foreach (offsets[k]) begin
 +        wait_quiet();
 +        offer_state_frame(k[0] ? STATES_ALL : STATES_SOME);
@@ -409,7 +436,7 @@ diff -ruN a/tb/polc_tb.sv b/tb/polc_tb.sv
      // Four-state check that control outputs are known after reset
      task test_xcheck();
        longint frames_before;
-@@ -1402,6 +1685,7 @@
+@@ -1402,6 +1690,7 @@
        "rules": steps.test_rules();
        "replies": steps.test_replies();
        "xcheck": steps.test_xcheck();
