@@ -272,8 +272,10 @@ two's complement sum that wraps modulo 2^64.
 
 A STATUS reply is a header (bits 7 to 0 hold 0x09, bits 31 to 16 hold 2) and
 two payload beats of sixteen 16-bit fields. Field f lies in payload beat f/8,
-bits ``16(f mod 8)+15`` to ``16(f mod 8)``. The fields are sampled when the
-reply's header is sent. Counters wrap at 2^16 and clear on a core reset only.
+bits ``16(f mod 8)+15`` to ``16(f mod 8)``. The fields are sampled as the
+reply's header enters the core's output stage, at least one core cycle before
+the header is transferred. Counters wrap at 2^16 and clear on a core reset
+only.
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +326,40 @@ reply's header is sent. Counters wrap at 2^16 and clear on a core reset only.
    * - 13
      - ``cov_frames``
      - Frames accumulated since the last clear, low 16 bits
-   * - 14, 15
-     - none
-     - 0
+   * - 14
+     - ``commands_saturated``
+     - Commands clipped to the 16-bit range in the command beats sent ahead
+       of the reply's header
+   * - 15
+     - ``latency_max``
+     - The largest frame latency in core cycles, saturating at 65,535
+
+A command is clipped when its value before clipping, (x + 128) >> 8 for the
+state x, lies outside -32,768 to 32,767, which is when x is above 8,388,479
+or below -8,388,736. A reply can go out between a frame's command beats, and
+``commands_saturated`` then counts exactly the beats ahead of its header.
+
+A frame's latency is H - T, where T is the core cycle in which the core takes
+the frame's last slope beat from the input buffer and H the cycle in which
+its last command beat is transferred. It enters ``latency_max`` two cycles
+after H. A reply includes every frame whose last command beat was transferred
+before the STATUS packet was taken on the input link, and no frame whose last
+command beat follows the reply's header. A frame in between may or may not be
+included. A second frame's last slope beat can be taken while the first
+frame's last command beat waits on ``cmd_ready``, and each frame is then
+measured separately.
+
+The testbench's ``latency_cycles`` (specification, section Latency path) runs
+from the transfer of the last slope beat on the input link, so it also counts
+the input path: the link input register, the FIFO write, the pointer
+synchronizer and its sampling, and the FIFO read. That path takes 3.4 to 4.4
+core cycles, and ``latency_cycles`` exceeds the frame's latency by 4 or 5
+cycles when the beat does not wait in the input buffer. A beat that waits
+there, behind earlier slope beats or a held header, adds its wait. The health
+and latency runs of the testbench found 4 or 5 on each such frame (run
+record, STATUS fields 14 and 15 in the testbench).
+
+Release 1.0 reads 0 in fields 14 and 15.
 
 Interleaving on the output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
