@@ -232,7 +232,7 @@ diff -ruN a/tb/polc_tb.sv b/tb/polc_tb.sv
        if (!$value$plusargs("cases=%s", list) && !$value$plusargs("case=%s", list)) begin
          list = "basic,saturation,config,covariance,rewrite";
        end
-@@ -1365,6 +1456,203 @@
+@@ -1365,6 +1456,216 @@
        reset_then_status();
      endtask
  
@@ -378,6 +378,7 @@ diff -ruN a/tb/polc_tb.sv b/tb/polc_tb.sv
 +    task test_health();
 +      states_kind_t kinds [8];
 +      int offsets [6];
++      int frames;
 +      cycle_limit = 260000;
 +      stall_limit = 80000;
 +      reset_start();
@@ -422,6 +423,18 @@ diff -ruN a/tb/polc_tb.sv b/tb/polc_tb.sv
 +      end
 +      set_ready(READY_ALWAYS);
 +
++      // Field 14 wraps after 512 such frames, which take longer than the run list allows
++      if ($value$plusargs("clip_frames=%d", frames)) begin
++        cycle_limit += frames * 2200;
++        note($sformatf("%0d frames back to back with every command clipped", frames));
++        repeat (frames) begin
++          offer(frame_header(new_tag()));
++          repeat (32) offer(data_beat(TYPE_DATA, {8{16'h7fff}}));
++        end
++        check_status("after the frames of clipped commands");
++        note_fields();
++      end
++
 +      // The first frame's latency is the larger at a full release, the second's at a slow one
 +      note("two frames in flight, released at once");
 +      hold_last_beat(1300, 1'b1, 1);
@@ -436,7 +449,7 @@ diff -ruN a/tb/polc_tb.sv b/tb/polc_tb.sv
      // Four-state check that control outputs are known after reset
      task test_xcheck();
        longint frames_before;
-@@ -1402,6 +1690,7 @@
+@@ -1402,6 +1703,7 @@
        "rules": steps.test_rules();
        "replies": steps.test_replies();
        "xcheck": steps.test_xcheck();
