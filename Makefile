@@ -6,8 +6,8 @@
 -include tb/bench.mk
 -include checks/checks.mk
 -include flow/scan/scan.mk
--include handoff/handoff.mk
 -include eco/eco.mk
+-include handoff/handoff.mk
 
 .DEFAULT_GOAL := synth
 THREADS ?= 4
@@ -26,7 +26,7 @@ PARTITION_PLACED_DEF ?= $(PARTITION_PNR)/2_place.def
 PARTITION_PLACED_NETLIST ?= $(PARTITION_PNR)/2_place.v
 
 .PHONY: synth synth-partition synth-top eq-partition early early-partition early-top \
-        ci-bench ci-bench-partition ci-bench-top ci signoff signoff-partition signoff-top
+        ci-bench ci-bench-partition ci-bench-top ci-bench-eco ci signoff signoff-partition signoff-top
 
 # Synthesis
 synth: synth-partition synth-top
@@ -78,9 +78,15 @@ ci-bench-top:
 	@echo "== $(BENCH_CHECKS) of polc_top"
 	$(SIGNOFF) run signoff/polc_top.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff-bench-top
 
+# The ECO configuration's bench on the patched copy, without its mutants to keep CI short
+ECO_BENCH_CHECKS ?= lock,design,bench
+ci-bench-eco: eco-source
+	@echo "== $(ECO_BENCH_CHECKS) of polc_top_eco1"
+	$(SIGNOFF) run signoff/polc_top_eco1.toml -j $(THREADS) --only $(ECO_BENCH_CHECKS) --out build/signoff-bench-eco1
+
 # Continuous integration
 # Run every step even after a failure, so that one run reports them all.
-CI_STEPS := ci-bench-partition ci-bench-top bench synth-partition place-partition eq-partition-placed \
+CI_STEPS := ci-bench-partition ci-bench-top ci-bench-eco bench synth-partition place-partition eq-partition-placed \
             synth-top early-partition early-top floorplan-check early-partition-strip early-top-strip
 
 .PHONY: eq-partition-placed

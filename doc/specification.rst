@@ -970,3 +970,89 @@ estimate. The covariance engine alone takes about 9,400 cells, of which about
 update datapaths take about 6,500. The planned size of the top is corrected to
 22,300 cells. The spine's area was sized with margin and still holds it at
 about 44% utilization after placement.
+
+First change after release
+--------------------------
+
+Release 1.1 fills STATUS fields 14 (``commands_saturated``) and 15
+(``latency_max``), as the interface specification describes them. The
+released RTL, layouts and views of release 1.0 stay as they are. The change
+is an RTL patch applied to a copy of the sources, and an ECO on each
+revision's released top layout. The partition does not change.
+
+Logic
+~~~~~
+
+The integrator judges each command's clipping from the state that the
+update datapath wrote beside it, since a command clips exactly when its
+state lies outside -8,388,736 to 8,388,479. The three assembly slices keep
+the clip flags of their command pairs, and when a command beat leaves the
+integrator, its eight flags are added to a 16-bit counter. A beat is counted
+in the cycle in which it is offered to the command output, and a STATUS
+header can only enter the output stage in a cycle in which no command beat is
+offered or queued, so the count at the header holds exactly the beats ahead
+of it.
+
+A new unit, ``polc_latency_monitor``, ages the frames between the decoder's
+``frame_complete`` and the command output's ``frame_sent``. It keeps two ages,
+since a second frame can complete while the first one's last command beat
+waits on ``cmd_ready``, and a third cannot: its final step needs the output
+queue that the first frame's beats still hold. The largest age at
+``frame_sent`` is kept, and every age saturates at 65,535.
+
+The command output samples the two fields with the others into 32 more
+snapshot bits, and sends them in bits 127 to 96 of the second payload beat,
+which were 0.
+
+Size of the ECO
+~~~~~~~~~~~~~~~
+
+The ECO adds what the patched RTL adds and nothing else. The cones of the new
+registers are taken from the synthesis of the patched RTL, whose register
+names match the released netlist's. In the output and skid registers, bits
+127 to 96 of the second payload beat were 0 in the released logic, so an
+AND-OR in front of each of those 64 D pins adds the snapshot bit without
+touching a released gate. Its select is built from the command output's own
+state registers and the integrator's beat tag.
+
+.. list-table:: Cells of the ECO
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - New registers: field 14's counter (16), the slices' clip flags (6), the
+       latency monitor (50) and the snapshot bits (32)
+     - 104
+   * - Logic of the new registers, from the patched RTL's synthesis
+     - 321
+   * - Select of the second payload beat (8), and for each of its 32 bits an
+       inverter and two AND-ORs
+     - 104
+   * - Before repair
+     - 529
+   * - Bound with repair buffers on the new nets, about a tenth more
+     - 600
+
+No released cell is moved, removed or resized, so ``cells_moved``,
+``cells_removed`` and ``cells_resized`` are 0. The nets that the ECO routes
+are the new cells' output nets (at most 600), the released nets that gain
+loads (the launching registers' outputs or their buffered copies, 122 in
+both revisions, the 64 D nets of the output and skid registers, and at most
+16 clock leaves), and the neighbours that the router moves to fit the new
+wires, allowed at a fifth of the rest. ``nets_rerouted`` is bounded at 1,000.
+The sign-off configurations of both ECO tops hold these bounds as goals.
+
+Clocks and test
+~~~~~~~~~~~~~~~
+
+The new registers hang on existing leaves of their clocks: the snapshot bits
+on the snapshot gate's leaves, the clip flags on their slices' gates' leaves,
+and the counter and the latency monitor on leaves of the free-running tree
+within 40 um whose arrival lies nearest that of the released registers that
+launch into them. No clock buffer is added.
+
+The 104 new registers are left off the scan chains, which keep their released
+order, length and ports, so that the released test patterns and the scan
+port budgets stand. Their faults are not reached by scan, which leaves 104
+of the top's 5,703 registers (1.8%) untested by it. The new registers are
+flip-flops without a scan input (DFFHQNx1).

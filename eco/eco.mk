@@ -79,8 +79,8 @@ ECO_CHECKS_DIR := build/checks-eco1$(REVISION_SUFFIX)
 
 .PHONY: signoff-eco own-checks-eco
 
-signoff-eco: signoff-partition $(ECO_SOURCE)/patched $(ECO_REFERENCE) $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds $(PARTITION_VIEWS) \
-             $(TOP_PNR)/6_final.def
+signoff-eco: signoff-partition $(ECO_SOURCE)/patched $(ECO_REFERENCE) $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds $(TOP_PNR)/6_final.def \
+             $(PARTITION_PNR)/views/polc_partition.lef $(foreach corner,SS TT FF,$(PARTITION_PNR)/views/polc_partition_$(corner).lib)
 	$(SIGNOFF) run signoff/polc_top$(REVISION_CONFIG)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 
 own-checks-eco:

@@ -7,8 +7,15 @@ else
 HANDOFF_REVISIONS := $(REVISION)
 endif
 
-HANDOFF_DIR := build/handoff/$(REVISION)
-HANDOFF_WORK := build/handoff/work/$(REVISION)
+# Release 1.1 hands off the ECO'd top with the released partition, and HANDOFF_RELEASE=1.0 the released top.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_TOP_PNR := $(TOP_PNR)
+else
+HANDOFF_TOP_PNR := $(ECO_PNR)
+endif
+HANDOFF_DIR := build/handoff/release-$(HANDOFF_RELEASE)/$(REVISION)
+HANDOFF_WORK := build/handoff/work/release-$(HANDOFF_RELEASE)/$(REVISION)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
@@ -65,7 +72,7 @@ handoff_flat = FLAT_PARTITION_NETLIST=$(HANDOFF_DIR)/netlist/polc_partition.v FL
 $(HANDOFF_DIR)/gds/polc_partition.gds: $(PARTITION_PNR)/6_final.gds
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/gds/polc_top.gds: $(TOP_PNR)/6_final.gds
+$(HANDOFF_DIR)/gds/polc_top.gds: $(HANDOFF_TOP_PNR)/6_final.gds
 	$(handoff_copy)
 
 $(HANDOFF_DIR)/lef/polc_partition.lef: $(PARTITION_PNR)/views/polc_partition.lef
@@ -81,8 +88,8 @@ $(HANDOFF_DIR)/netlist/polc_partition.v: $(PARTITION_PNR)/6_final.odb handoff/le
 $(HANDOFF_DIR)/netlist/polc_partition_pg.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/polc_partition_$(corner).spef): \
     $(HANDOFF_DIR)/netlist/polc_partition.v ;
 
-$(HANDOFF_DIR)/netlist/polc_top.v: $(TOP_PNR)/6_final.odb $(TOP_PARTITION_LEF) handoff/level.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
-	$(call handoff_step,handoff/level.tcl,$(HANDOFF_WORK)/logs/polc_top.log,LEVEL=polc_top)
+$(HANDOFF_DIR)/netlist/polc_top.v: $(HANDOFF_TOP_PNR)/6_final.odb $(TOP_PARTITION_LEF) handoff/level.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
+	$(call handoff_step,handoff/level.tcl,$(HANDOFF_WORK)/logs/polc_top.log,LEVEL=polc_top LEVEL_DIR=$(HANDOFF_TOP_PNR))
 
 $(HANDOFF_DIR)/netlist/polc_top_pg.v $(HANDOFF_DIR)/lef/polc_top.lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/polc_top_$(corner).spef): $(HANDOFF_DIR)/netlist/polc_top.v ;
@@ -117,7 +124,7 @@ $(HANDOFF_COMPARISONS): $(HANDOFF_WORK)/compare/%.log: $(HANDOFF_WORK)/compare/f
 # Manifest, once every view agrees with flat timing
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_COMPARISONS) handoff/manifest.py
 	@echo "== handoff/manifest.py, $(words $(HANDOFF_FILES)) files"
-	@python3 handoff/manifest.py --revision $(REVISION) --out $@ $(HANDOFF_FILES) | tail -n 2
+	@python3 handoff/manifest.py --revision $(REVISION) --release $(HANDOFF_RELEASE) --out $@ $(HANDOFF_FILES) | tail -n 2
 
 # Clock insertion delay and skew across the hierarchy on the hand-off's files
 # This stands in for make clock-tree where no sign-off run has written its own netlists and parasitics.

@@ -5,7 +5,10 @@ set out $::env(HANDOFF_DIR)
 source flow/[string map {polc_ {}} $level]/settings.tcl
 source flow/setup.tcl
 
-# Read the final design
+# Read the final design, or the layout that LEVEL_DIR names
+if {[info exists ::env(LEVEL_DIR)]} {
+    set build_dir $::env(LEVEL_DIR)
+}
 if {$level eq "polc_top"} {
     read_lef $partition_lef
 }

@@ -15,6 +15,7 @@ def git(*words):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--revision", required=True, help="floorplan revision")
+    parser.add_argument("--release", required=True, help="release of the design")
     parser.add_argument("--out", required=True, help="manifest, in the hand-off folder")
     parser.add_argument("files", nargs="+", help="hand-off files, in the same folder")
     args = parser.parse_args()
@@ -25,7 +26,8 @@ def main():
     folder = os.path.dirname(args.out)
 
     # Hash every file
-    lines = [f"# revision {args.revision}",
+    lines = [f"# release {args.release}",
+             f"# revision {args.revision}",
              f"# commit {commit}{' with uncommitted changes' if changed else ''}",
              "# sha256 and path, for sha256sum --check in this folder"]
     for path in sorted(args.files):
@@ -38,7 +40,7 @@ def main():
 
     with open(args.out, "w") as manifest:
         manifest.write("\n".join(lines) + "\n")
-    print(f"manifest: {len(args.files)} files of the {args.revision} revision at {commit[:7]} in {args.out}")
+    print(f"manifest: {len(args.files)} files of release {args.release}, {args.revision} revision, at {commit[:7]} in {args.out}")
     if changed:
         print("manifest: the working tree has uncommitted changes")
     return 0
