@@ -1,7 +1,7 @@
 diff -ruN a/tb/bench.mk b/tb/bench.mk
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -19,7 +19,8 @@
+@@ -20,7 +20,8 @@
      test=vectors,case=saturation \
      test=vectors,case=config,ready=random:50 \
      test=vectors,case=covariance,ready=random:50 \
