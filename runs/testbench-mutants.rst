@@ -517,3 +517,51 @@ all 65,552 frames, both as the scoreboard expected. No covariance command
 waited in the queue across the wrap, so that case is not exercised. The run
 belongs to no bench and to no step of ``make ci``, so a later change to the
 counts would not be caught.
+
+ECO configuration
+-----------------
+
+``signoff/polc_top_eco1.toml`` judges the patched copy of the RTL that adds
+STATUS fields 14 and 15, with the testbench's patched runs, ``+test=health``
+among them (run record, STATUS fields 14 and 15 in the testbench). Both
+draws were made at commit 86f325d.
+
+.. list-table:: Mutants caught in the ECO configuration, of 30 in all modules (bar 26) and of 20 in control logic (bar 14)
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Mutants in the new logic
+   * - default
+     - 30
+     - 16
+     - 21, caught by ``+test=health``
+   * - ``--seed 2``
+     - 25 (FAIL)
+     - 18
+     - 10, survived
+
+The new logic is ``u_latency_monitor``, the clip and count logic in
+``u_integrator`` and the field wiring in ``u_packet_decoder`` and
+``u_command_output``. The default draw's survivors are the release's 91, 94,
+99 and 109, answered above. The second draw's survivors other than 10 are
+the release's survivors of that draw (17 and 19 there are 18 and 20 here),
+also answered above, so the new mutant is what takes the draw below the bar.
+
+- 21 (all), ``polc_latency_monitor.v:36``, bit 4 of the age that
+  ``oldest_age`` takes when no frame enters stuck at 1. Caught by
+  ``+test=health`` at its first STATUS reply: ``STATUS latency_max 222,
+  expected 109 to 110 from the frames sent``.
+- 10 (all), ``polc_latency_monitor.v:22``, ``in_flight[1]`` stuck at 1 in
+  ``in_flight != 2'd0``, in ``leaving``. Class A. ``leaving`` then follows
+  ``frame_sent`` alone, which differs only if a frame's last command beat is
+  sent while the monitor counts no frame in flight. Every frame that sends
+  commands has completed first, and the count keeps up with two frames,
+  since a third cannot complete while the first's last command beat waits.
+  The third frame's slope beats wait for the second frame's prediction pass,
+  which waits for its final step, and that step stalls on the output queue
+  that the first frame and the second's header hold. A core reset clears the
+  monitor with the output stage, and a link reset touches neither. In a scratch copy of the patched RTL with
+  this mutant, the 12 runs of the patched bench printed the same lines as on
+  the RTL, every STATUS field included.
