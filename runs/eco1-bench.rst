@@ -7,10 +7,12 @@ packets). Its RTL is ``eco/rtl.patch``. ``eco/model.patch`` has the reference
 model count field 14 and leave field 15 at 0, and ``eco/bench.patch`` has
 the testbench check both fields and adds the run ``+test=health``.
 ``make eco-source`` applies the three patches to the copy in
-``build/eco/source``. The runs below were made on that copy at commit
-86f325d, with ``THREADS=4`` and ``-j 4``. The input-path probe, the failing
-inputs and the run past field 14's wrap were made at cece0c2, whose copy
-differs only in not binding the partition entry monitor into the bench.
+``build/eco/source``. The runs below were made on that copy with the bench
+patch of commit 5ff85e5, before that commit was rebased onto 466c33c, which
+changes no file that the copy takes. They used ``THREADS=4`` and ``-j 4``.
+The input-path probe, the failing inputs and the run past field 14's wrap
+were made at cece0c2, whose copy differs only in not binding the partition
+entry monitor into the bench.
 
 Checks
 ------

@@ -524,7 +524,8 @@ ECO configuration
 ``signoff/polc_top_eco1.toml`` judges the patched copy of the RTL that adds
 STATUS fields 14 and 15, with the testbench's patched runs, ``+test=health``
 among them (run record, STATUS fields 14 and 15 in the testbench). Both
-draws were made at commit 86f325d.
+draws were made with the bench patch of commit 5ff85e5, before its rebase
+onto 466c33c, which changes no file that the patched copy takes.
 
 .. list-table:: Mutants caught in the ECO configuration, of 30 in all modules (bar 26) and of 20 in control logic (bar 14)
    :header-rows: 1
