@@ -147,7 +147,8 @@ signoff-strip: base-layouts strip-partition-views
 .PHONY: netlist-figures
 netlist-figures:
 	python3 checks/netlist_figures.py runs/netlist-figures.txt polc_partition=build/signoff-partition \
-	    polc_top=build/signoff-top polc_partition_strip=build/signoff-partition-strip polc_top_strip=build/signoff-top-strip
+	    polc_top=build/signoff-top polc_partition_strip=build/signoff-partition-strip polc_top_strip=build/signoff-top-strip \
+	    polc_top_eco1=build/signoff-top-eco1 polc_top_strip_eco1=build/signoff-top-eco1-strip
 
 # Each revision has its own configurations, such as signoff/polc_partition_strip.toml.
 PARTITION_VIEWS := $(PARTITION_PNR)/views/polc_partition.lef \

@@ -77,9 +77,10 @@ reset-check:
 
 # Check a revision's north pins and die edges against the base's
 # Sign-off's frozen check compares the rest of the top's pins, its ports and its logic with the base's layout.
-revision-pins: $(BASE_PNR)/polc_top/6_final.def $(TOP_PNR)/6_final.def
-	@echo "== checks/revision_pins.py on $(TOP_PNR)/6_final.def"
-	@python3 checks/revision_pins.py $(BASE_PNR)/polc_top/6_final.def $(TOP_PNR)/6_final.def
+REVISION_PINS_DEF ?= $(TOP_PNR)/6_final.def
+revision-pins: $(BASE_PNR)/polc_top/6_final.def $(REVISION_PINS_DEF)
+	@echo "== checks/revision_pins.py on $(REVISION_PINS_DEF)"
+	@python3 checks/revision_pins.py $(BASE_PNR)/polc_top/6_final.def $(REVISION_PINS_DEF)
 
 # Power of both levels' sign-off runs by group, from each run's final netlist, parasitics and workload activity
 power-breakdown:

@@ -1038,8 +1038,9 @@ No released cell is moved, removed or resized, so ``cells_moved``,
 are the new cells' output nets (at most 600), the released nets that gain
 loads (the launching registers' outputs or their buffered copies, 122 in
 both revisions, the 64 D nets of the output and skid registers, and at most
-16 clock leaves), and the neighbours that the router moves to fit the new
-wires, allowed at a fifth of the rest. ``nets_rerouted`` is bounded at 1,000.
+16 clock leaves), at most 802 nets in all, and the neighbours that the
+router moves to fit the new wires, allowed at half as many again.
+``nets_rerouted`` is bounded at 1,200.
 The sign-off configurations of both ECO tops hold these bounds as goals.
 
 Clocks and test

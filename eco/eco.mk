@@ -85,4 +85,4 @@ signoff-eco: signoff-partition $(ECO_SOURCE)/patched $(ECO_REFERENCE) $(ECO_PNR)
 
 own-checks-eco:
 	$(MAKE) --no-print-directory own-checks TOP_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
-	    SCAN_TOP_NETLIST=$(ECO_PNR)/6_final.v TOP_PNR=$(ECO_PNR) SCAN_BUILD=build/scan-eco1$(REVISION_SUFFIX)
+	    SCAN_TOP_NETLIST=$(ECO_PNR)/6_final.v REVISION_PINS_DEF=$(ECO_PNR)/6_final.def SCAN_BUILD=build/scan-eco1$(REVISION_SUFFIX)

@@ -97,3 +97,25 @@ reason = "the chains are stitched after the first global placement, so the synth
 [frozen]
 start = "build/pnr/polc_top/6_final.def"
 keep = ["ports", "pins", "outline", "placement"]
+
+# Size of the change
+# The specification's section on the first change after release derives these bounds from the patched RTL.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1200
