@@ -48,6 +48,23 @@ polc_top,setup_slack_ns,0.02638
 polc_top,synth_cells,22278
 polc_top,timed_endpoints,27222
 polc_top,wire_length_um,612432
+polc_top_eco1,bench_frame_cycles,2151
+polc_top_eco1,bench_latency_cycles,115
+polc_top_eco1,bench_workload_from_ns,15384
+polc_top_eco1,bench_workload_to_ns,32973
+polc_top_eco1,cell_area_um2,4657.38
+polc_top_eco1,core_area_um2,249831
+polc_top_eco1,die_area_um2,250927
+polc_top_eco1,excepted_endpoints,72
+polc_top_eco1,exceptions,14
+polc_top_eco1,hold_slack_ns,0.009973
+polc_top_eco1,max_delays_ns,0.909
+polc_top_eco1,period_ns,0.909
+polc_top_eco1,power_mw,429.427
+polc_top_eco1,setup_slack_ns,0.026737
+polc_top_eco1,synth_cells,22807
+polc_top_eco1,timed_endpoints,27430
+polc_top_eco1,wire_length_um,619850
 polc_top_strip,bench_frame_cycles,2151
 polc_top_strip,bench_latency_cycles,115
 polc_top_strip,bench_workload_from_ns,15384
@@ -65,3 +82,20 @@ polc_top_strip,setup_slack_ns,0.054525
 polc_top_strip,synth_cells,22278
 polc_top_strip,timed_endpoints,27222
 polc_top_strip,wire_length_um,594242
+polc_top_strip_eco1,bench_frame_cycles,2151
+polc_top_strip_eco1,bench_latency_cycles,115
+polc_top_strip_eco1,bench_workload_from_ns,15384
+polc_top_strip_eco1,bench_workload_to_ns,32973
+polc_top_strip_eco1,cell_area_um2,4701.63
+polc_top_strip_eco1,core_area_um2,239608
+polc_top_strip_eco1,die_area_um2,240685
+polc_top_strip_eco1,excepted_endpoints,72
+polc_top_strip_eco1,exceptions,14
+polc_top_strip_eco1,hold_slack_ns,0.009054
+polc_top_strip_eco1,max_delays_ns,0.909
+polc_top_strip_eco1,period_ns,0.909
+polc_top_strip_eco1,power_mw,429.986
+polc_top_strip_eco1,setup_slack_ns,0.04766
+polc_top_strip_eco1,synth_cells,22807
+polc_top_strip_eco1,timed_endpoints,27430
+polc_top_strip_eco1,wire_length_um,602076
