@@ -43,8 +43,10 @@ $(ECO_REFERENCE_DIR)/eco_edits.tcl: $(ECO_SYNTH) $(TOP_SYNTH) eco/eco_edits.py
 	@mkdir -p $(ECO_REFERENCE_DIR)
 	python3 eco/eco_edits.py $(ECO_SYNTH) $(TOP_SYNTH) $(TOP_SYNTH) - $@ $(ECO_REFERENCE_DIR)/eco_edits.txt $(ECO_LEFS)
 
-$(ECO_REFERENCE): $(ECO_REFERENCE_DIR)/eco_edits.tcl eco/eco_synth.tcl $(TOP_SYNTH) $(TOP_PARTITION_LEF)
-	$(call run_step,eco/eco_synth.tcl,$(ECO_REFERENCE_DIR)/eco_reference.log,ECO_REFERENCE_DIR=$(ECO_REFERENCE_DIR) NETLIST=$(TOP_SYNTH))
+# Both revisions share it, so it links with the base's partition view whichever revision asks
+$(ECO_REFERENCE): $(ECO_REFERENCE_DIR)/eco_edits.tcl eco/eco_synth.tcl $(TOP_SYNTH) $(BASE_PNR)/polc_partition/views/polc_partition.lef
+	$(call run_step,eco/eco_synth.tcl,$(ECO_REFERENCE_DIR)/eco_reference.log,REVISION=base ECO_REFERENCE_DIR=$(ECO_REFERENCE_DIR) \
+	    NETLIST=$(TOP_SYNTH))
 
 # Edit each revision's released top
 # The base builds into build/eco/pnr/polc_top and the strip revision into build/eco/pnr/strip/polc_top.
