@@ -88,3 +88,12 @@ signoff-eco: signoff-partition $(ECO_SOURCE)/patched $(ECO_REFERENCE) $(ECO_PNR)
 own-checks-eco:
 	$(MAKE) --no-print-directory own-checks TOP_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	    SCAN_TOP_NETLIST=$(ECO_PNR)/6_final.v REVISION_PINS_DEF=$(ECO_PNR)/6_final.def SCAN_BUILD=build/scan-eco1$(REVISION_SUFFIX)
+
+# Pictures of both revisions' ECO'd tops, the ECO's cells in red
+.PHONY: eco-pictures
+eco-pictures:
+	$(PYTHON_EXE) eco/picture.py build/eco/pnr/polc_top/6_final.def build/pnr/polc_top/6_final.def doc/images/polc_top_eco1.png \
+	    $(filter-out %/polc_partition.lef,$(ECO_LEFS)) build/pnr/polc_partition/views/polc_partition.lef
+	$(PYTHON_EXE) eco/picture.py build/eco/pnr/strip/polc_top/6_final.def build/pnr/strip/polc_top/6_final.def \
+	    doc/images/polc_top-strip_eco1.png $(filter-out %/polc_partition.lef,$(ECO_LEFS)) \
+	    build/pnr/strip/polc_partition/views/polc_partition.lef
