@@ -9,19 +9,26 @@ the host interface. Both revisions lay out the same scan-inserted netlists
 and keep every west, east and south pin where the base has it, so the mirror
 drive (east) and the input link (west) see the same block in both.
 
-``make handoff`` builds the views for both revisions into
-``build/handoff/base`` and ``build/handoff/strip``: the merged GDS, LEF
-abstracts, Liberty models at SS, TT and FF, netlists with and without supply
-pins, SPEF, the top's constraints for each mode and a manifest of checksums.
+Release 1.1 adds two loop-health figures to the STATUS reply (fields 14 and
+15, below) by an ECO on the released top of each revision. The partition,
+the outline, the pins and every released cell's place are those of release
+1.0, so your floorplan and pin planning need no change.
+
+``make handoff`` builds release 1.1's views for both revisions into
+``build/handoff/release-1.1/base`` and ``build/handoff/release-1.1/strip``:
+the merged GDS, LEF abstracts, Liberty models at SS, TT and FF, netlists with
+and without supply pins, SPEF, the top's constraints for each mode and a
+manifest of checksums that names the release and the revision. ``make
+handoff HANDOFF_RELEASE=1.0`` builds release 1.0's views into
+``build/handoff/release-1.0``.
 The LEF is the reference for every shape given here. Unless a table says
-otherwise, every figure comes from the run of release 1.0: ``make signoff``
+otherwise, every figure comes from the run of release 1.1: ``make signoff``
 with the release bars, ``make handoff`` and ``make handoff-clock-tree`` on a
-clean checkout of commit 1e43863 (run record "Release 1.0"): the sign-off
-command's reports, the project's own checks on sign-off's netlists and
-parasitics, and the hand-off's comparison of the top's model with flat
-timing. That run rebuilt, byte for byte, the layouts of the clean run at
-5da1942 (run record "Both revisions from one clean build"), and gave the same
-figures.
+clean checkout of commit 4751f77 (run record "Release 1.1"): the sign-off
+command's reports on the ECO'd tops, the project's own checks on sign-off's
+netlists and parasitics, and the hand-off's comparison of the top's model
+with flat timing. Release 1.0's figures are in its run record ("Release
+1.0"); the ECO moved the port and clock figures by at most 9 ps.
 
 Outline and pins
 ----------------
@@ -125,7 +132,7 @@ your sibling channels against these figures.
    * - Base
      - SS
      - 464.6 ps
-     - 550.4 ps
+     - 550.5 ps
      - 85.8 ps
    * - Base
      - FF
@@ -139,7 +146,7 @@ your sibling channels against these figures.
      - 65.2 ps
    * - Strip
      - FF
-     - 331.5 ps
+     - 331.6 ps
      - 401.9 ps
      - 70.3 ps
 
@@ -161,27 +168,27 @@ timing the channel in your own analysis, since the model carries them.
      - ``clk_link`` in the model, with 5% derates
    * - Base
      - SS
-     - 395.0 to 482.9 ps
-     - 87.9 ps
-     - 351.1 to 491.4 ps
+     - 395.0 to 483.1 ps
+     - 88.1 ps
+     - 351.2 to 491.7 ps
      - 131.7 to 152.8 ps
    * - Base
      - TT
-     - 318.2 to 381.0 ps
-     - 62.8 ps
-     - 285.7 to 389.7 ps
+     - 318.2 to 381.2 ps
+     - 62.9 ps
+     - 285.7 to 389.9 ps
      - 102.2 to 119.0 ps
    * - Base
      - FF
-     - 276.5 to 326.6 ps
-     - 50.1 ps
-     - 249.9 to 335.7 ps
+     - 276.5 to 326.7 ps
+     - 50.2 ps
+     - 249.9 to 335.8 ps
      - 86.6 to 101.3 ps
    * - Strip
      - SS
-     - 384.7 to 452.9 ps
-     - 68.2 ps
-     - 344.5 to 460.0 ps
+     - 384.8 to 461.3 ps
+     - 76.5 ps
+     - 344.5 to 468.8 ps
      - 149.8 to 173.1 ps
    * - Strip
      - TT
@@ -247,47 +254,47 @@ port:
      - +303.3 / +33.8 ps
      - +431.1 / +126.5 ps
      - +134.6 / +33.5 ps
-     - +98.5 / +130.4 ps
-     - +86.9 / +17.2 ps
-     - +74.1 / +185.8 ps
+     - +98.4 / +130.6 ps
+     - +86.2 / +17.3 ps
+     - +74.1 / +186.0 ps
    * - Base TT
      - +399.1 / +30.6 ps
      - +482.5 / +105.2 ps
-     - +217.2 / +31.3 ps
-     - +220.3 / +93.4 ps
-     - +191.7 / +15.0 ps
-     - +211.0 / +124.8 ps
+     - +217.4 / +31.5 ps
+     - +220.5 / +93.8 ps
+     - +191.3 / +15.3 ps
+     - +211.5 / +125.4 ps
    * - Base FF
      - +455.8 / +25.8 ps
      - +511.6 / +92.0 ps
-     - +260.5 / +27.9 ps
-     - +280.0 / +69.1 ps
-     - +244.6 / +7.7 ps
-     - +271.1 / +82.5 ps
+     - +261.4 / +28.6 ps
+     - +280.7 / +70.1 ps
+     - +244.9 / +8.5 ps
+     - +271.9 / +83.9 ps
    * - Strip SS
      - +336.3 / +33.9 ps
      - +177.9 / +330.4 ps
-     - +163.1 / +69.2 ps
-     - +174.9 / +102.2 ps
-     - +89.4 / +22.1 ps
-     - +67.5 / +205.4 ps
+     - +162.0 / +67.8 ps
+     - +173.4 / +101.3 ps
+     - +87.8 / +19.8 ps
+     - +65.9 / +204.3 ps
    * - Strip TT
      - +416.5 / +32.1 ps
      - +312.9 / +242.9 ps
-     - +233.7 / +59.4 ps
-     - +266.4 / +70.6 ps
-     - +195.7 / +18.6 ps
-     - +209.6 / +129.7 ps
+     - +233.3 / +58.8 ps
+     - +265.8 / +70.3 ps
+     - +194.9 / +17.4 ps
+     - +209.2 / +129.2 ps
    * - Strip FF
      - +464.7 / +26.6 ps
      - +387.6 / +193.4 ps
-     - +272.6 / +53.1 ps
-     - +312.6 / +52.3 ps
-     - +247.1 / +15.9 ps
-     - +276.7 / +85.1 ps
+     - +272.8 / +53.0 ps
+     - +312.5 / +52.5 ps
+     - +246.9 / +15.3 ps
+     - +276.8 / +85.2 ps
 
 In shift mode the worst slack over the whole block, ports included, is
-+324.8 ps of setup at SS and +9.2 ps of hold at FF in the base, and +368.1
++324.8 ps of setup at SS and +9.2 ps of hold at FF in the base, and +325.8
 ps and +9.0 ps in the strip revision (the project's flat timing check). The
 top's Liberty model is written in the functional mode only. Its check arcs
 hold the 5% on-chip variation, and its delay arcs and clock latency do not,
@@ -315,7 +322,22 @@ Scan
 The block has eight muxed-D chains: chain 0 on ``clk_link``, chains 1 to 3 on
 ``clk_core`` in the top, and chains 4 to 7 through the four partitions. Hold
 ``scan_en`` low in functional mode. The kit's scan flip-flop has an inverting
-output, so a chain may invert its data.
+output, so a chain may invert its data. Release 1.1 keeps the chains of
+release 1.0, so the released test patterns stand. Its 104 new registers are
+on no chain, and scan does not reach their faults.
+
+STATUS fields 14 and 15
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, field 14 of the STATUS reply, ``commands_saturated``,
+counts the commands clipped to the 16-bit range since the last core reset,
+and field 15, ``latency_max``, holds the largest frame latency in core
+cycles, from the core's taking of a frame's last slope beat to the transfer
+of its last command beat, saturating at 65,535. The interface specification
+(section Output packets) defines both and when a reply includes a
+frame. Your loop supervisor can read the latency at the input link's port as
+field 15 plus 4 or 5 cycles for a frame whose last slope beat did not wait in
+the input buffer. Release 1.0 reads 0 in both fields.
 
 Throughput and latency
 ----------------------
@@ -331,8 +353,8 @@ Power
 -----
 
 At the workload of the testbench's ``+test=workload`` run, sign-off gives
-429.3 mW for the base and 429.8 mW for the strip revision (release 1.0 run
-at commit 1e43863). The top counts each of its four partitions at the power
+429.4 mW for the base and 430.0 mW for the strip revision (release 1.1 run
+at commit 4751f77), 0.15 mW more than release 1.0's 429.3 and 429.8 mW. The top counts each of its four partitions at the power
 of the partition's own sign-off run, 91.8 mW in the base and 91.9 mW in the
 strip revision.
 
@@ -342,8 +364,10 @@ Liberty view, which at the workload is about 3.1 mW for each ``fakeram`` and
 for the macro on top of it: 3 mW for each ``fakeram7_256x256`` and
 ``fakeram_256x128``, and 1 mW for every other SRAM. The totals are therefore
 upper estimates, and so are the IR drops under "Supply pins", which sign-off
-computes at the same power. Less the added figures, 165 mW in all, the same
-run's power is 264.3 mW for the base and 264.8 mW for the strip revision.
+computes at the same power. Less the added figures, 165 mW in all, release
+1.0's power is 264.3 mW for the base and 264.8 mW for the strip revision.
+The breakdown below is release 1.0's; release 1.1 adds its 0.15 mW to the
+top's standard cells.
 
 .. list-table:: Power at the workload in mW, release 1.0 run at commit 1e43863
    :header-rows: 1

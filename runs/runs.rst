@@ -199,6 +199,24 @@ the table cover each run that decided something.
      - not recorded
      - 0
      - 21,524 and 21,525 placed in the partition, 250,927 and 240,685 die
+   * - ECO of release 1.1 on both revisions' released tops (make eco-top), whole sign-off runs of both ECO configurations on the development build at 9d5b760 with the size goals added, and their power recorded on the release 1.0 build
+     - top, both revisions
+     - ECO, sign-off and own checks
+     - +26.7 and +47.7 ps
+     - 0
+     - +10.0 and +9.1 ps
+     - not recorded
+     - 0
+     - 532 and 533 cells added, none moved, removed or resized
+   * - Release 1.1: make signoff with the release bars on a clean checkout of 4751f77, both revisions, SIGNOFF PASS at all six configurations; make handoff on the same checkout
+     - all six
+     - sign-off, own checks and hand-off views
+     - partition +30.8 and +33.8 ps, top +26.4 and +54.5 ps, ECO'd top +26.7 and +47.7 ps
+     - 0
+     - partition +9.2 and +9.5 ps, top +10.0 and +9.1 ps, ECO'd top +10.0 and +9.1 ps
+     - not recorded
+     - 0
+     - 532 and 533 cells added by the ECO, 250,927 and 240,685 die
 
 Records
 -------
@@ -231,3 +249,13 @@ Records
 - release-1.0.rst: release 1.0, make signoff with the release bars and make
   handoff on one clean checkout, the views' manifests, the cause of the
   base's flat setup margin, and what was not run.
+- partition-reset.rst: when a partition takes its first transfer after its
+  reset, the partition bench's run at the ports and the main bench's entry
+  monitor.
+- eco1-bench.rst: STATUS fields 14 and 15 in the testbench, the input path
+  measured frame by frame and the new checks failing on faulty copies.
+- eco1.rst: the first change after release as an ECO on both revisions'
+  released tops, its edits, its sign-off and what failed on the way.
+- release-1.1.rst: release 1.1, make signoff with the release bars at all
+  six configurations and make handoff of release 1.1's views on one clean
+  checkout.

@@ -12,29 +12,52 @@ partition, `polc_partition`, with 61 SRAMs in all.
 
 <img src="doc/images/polc_top_routed.png" alt="Routed top level" width="480">
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is commit 1e43863.** The block is **signed off** at both
-levels in both floorplan revisions, at the release bars. `make signoff
-THREADS=4 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--release` on a clean checkout of
-1e43863 rebuilt both levels of both revisions to GDS, ran the sign-off
-command with `--release` on all four configurations (nothing pending, and
-the partition's own bench not counted) and then the project's own checks on
-each revision, and every one passed, in 86 minutes. `make handoff` on the
-same checkout then built the views of both revisions, and the top's timing
-model agreed with flat timing at SS, TT and FF.
+**Release 1.1 is commit 4751f77.** It fills STATUS fields 14
+(`commands_saturated`, commands clipped to 16 bits) and 15 (`latency_max`,
+the largest frame latency) as a functional ECO on both revisions' released
+top layouts. The released RTL, scripts and databases stay as they are: the
+RTL change, the reference model's and the bench's are patches in `eco/`,
+which `make` applies to a copy, and the ECO is a script on each revision's
+released top database. It adds 104 registers and 428 other cells (429 in the strip revision) in free
+sites, moves, removes and resizes no released cell, hangs the new registers
+on existing clock leaves and keeps the partition, the outline and the pins
+(runs/eco1.rst). Sign-off proves each ECO netlist equal to one reference of
+the patched logic and judges its placement, pins and outline against the
+released layout.
+
+`make signoff THREADS=4 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release` on a clean
+checkout of 4751f77 rebuilt both levels of both revisions to GDS, byte for
+byte as in release 1.0, ran the ECO on both tops, signed off all six
+configurations at the release bars and ran the project's own checks on each
+revision's released and ECO'd design, and every one passed, in 137 minutes.
+`make handoff` on the same checkout then built release 1.1's views of both
+revisions, with the top's timing model in agreement with flat timing at SS,
+TT and FF (runs/release-1.1.rst).
 
 ```
 SIGNOFF PASS polc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 SIGNOFF PASS polc_partition_strip: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
 SIGNOFF PASS polc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 SIGNOFF PASS polc_top_strip: 31 passed; not applicable: antenna, rebuilt, faults
+SIGNOFF PASS polc_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+SIGNOFF PASS polc_top_strip_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 ```
 
-The run record is runs/release-1.0.rst. The commits after 1e43863 change
-only documents, records and a timing probe in tools/. Its layouts are byte
-for byte those of the clean run at 5da1942 (runs/clean-signoff-2.rst), and
-every sign-off figure but the mutant shares and run times is the same.
+The commits after 4751f77 change only documents, records, the pictures'
+script and tools/README.rst.
+
+<img src="doc/images/polc_top_eco1.png" alt="ECO'd top level, the ECO's cells in red" width="480">
+
+## Release 1.0
+
+Release 1.0 is commit 1e43863, signed off at the release bars at all four
+configurations from one clean checkout (runs/release-1.0.rst). Its RTL, its
+flow and its databases are unchanged in release 1.1: `make signoff` rebuilds
+them byte for byte before the ECO runs on them, and signs them off again,
+and `make handoff HANDOFF_RELEASE=1.0` writes its views. To rebuild it alone,
+check out 1e43863 and run `make signoff`.
 
 The second floorplan revision, the strip revision, cedes 17.28 um along the
 north edge to the neighboring block. It lays out the base's scan-inserted
@@ -49,10 +72,13 @@ off both.
 ## Targets and results
 
 The RTL is frozen at commit b15f427 (see below). Every figure in the two
-tables comes from the release run at 1e43863: the sign-off command's report
-of the configuration named, or the project's own checks on that run's final
-netlists and sign-off's parasitics. The hold buffers were counted on the
-same layouts in the clean run at 5da1942.
+tables is release 1.1's and comes from the release run at 4751f77: the
+sign-off command's report of the configuration named (the ECO'd tops
+`polc_top_eco1` and `polc_top_strip_eco1` for the top's lines), or the
+project's own checks on that run's final netlists and sign-off's parasitics.
+The partition is release 1.0's, and release 1.0's own figures are in
+runs/release-1.0.rst. The hold buffers were counted on the released layouts
+in the clean run at 5da1942.
 
 | Target | Limit | Base | Strip |
 |---|---|---|---|
@@ -62,22 +88,24 @@ same layouts in the clean run at 5da1942.
 | Partition hold, func, FF | slack at least 0 | +9.2 ps | +9.5 ps |
 | Partition static IR drop | at most 1.5% | 0.81% | 0.64% |
 | Partition utilization | 46%, and at most 54% in the strip | 45.56% | 47.60% |
-| Top setup, func, SS | slack at least 0 | +26.4 ps | +54.5 ps |
+| Top setup, func, SS | slack at least 0 | +26.7 ps | +47.7 ps |
 | Top hold, func, FF | slack at least 0 | +10.0 ps | +9.1 ps |
 | Top static IR drop | at most 1.5% | 1.40% | 1.29% |
 | DRC, LVS, routing rules, both levels | no error beyond a stock block's, no open | pass | pass |
 | Flat setup across the hierarchy, func, SS | slack at least 0 | +4.5 ps | +21.0 ps |
 | Flat hold across the hierarchy, func, SS and FF | slack at least 0 | +26.2 ps and +9.2 ps | +26.8 ps and +9.0 ps |
-| Flat timing in shift mode, setup at SS and hold at FF | slack at least 0 | +324.8 ps and +9.2 ps | +368.1 ps and +9.0 ps |
-| clk_core insertion delay, whole hierarchy, SRAM clock pins included, SS and FF | at most 595 ps | 550.4 ps and 421.5 ps | 527.0 ps and 401.9 ps |
+| Flat timing in shift mode, setup at SS and hold at FF | slack at least 0 | +324.8 ps and +9.2 ps | +325.8 ps and +9.0 ps |
+| clk_core insertion delay, whole hierarchy, SRAM clock pins included, SS and FF | at most 595 ps | 550.5 ps and 421.5 ps | 527.0 ps and 401.9 ps |
 | clk_core skew, whole hierarchy, SS and FF | at most 100 ps | 85.8 ps and 73.3 ps | 65.2 ps and 70.3 ps |
-| SLVT share of cells | at most 35% | 12.8% of the block (top 19.5%, partition 11.2%) | 15.2% (top 30.8%, partition 11.5%) |
+| SLVT share of cells | at most 35% | 12.8% of the block (top 19.3%, partition 11.2%) | 15.2% (top 30.5%, partition 11.5%) |
 | No control output unknown after reset, four-state, final netlists | none | pass | pass |
 | Scan shift through every chain | every chain | partition 4 of 4, top 8 of 8 | partition 4 of 4, top 8 of 8 |
 | Die | 1.4 wide over high in the base; at most 250,928 and 240,686 um2 (goals) | 592.704 by 423.36 um, 250,927 um2 | 592.704 by 406.08 um, 240,685 um2 |
 | Netlists and pins against the base | the same logic and ports; pins but the north scan pins identical | not applicable | frozen check passes at both levels; north pins moved with the edge (`make revision-pins`) |
-| Power at the workload, top with its four partitions | none (estimate, see below) | 429.3 mW | 429.8 mW |
-| Testbench coverage | 90% of lines and branches | top 99.5% and 98.9%, partition 100% | the same |
+| ECO against the released top | ports, pins, outline and placement kept; the specification's size bounds | frozen check passes; 532 cells added, none moved, removed or resized; 946 nets rerouted (at most 600 and 1,200) | the same; 533 cells added; 1,108 nets rerouted |
+| ECO netlist against the patched logic | equivalent | equiv passes against the reference, rtl against the patched RTL | the same |
+| Power at the workload, top with its four partitions | none (estimate, see below) | 429.4 mW | 430.0 mW |
+| Testbench coverage | 90% of lines and branches | top 99.5% and 99.0%, partition 100% | the same |
 | Mutants caught, default draw, at the release (main bench only) | 26 of 30, 14 of 20 in control | top 30 and 16, partition 27 and 16 | the same |
 
 Power is an upper estimate. Sign-off adds the specification's figure for
@@ -93,7 +121,7 @@ the spine are 10.8 um, and 10.368 um between north and south partitions
 | Level | Cells at synthesis | Cells after routing, base and strip | Hold buffers, base and strip | Scan chains |
 |---|---|---|---|---|
 | `polc_partition` | 23,827 | 30,092 and 30,425 | not counted | 4 of 1,311 or 1,312 flops |
-| `polc_top` | 22,278 | 29,380 and 29,239 | 1,639 and 1,598 | 144 on `clk_link`, 3 of about 1,818, 4 of about 5,246 through the partitions |
+| `polc_top` | 22,278 | 29,380 and 29,239, and 29,912 and 29,772 with the ECO | 1,639 and 1,598 | 144 on `clk_link`, 3 of about 1,818, 4 of about 5,246 through the partitions |
 
 ## Closed and open
 
@@ -130,9 +158,28 @@ Closed:
 - The hand-off views of both revisions (`make handoff`, runs/handoff.rst),
   with the top's timing model within 1 ps of flat timing at every corner,
   and the integration notes (doc/integration.rst) on the release run.
-- Continuous integration: `make ci` passed 11 of 11 steps on clean clones
-  with an empty home folder, in 1,677 s at commit 5da1942 and in 1,266 s at
-  791c25b, after which only this file and runs/release-1.0.rst changed.
+- Release 1.1 at commit 4751f77: sign-off of all six configurations at the
+  release bars from one clean checkout, the own checks on both revisions'
+  released and ECO'd designs and release 1.1's hand-off views, from the
+  same checkout (runs/release-1.1.rst).
+- STATUS fields 14 and 15 (release 1.1): specified in the interface
+  specification, counted by the reference model (field 14), checked by the
+  bench against the model and the measured latencies with and without
+  backpressure (runs/eco1-bench.rst), and built as an ECO on both
+  revisions' released tops, signed off with their frozen layouts, size goals
+  and the own checks (runs/eco1.rst).
+- Power read correctly: the top's macro power holds the four partitions
+  besides its SRAMs, and sign-off counts each SRAM twice, so power and the
+  IR drops are upper estimates; the integration notes break the power down
+  (`make power-breakdown`).
+- When a partition first takes a transfer after its reset, stated in the
+  interface specification, tested at the partition's ports by the partition
+  bench's `+test=release` run, and watched in every run of `make bench` by a
+  monitor bound into each partition (runs/partition-reset.rst).
+- Continuous integration: `make ci` passed 13 of 13 steps on a clean clone
+  of 4751f77 with an empty home folder, in 1,849 s while the release run
+  shared the machine (11 of 11 in 1,266 s at 791c25b before the steps of
+  release 1.1 were added).
 
 Open:
 
@@ -156,7 +203,23 @@ Open:
   top's ports, or only the cycle in which an output comes, which the
   specification does not fix. At the release, which does not count the
   partition bench, the main bench alone caught 27 of 30 of the partition's
-  default draw and 16 of 20 in its control logic.
+  default draw and 16 of 20 in its control logic. In a second draw on the
+  ECO configuration (25 of 30), one survivor lies in the new logic: the
+  latency monitor's guard against a frame leaving with none in flight,
+  which no input can reach.
+- The 104 registers of release 1.1 are on no scan chain, so that the
+  released chains and patterns stand; scan does not reach their faults.
+- The equivalence reference of release 1.1 is the released synthesized
+  netlist with the ECO's edits, not a plain synthesis of the patched RTL,
+  which maps the covariance multipliers anew so that sign-off's equivalence
+  check leaves 192 of their registers undecided. Sign-off's rtl check
+  compares the ECO netlists with the patched RTL itself, with those
+  multipliers resting on random runs as in release 1.0.
+- Field 15's lower bound is checked only on frames whose slope beats the
+  bench paces, and its bounds are one cycle apart; the wrap of field 14
+  runs only as a one-off run outside the run list (runs/eco1-bench.rst).
+- CI runs the ECO configuration's lock, design and bench, not its coverage
+  and mutants, which the sign-off runs judge.
 
 Weaknesses found by probes and left as they are: a second draw of mutants
 (`--seed 2`) catches 28 of 30 in the partition with the partition bench's
@@ -165,15 +228,15 @@ buffer fills or no output at all. The 16-bit frame counts wrap in one
 workload run of 65,552 frames, which passed once but takes 29 minutes and
 belongs to no bench or CI step. No covariance command has waited in its
 queue across that wrap, and the covariance wrap at 2^64 is not exercised.
-The partition registers its reset once more, so a beat offered to a
-partition in the first cycle after its reset ends would probably be
-dropped; the top never offers one then, and no test covers it.
+The partition entry monitor binds into the design, which sign-off's bench
+may not do, so only the project's own `make bench` carries it.
 
 ## RTL freeze
 
 The RTL was frozen at commit b15f427, once the testbench passed every run
-and both levels had reached GDS with it. From then on an RTL change needs a
-reason from a report, a review or a failing test, given in its commit.
+and both levels had reached GDS with it, and `rtl/` is locked as released in
+release 1.0. A change after release is a patch in `eco/` on a copy of the
+sources, made on the released databases by an ECO, as release 1.1 is.
 
 ## Building and testing
 
@@ -186,18 +249,22 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Testbench, coverage and mutants at both levels, synthesis, the partition's flow through global placement, equivalence of the placed netlist, early sign-off of both levels in both revisions and the floorplan check |
+| `make ci` | Testbench, coverage and mutants at both levels, the ECO configuration's bench on the patched copy, the bench's own runs with the partition entry monitor, synthesis, the partition's flow through global placement, equivalence of the placed netlist, early sign-off of both levels in both revisions and the floorplan check |
 | `make model-check` | Reference model self-test and the generated test vectors |
 | `make bench`, `make bench-xcheck` | The testbench's runs on the RTL, and the four-state reset check |
 | `make bench-partition` | The partition bench's runs on the partition's RTL |
 | `make synth` | Synthesis of both levels |
 | `make finish-partition`, `make finish-top` | Each level from its netlist to GDS |
 | `make views-partition` | The partition's LEF and its Liberty at SS, TT and FF |
-| `make signoff` | Every level of both revisions to GDS, the sign-off command on all four configurations, then the project's own checks on each revision; `REVISION=base` or `strip` does one (`SIGNOFF_JOBS` sets the sign-off command's job count, `THREADS` the layout steps', whose results here were all made at 4; `SIGNOFF_FLAGS=--release` judges the release bars) |
+| `make signoff` | Every level of both revisions to GDS, the ECO on both tops, the sign-off command on all six configurations, then the project's own checks on each revision's released and ECO'd design; `REVISION=base` or `strip` does one (`SIGNOFF_JOBS` sets the sign-off command's job count, `THREADS` the layout steps', whose results here were all made at 4; `SIGNOFF_FLAGS=--release` judges the release bars) |
 | `make own-checks` | Flat timing, clock insertion and skew, SLVT share, partition utilization, scan shift of both levels, the four-state reset check and, in the strip, the north pins, on the final netlists of one revision |
 | `make netlist-figures` | The testbench's frame and latency figures from sign-off's gate-level runs of every final netlist, into runs/netlist-figures.txt |
 | `make scan-check-partition`, `make scan-check-top` | Scan shift simulation through every chain |
-| `make handoff` | The views that neighbours and chip integration take, for both revisions (`REVISION=base` or `strip` for one), with the top's timing model checked against flat timing at SS, TT and FF |
+| `make eco-source`, `make eco-synth`, `make eco-reference` | Release 1.1's patched copy of the RTL, model, bench and vectors in `build/eco/source`, its synthesis, and the equivalence reference (the released synthesized netlist with the ECO's edits) |
+| `make eco-top` | The ECO on one revision's released top, into `build/eco/pnr` (`REVISION=strip` for the strip) |
+| `make signoff-eco`, `make own-checks-eco` | The sign-off command on one revision's ECO'd top, and the project's own checks on it |
+| `make eco-pictures` | Pictures of both ECO'd tops with the ECO's cells marked |
+| `make handoff` | Release 1.1's views that neighbours and chip integration take, for both revisions (`REVISION=base` or `strip` for one, `HANDOFF_RELEASE=1.0` for release 1.0's), with the top's timing model checked against flat timing at SS, TT and FF |
 | `make handoff-clock-tree` | Clock insertion delay and skew across the hierarchy on the hand-off's netlists and parasitics |
 
 `build/` holds every generated file and is never committed.
@@ -212,4 +279,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | runs/runs.rst | The run table and a record of each run that decided something |
 | doc/integration.rst | Integration notes for the neighboring blocks and chip integration: outline, pins, supplies, clocks, port timing, resets and power of both revisions |
 | runs/handoff.rst | The hand-off views, their comparison with flat timing and the figures for integration |
+| runs/eco1.rst | Release 1.1's ECO: its edits, its sign-off and what failed on the way |
+| runs/eco1-bench.rst | STATUS fields 14 and 15 in the testbench |
+| runs/release-1.1.rst, runs/release-1.0.rst | The release runs |
 | tools/README.rst | The tools, their versions and which one runs each step |
