@@ -161,7 +161,7 @@ handoff-clock-tree`` read ``clk_core`` on the hand-off's netlists and the
 router's extraction at 483.1 ps of insertion and 88.1 ps of skew at SS in the
 base, and 461.3 ps and 76.5 ps in the strip revision, against 482.9, 87.9,
 452.9 and 68.2 ps in release 1.0. The new registers that hang on the strip's
-leaves bring its latest top register 8.4 ps later. The integration notes
+leaves bring its latest register 8.4 ps later. The integration notes
 give every port and clock figure of the run. ``make netlist-figures`` added
 the ECO configurations' gate-level frame and latency lines (2,151 and 115
 cycles) to runs/netlist-figures.txt.

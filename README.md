@@ -46,7 +46,7 @@ SIGNOFF PASS polc_top_strip_eco1: 31 passed; not applicable: antenna, rebuilt, f
 ```
 
 The commits after 4751f77 change only documents, records, the pictures'
-script and tools/README.rst.
+script with its make rule, and tools/README.rst.
 
 <img src="doc/images/polc_top_eco1.png" alt="ECO'd top level, the ECO's cells in red" width="480">
 
