@@ -176,10 +176,10 @@ Closed:
   interface specification, tested at the partition's ports by the partition
   bench's `+test=release` run, and watched in every run of `make bench` by a
   monitor bound into each partition (runs/partition-reset.rst).
-- Continuous integration: `make ci` passed 13 of 13 steps on a clean clone
-  of 4751f77 with an empty home folder, in 1,849 s while the release run
-  shared the machine (11 of 11 in 1,266 s at 791c25b before the steps of
-  release 1.1 were added).
+- Continuous integration: `make ci` passed 13 of 13 steps on clean clones
+  with an empty home folder, in 1,849 s at 4751f77 while the release run
+  shared the machine, and in 1,608 s at 6a3be83, after which only this file
+  and runs/release-1.1.rst changed.
 
 Open:
 
