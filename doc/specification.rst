@@ -1057,3 +1057,182 @@ order, length and ports, so that the released test patterns and the scan
 port budgets stand. Their faults are not reached by scan, which leaves 104
 of the top's 5,703 registers (1.8%) untested by it. The new registers are
 flip-flops without a scan input (DFFHQNx1).
+
+Spare-cell pool
+---------------
+
+Release 1.2 adds a pool of spare cells to the partition and the top of both
+revisions, so that a change found after the base layers are made can be made
+in metal alone. The pool is an ECO on the released layouts: release 1.0's
+partition and release 1.1's ECO'd top. The RTL and the logic do not change.
+
+Mix
+~~~
+
+The pool offers the functions that the logic and its likely fixes use. Most
+spares are LVT, which is quicker than the RVT of most of the logic. The
+strong inverter and buffer are SLVT, for a fix on a near-critical path or a
+long wire. The flip-flops are RVT, like every register of the level.
+
+.. list-table:: Cells of a general cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Use
+   * - ``inv``, ``inv_strong``
+     - ``INVx2`` LVT, ``INVx4`` SLVT
+     - Inversion, polarity fixes, repeaters
+   * - ``buf``, ``buf_strong``
+     - ``BUFx2`` LVT, ``BUFx6f`` SLVT
+     - Delay and load fixes
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1`` LVT
+     - Gating and enables
+   * - ``ao21``, ``ao22``
+     - ``AO21x1``, ``AO22x1`` LVT
+     - AND-OR selects, the mux logic of the channels and the command output
+   * - ``oa21``, ``oa22``
+     - ``OA21x2``, ``OA22x2`` LVT
+     - OR-AND conditions
+   * - ``xor2``
+     - ``XOR2x2`` LVT
+     - Parity, compares and sum bits
+   * - ``sdff``
+     - ``SDFHx1`` RVT
+     - A register of the kind that the scan chains use
+   * - ``dff`` (top only)
+     - ``DFFHQNx1`` RVT
+     - A register of the kind of the top's synchronizers and ECO registers
+   * - ``tie0``, ``tie1``
+     - ``TIELOx1`` LVT
+     - The cluster's ties
+
+An arithmetic cluster holds a full adder (``fa``, ``FAx1`` LVT), a majority
+cell (``maj``, ``MAJx2`` LVT) and one tie cell (``tie0``). The lanes' sums in
+the partition's channel 3 and the covariance and integrator sums in the top's
+spine are built from these two cells.
+
+The pool adds 72 SLVT cells of 540 in the partition and 64 of 516 at the top,
+which keeps the share of SLVT cells far below the limit of 35%.
+
+Size and spread
+~~~~~~~~~~~~~~~
+
+Each level has 36 (partition) or 32 (top) general clusters and 12 arithmetic
+clusters. A general cluster holds 12 spares at the partition and 13 at the
+top, each with two ties, and an arithmetic cluster holds two spares and a tie.
+
+.. list-table:: Pool of each level
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spares
+     - Tie cells
+     - Cells
+     - Share of the placed cells
+   * - Partition
+     - 36 + 12
+     - 456
+     - 84
+     - 540
+     - 1.8% of 30,092
+   * - Top
+     - 32 + 12
+     - 440
+     - 76
+     - 516
+     - 1.7% of 29,912
+
+The clusters stand where the logic is. Their centres come from a weighted
+k-means over the positions of the level's logic cells, counted in bins of
+2 um, and each centre then moves to the nearest bin that holds cells, so that
+it never falls over a macro. Logic cells are the standard cells but taps,
+fillers, ties, and the clock tree's buffers and inverters, which the frozen
+clock tree keeps. The arithmetic clusters are found the same way over the
+full adders and majority cells alone. In the partition the clusters spread
+over the four channels beside the coefficient macros and the bands above and
+below them, with most in channel 3, which holds the lanes. At the top they
+spread over the spine, which holds the link receiver, the sequencing, the
+integrator, the covariance engine and the command output.
+
+The top's port buffers along the die's west and east edges and in its south
+corner stand in rows of their own, 14 sites wide and full, so no spare fits
+beside them. They are left out of the clusters and of the reach below. Their
+nearest spares stand at the spine's edge, about 250 um away, and a fix there
+would resize the port buffer in place.
+
+The reach is the distance between cell centres from a cell to the nearest
+spare of a kind. Clustering the released layouts in this way gave 95% of the
+partition's logic cells a cluster centre within 22 um and every cell one
+within 54 um, and 17 um and 63 um at the top. The limits leave room for the
+spread of a cluster's cells, which legalization places within a few microns
+of the centre.
+
+.. list-table:: Reach limits, for each spare kind
+   :header-rows: 1
+
+   * - Kind
+     - Measured from
+     - 95th percentile
+     - Largest
+   * - General, partition
+     - Every logic cell
+     - 25 um
+     - 60 um
+   * - General, top
+     - Every logic cell but the edge port buffers
+     - 25 um
+     - 80 um
+   * - Arithmetic, both levels
+     - Every full adder, majority cell and half adder
+     - 15 um
+     - 30 um
+
+How spares sit
+~~~~~~~~~~~~~~
+
+Every input of a spare, the clock and scan pins of its flip-flops included,
+is tied low by one of its cluster's ``TIELOx1`` cells. A general cluster's
+kinds are shared out in the order of the table, the first half on ``tie0``
+and the rest on ``tie1``. In the partition ``tie0`` then holds 8 inputs and
+``tie1`` 20, and at the top 11 and 19. Outputs are open. The flip-flops are
+on no clock tree and no scan chain, and their clocks stay at 0. A spare thus
+draws only leakage, and no timing path starts or ends at it.
+
+Every spare and tie cell, and each tie net, carries ``dont_touch`` in the
+layout database, so that no repair uses or removes it. A later change clears
+it on the spares that it takes. Names follow one pattern, so that a query for
+``spare_*`` finds the pool:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+   * - Spare of a general cluster
+     - ``spare_gNN_KIND``, NN from 00
+   * - Spare of an arithmetic cluster
+     - ``spare_aNN_KIND``
+   * - Tie cell
+     - ``spare_gNN_tie0``, ``spare_gNN_tie1``, ``spare_aNN_tie0``
+   * - Tie net
+     - ``spare_gNN_lo0``, ``spare_gNN_lo1``, ``spare_aNN_lo0``
+
+Both revisions of a level hold the same spares, with the same names, cells
+and ties. Each revision places them by its own floorplan, so that each level
+keeps one netlist for both revisions.
+
+Size of the ECO
+~~~~~~~~~~~~~~~
+
+The ECO adds the pool and nothing else, so ``cells_added`` is 540 in the
+partition and 516 at the top. No released cell is moved, removed or resized,
+so ``cells_moved``, ``cells_removed`` and ``cells_resized`` are 0. The nets
+that the ECO routes are the tie nets, 84 in the partition and 76 at the top.
+Each reaches 6 to 20 pins within a few microns, and the router may move
+neighbouring wires to reach them. These neighbours are allowed at about five
+for each tie net, which bounds ``nets_rerouted`` at 500 in the partition and
+460 at the top. The sign-off configurations of the four spared layouts hold
+these bounds as goals.
