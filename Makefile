@@ -111,19 +111,34 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of every level of both revisions
-# make signoff REVISION=strip (or base) signs off one revision. Both revisions lay out the scan-inserted netlists
-# that the base's placement decides, so the strip waits for them, and the two are then built and signed off side
-# by side, each partition before its top and the project's own checks last.
+# Sign-off of release 1.2, and of every configuration
+# make signoff rebuilds the layouts that release 1.2 starts from (release 1.0's of both levels and revisions and
+# release 1.1's ECO'd tops), checks them against the released checksums, adds the spare-cell pool, signs off the
+# four spared configurations and runs the own checks on both revisions. make signoff-all signs off releases 1.0
+# and 1.1's six configurations first, with their own checks. make signoff REVISION=strip (or base) does one
+# revision's release 1.2 without the checksum and revision comparisons, which need both.
+# Both revisions lay out the scan-inserted netlists that the base's placement decides, so the strip waits for
+# them, and the two are then built and signed off side by side, each partition before its top.
 ifeq ($(origin REVISION),command line)
-signoff: signoff-revision
+signoff: spares-revision
+signoff-all: signoff-revision spares-revision
 else
 signoff:
+	+$(MAKE) --no-print-directory -j2 released-base released-strip
+	$(MAKE) --no-print-directory release-checksums
+	+$(MAKE) --no-print-directory -j2 spares-base spares-strip
+	$(MAKE) --no-print-directory spare-compare-levels
+
+signoff-all:
 	+$(MAKE) --no-print-directory -j2 signoff-base signoff-strip
+	$(MAKE) --no-print-directory release-checksums
+	+$(MAKE) --no-print-directory -j2 spares-base spares-strip
+	$(MAKE) --no-print-directory spare-compare-levels
 endif
 
 REVISION_MAKE := $(MAKE) --no-print-directory -j1
-.PHONY: signoff-revision signoff-base signoff-strip base-partition-scan base-layouts strip-partition-views
+.PHONY: signoff-all signoff-revision signoff-base signoff-strip base-partition-scan base-layouts strip-partition-views \
+        released-base released-strip spares-base spares-strip
 
 signoff-revision: signoff-partition signoff-top signoff-eco
 	$(MAKE) --no-print-directory own-checks
@@ -143,6 +158,19 @@ signoff-base: base-layouts
 
 signoff-strip: base-layouts strip-partition-views
 	+$(REVISION_MAKE) REVISION=strip signoff-revision
+
+# The released layouts of each revision, and release 1.2's sign-off on them
+released-base: base-layouts
+	+$(REVISION_MAKE) REVISION=base finish-partition finish-top eco-top
+
+released-strip: base-layouts strip-partition-views
+	+$(REVISION_MAKE) REVISION=strip finish-partition finish-top eco-top
+
+spares-base:
+	+$(REVISION_MAKE) REVISION=base spares-revision
+
+spares-strip:
+	+$(REVISION_MAKE) REVISION=strip spares-revision
 
 # Collect the testbench's throughput and latency on every final netlist of both revisions
 .PHONY: netlist-figures

@@ -7,12 +7,17 @@ else
 HANDOFF_REVISIONS := $(REVISION)
 endif
 
-# Release 1.1 hands off the ECO'd top with the released partition, and HANDOFF_RELEASE=1.0 the released top.
-HANDOFF_RELEASE ?= 1.1
+# Release 1.2 hands off both spared levels. HANDOFF_RELEASE=1.1 hands off the ECO'd top with the released partition,
+# and HANDOFF_RELEASE=1.0 the released top.
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_PARTITION_PNR := $(PARTITION_PNR)
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_TOP_PNR := $(TOP_PNR)
-else
+else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_TOP_PNR := $(ECO_PNR)
+else
+HANDOFF_TOP_PNR := $(SPARES_TOP)
+HANDOFF_PARTITION_PNR := $(SPARES_PARTITION)
 endif
 HANDOFF_DIR := build/handoff/release-$(HANDOFF_RELEASE)/$(REVISION)
 HANDOFF_WORK := build/handoff/work/release-$(HANDOFF_RELEASE)/$(REVISION)
@@ -34,6 +39,9 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/gds/$(level).g
                      $(HANDOFF_DIR)/netlist/$(level).v $(HANDOFF_DIR)/netlist/$(level)_pg.v \
                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef)) \
                  $(HANDOFF_TOP_LIBS) $(HANDOFF_PARTITION_LIBS) $(HANDOFF_SDCS)
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_FILES += $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/spares/$(level)_spares.tsv)
+endif
 HANDOFF_COMPARISONS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare/$(corner).log)
 
 .PHONY: handoff handoff-revision
@@ -69,21 +77,31 @@ handoff_flat = FLAT_PARTITION_NETLIST=$(HANDOFF_DIR)/netlist/polc_partition.v FL
                FLAT_PARTITION_SPEF=$(HANDOFF_DIR)/spef/polc_partition_$(1).spef FLAT_TOP_SPEF=$(HANDOFF_DIR)/spef/polc_top_$(1).spef
 
 # Layouts and the partition's own views
-$(HANDOFF_DIR)/gds/polc_partition.gds: $(PARTITION_PNR)/6_final.gds
+$(HANDOFF_DIR)/gds/polc_partition.gds: $(HANDOFF_PARTITION_PNR)/6_final.gds
 	$(handoff_copy)
 
 $(HANDOFF_DIR)/gds/polc_top.gds: $(HANDOFF_TOP_PNR)/6_final.gds
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/lef/polc_partition.lef: $(PARTITION_PNR)/views/polc_partition.lef
+$(HANDOFF_DIR)/lef/polc_partition.lef: $(HANDOFF_PARTITION_PNR)/views/polc_partition.lef
 	$(handoff_copy)
 
-$(HANDOFF_PARTITION_LIBS): $(HANDOFF_DIR)/lib/polc_partition_%.lib: $(PARTITION_PNR)/views/polc_partition_%.lib
+$(HANDOFF_PARTITION_LIBS): $(HANDOFF_DIR)/lib/polc_partition_%.lib: $(HANDOFF_PARTITION_PNR)/views/polc_partition_%.lib
 	$(handoff_copy)
+
+# Spare cells of each level, for the next change
+$(HANDOFF_DIR)/spares/polc_partition_spares.tsv: $(HANDOFF_PARTITION_PNR)/6_final.def handoff/spare_list.py
+	@mkdir -p $(@D)
+	python3 handoff/spare_list.py $< $@
+
+$(HANDOFF_DIR)/spares/polc_top_spares.tsv: $(HANDOFF_TOP_PNR)/6_final.def handoff/spare_list.py
+	@mkdir -p $(@D)
+	python3 handoff/spare_list.py $< $@
 
 # Netlists and parasitics of each level, and the top's abstract
-$(HANDOFF_DIR)/netlist/polc_partition.v: $(PARTITION_PNR)/6_final.odb handoff/level.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
-	$(call handoff_step,handoff/level.tcl,$(HANDOFF_WORK)/logs/polc_partition.log,LEVEL=polc_partition)
+$(HANDOFF_DIR)/netlist/polc_partition.v: $(HANDOFF_PARTITION_PNR)/6_final.odb handoff/level.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
+	$(call handoff_step,handoff/level.tcl,$(HANDOFF_WORK)/logs/polc_partition.log,LEVEL=polc_partition \
+	    LEVEL_DIR=$(HANDOFF_PARTITION_PNR))
 
 $(HANDOFF_DIR)/netlist/polc_partition_pg.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/polc_partition_$(corner).spef): \
     $(HANDOFF_DIR)/netlist/polc_partition.v ;

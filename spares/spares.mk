@@ -92,3 +92,17 @@ own-checks-spares:
 # Release 1.2 of a revision
 spares-revision: signoff-spares
 	$(MAKE) --no-print-directory own-checks-spares
+
+# Pictures of the four spared layouts, the pool in green
+SPARES_PICTURE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                       $(PARTITION_MACRO_LEFS) $(TOP_MACRO_LEFS) build/spares/pnr/polc_partition/views/polc_partition.lef
+
+.PHONY: spares-pictures
+spares-pictures:
+	$(PYTHON_EXE) spares/picture.py build/spares/pnr/polc_partition/6_final.def doc/images/polc_partition_spares.png polc_partition \
+	    $(SPARES_PICTURE_LEFS)
+	$(PYTHON_EXE) spares/picture.py build/spares/pnr/strip/polc_partition/6_final.def doc/images/polc_partition-strip_spares.png \
+	    polc_partition $(SPARES_PICTURE_LEFS)
+	$(PYTHON_EXE) spares/picture.py build/spares/pnr/polc_top/6_final.def doc/images/polc_top_spares.png polc_top $(SPARES_PICTURE_LEFS)
+	$(PYTHON_EXE) spares/picture.py build/spares/pnr/strip/polc_top/6_final.def doc/images/polc_top-strip_spares.png polc_top \
+	    $(SPARES_PICTURE_LEFS)
