@@ -95,3 +95,28 @@ power-breakdown:
 	    if [ $$status -ne 0 ]; then grep -E '^Error' $$log || tail -n 3 $$log; echo "== $$design failed with status $$status"; failed=$$((failed + 1)); fi; \
 	done; \
 	test $$failed -eq 0
+
+# Spare-cell pool of release 1.2
+# The placeholder limits stand until the specification fixes them.
+SPARES_PNR ?= build/spares/pnr
+SPARE_LEVEL ?= polc_top
+SPARE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+comma := ,
+SPARE_GENERAL_KINDS := inv,inv_strong,buf,buf_strong,nand2,nor2,ao21,ao22,oa21,oa22,xor2,sdff
+SPARE_KINDS ?= $(SPARE_GENERAL_KINDS)$(if $(filter polc_top,$(SPARE_LEVEL)),$(comma)dff),fa,maj
+SPARE_REACH_GENERAL_P95 ?= 25
+SPARE_REACH_GENERAL_MAX ?= 60
+SPARE_REACH_ARITHMETIC_P95 ?= 15
+SPARE_REACH_ARITHMETIC_MAX ?= 30
+SPARES_REACH_DEF ?= $(SPARES_PNR)$(if $(filter base,$(REVISION)),,/$(REVISION))/$(SPARE_LEVEL)/6_final.def
+SPARE_REACH_REPORT ?= $(CHECKS_DIR)/spares/reach_$(SPARE_LEVEL).tsv
+
+.PHONY: spare-reach
+
+spare-reach:
+	@echo "== checks/spare_reach.py on $(SPARES_REACH_DEF)"
+	@mkdir -p $(dir $(SPARE_REACH_REPORT))
+	@timeout $(CHECKS_TIMEOUT) python3 checks/spare_reach.py $(SPARES_REACH_DEF) $(SPARE_LEFS) --kinds $(SPARE_KINDS) \
+	    --general-p95 $(SPARE_REACH_GENERAL_P95) --general-max $(SPARE_REACH_GENERAL_MAX) \
+	    --arithmetic-p95 $(SPARE_REACH_ARITHMETIC_P95) --arithmetic-max $(SPARE_REACH_ARITHMETIC_MAX) \
+	    --report $(SPARE_REACH_REPORT)
