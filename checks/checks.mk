@@ -110,8 +110,10 @@ SPARE_REACH_ARITHMETIC_P95 ?= 15
 SPARE_REACH_ARITHMETIC_MAX ?= 30
 SPARES_REACH_DEF ?= $(SPARES_PNR)$(if $(filter base,$(REVISION)),,/$(REVISION))/$(SPARE_LEVEL)/6_final.def
 SPARE_REACH_REPORT ?= $(CHECKS_DIR)/spares/reach_$(SPARE_LEVEL).tsv
+SPARE_COMPARE_BASE ?= $(SPARES_PNR)/$(SPARE_LEVEL)/6_final.v
+SPARE_COMPARE_STRIP ?= $(SPARES_PNR)/strip/$(SPARE_LEVEL)/6_final.v
 
-.PHONY: spare-reach
+.PHONY: spare-reach spare-compare
 
 spare-reach:
 	@echo "== checks/spare_reach.py on $(SPARES_REACH_DEF)"
@@ -120,3 +122,8 @@ spare-reach:
 	    --general-p95 $(SPARE_REACH_GENERAL_P95) --general-max $(SPARE_REACH_GENERAL_MAX) \
 	    --arithmetic-p95 $(SPARE_REACH_ARITHMETIC_P95) --arithmetic-max $(SPARE_REACH_ARITHMETIC_MAX) \
 	    --report $(SPARE_REACH_REPORT)
+
+spare-compare:
+	@echo "== checks/spare_compare.py on $(SPARE_COMPARE_BASE) and $(SPARE_COMPARE_STRIP)"
+	@timeout $(CHECKS_TIMEOUT) python3 checks/spare_compare.py $(SPARE_COMPARE_BASE) $(SPARE_COMPARE_STRIP) \
+	    $(foreach lef,$(SPARE_LEFS),--lef $(lef))
