@@ -113,7 +113,7 @@ SPARE_REACH_REPORT ?= $(CHECKS_DIR)/spares/reach_$(SPARE_LEVEL).tsv
 SPARE_COMPARE_BASE ?= $(SPARES_PNR)/$(SPARE_LEVEL)/6_final.v
 SPARE_COMPARE_STRIP ?= $(SPARES_PNR)/strip/$(SPARE_LEVEL)/6_final.v
 
-.PHONY: spare-reach spare-compare
+.PHONY: spare-reach spare-compare release-checksums release-checksums-list
 
 spare-reach:
 	@echo "== checks/spare_reach.py on $(SPARES_REACH_DEF)"
@@ -127,3 +127,23 @@ spare-compare:
 	@echo "== checks/spare_compare.py on $(SPARE_COMPARE_BASE) and $(SPARE_COMPARE_STRIP)"
 	@timeout $(CHECKS_TIMEOUT) python3 checks/spare_compare.py $(SPARE_COMPARE_BASE) $(SPARE_COMPARE_STRIP) \
 	    $(foreach lef,$(SPARE_LEFS),--lef $(lef))
+
+# Released databases of releases 1.0 and 1.1, byte for byte but for the GDS dates
+# RELEASE_ROOT names a project root whose build/ holds the build to check or list, by default this one.
+RELEASE_ROOT ?= .
+RELEASE_CHECKSUMS := spares/released.sha256
+RELEASED_LEVELS := pnr/polc_partition pnr/polc_top eco/pnr/polc_top pnr/strip/polc_partition pnr/strip/polc_top \
+                   eco/pnr/strip/polc_top
+RELEASED_FILES := build/synth/polc_partition/synth.v build/synth/polc_top/synth.v build/eco/reference/synth.v \
+    $(foreach level,$(RELEASED_LEVELS),$(foreach file,odb def v spef gds,build/$(level)/6_final.$(file))) \
+    $(foreach views,pnr/polc_partition/views pnr/strip/polc_partition/views,build/$(views)/polc_partition.lef \
+        $(foreach corner,SS TT FF,build/$(views)/polc_partition_$(corner).lib))
+
+release-checksums:
+	@echo "== checks/release_checksums.py on $(RELEASE_CHECKSUMS) in $(RELEASE_ROOT)"
+	@cd $(RELEASE_ROOT) && timeout $(CHECKS_TIMEOUT) python3 $(CURDIR)/checks/release_checksums.py check \
+	    $(CURDIR)/$(RELEASE_CHECKSUMS)
+
+release-checksums-list:
+	@mkdir -p $(dir $(RELEASE_CHECKSUMS))
+	@cd $(RELEASE_ROOT) && python3 $(CURDIR)/checks/release_checksums.py write $(CURDIR)/$(RELEASE_CHECKSUMS) $(RELEASED_FILES)
