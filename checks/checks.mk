@@ -113,7 +113,7 @@ SPARE_REACH_REPORT ?= $(CHECKS_DIR)/spares/reach_$(SPARE_LEVEL).tsv
 SPARE_COMPARE_BASE ?= $(SPARES_PNR)/$(SPARE_LEVEL)/6_final.v
 SPARE_COMPARE_STRIP ?= $(SPARES_PNR)/strip/$(SPARE_LEVEL)/6_final.v
 
-.PHONY: spare-reach spare-compare release-checksums release-checksums-list
+.PHONY: spare-reach spare-compare release-checksums release-checksums-list spare-checks-selftest
 
 spare-reach:
 	@echo "== checks/spare_reach.py on $(SPARES_REACH_DEF)"
@@ -147,3 +147,8 @@ release-checksums:
 release-checksums-list:
 	@mkdir -p $(dir $(RELEASE_CHECKSUMS))
 	@cd $(RELEASE_ROOT) && python3 $(CURDIR)/checks/release_checksums.py write $(CURDIR)/$(RELEASE_CHECKSUMS) $(RELEASED_FILES)
+
+# Each check of the pool on good and bad copies of the released layouts, which SPARES_TEST_RELEASE holds
+SPARES_TEST_RELEASE ?= build
+spare-checks-selftest:
+	@SPARES_TEST_RELEASE=$(SPARES_TEST_RELEASE) tests/spares/run_bad_inputs.sh
