@@ -259,3 +259,6 @@ Records
 - release-1.1.rst: release 1.1, make signoff with the release bars at all
   six configurations and make handoff of release 1.1's views on one clean
   checkout.
+- spare-checks.rst: release 1.2's spare-pool checks on synthetic pools, their
+  bad-input cases, and the checksums of releases 1.0 and 1.1 against a second
+  build.

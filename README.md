@@ -266,6 +266,10 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make eco-pictures` | Pictures of both ECO'd tops with the ECO's cells marked |
 | `make handoff` | Release 1.1's views that neighbours and chip integration take, for both revisions (`REVISION=base` or `strip` for one, `HANDOFF_RELEASE=1.0` for release 1.0's), with the top's timing model checked against flat timing at SS, TT and FF |
 | `make handoff-clock-tree` | Clock insertion delay and skew across the hierarchy on the hand-off's netlists and parasitics |
+| `make spare-reach` | Distance from the logic of one spared layout in `build/spares/pnr` to the nearest spare of each kind, against the reach limits (`SPARE_LEVEL=polc_partition` or `polc_top`, `REVISION`, `SPARE_REACH_GENERAL_P95` and the like) |
+| `make spare-compare` | The spare pools of both revisions at one level, which must match spare by spare and pin by pin, with every spare's inputs on its cluster's tie nets and its outputs open |
+| `make release-checksums` | The released databases, netlists and views of releases 1.0 and 1.1 against spares/released.sha256, byte for byte but for the GDS write dates (`RELEASE_ROOT` names another build's project root) |
+| `make spare-checks-selftest` | The three checks above on synthetic spare pools and altered copies of the released layouts, each expected to pass or fail (`SPARES_TEST_RELEASE` names the release build) |
 
 `build/` holds every generated file and is never committed.
 
@@ -282,4 +286,5 @@ The test command is `make ci`, which `.ci/run` calls.
 | runs/eco1.rst | Release 1.1's ECO: its edits, its sign-off and what failed on the way |
 | runs/eco1-bench.rst | STATUS fields 14 and 15 in the testbench |
 | runs/release-1.1.rst, runs/release-1.0.rst | The release runs |
+| runs/spare-checks.rst | Release 1.2's spare-pool checks on synthetic pools and the release checksums |
 | tools/README.rst | The tools, their versions and which one runs each step |
