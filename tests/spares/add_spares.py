@@ -132,7 +132,7 @@ def main():
     parser = argparse.ArgumentParser(description="Add a synthetic spare-cell pool to a copy of a final DEF and netlist")
     parser.add_argument("def_in")
     parser.add_argument("verilog_in")
-    parser.add_argument("def_out")
+    parser.add_argument("def_out", help="the DEF copy, or - for none")
     parser.add_argument("verilog_out")
     parser.add_argument("--module", required=True)
     parser.add_argument("--top", action="store_true", help="add the dff kind of the top's clusters")
@@ -148,11 +148,13 @@ def main():
 
     text = open(arguments.def_in).read()
     cells = apply_changes(build_pool(text, arguments), arguments)
-    write_def(text, cells, arguments.def_out)
+    if arguments.def_out != "-":
+        write_def(text, cells, arguments.def_out)
     write_verilog(open(arguments.verilog_in).read(), cells, arguments.module, arguments.verilog_out)
     general = sum(1 for name, *_ in cells if name.startswith("spare_g") and "_tie" not in name)
     arithmetic = sum(1 for name, *_ in cells if name.startswith("spare_a") and "_tie" not in name)
-    print(f"add_spares: {arguments.def_out} and {arguments.verilog_out} with {general} general spares, "
+    copies = arguments.verilog_out if arguments.def_out == "-" else f"{arguments.def_out} and {arguments.verilog_out}"
+    print(f"add_spares: {copies} with {general} general spares, "
           f"{arithmetic} arithmetic spares and {len(cells) - general - arithmetic} tie cells")
     return 0
 

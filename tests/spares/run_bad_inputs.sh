@@ -8,11 +8,14 @@ cd "$(dirname "$0")/../.."
 release=${SPARES_TEST_RELEASE:-build}
 work=build/spares-selftest
 checksums="python3 $PWD/checks/release_checksums.py"
-lefs=$(for vt in R L SL; do echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef"; done)
+lef_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+lefs=$(for vt in R L SL; do echo "$lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef"; done)
 general=inv,inv_strong,buf,buf_strong,nand2,nor2,ao21,ao22,oa21,oa22,xor2,sdff
 limits="--general-p95 25 --general-max 60 --arithmetic-p95 15 --arithmetic-max 30"
-top_pool="--module polc_top --top --general-grid 20 12 --arithmetic-grid 30 20 --general-clusters 36 --arithmetic-clusters 16"
-partition_pool="--module polc_partition --general-grid 6 6 --arithmetic-grid 12 12 --general-clusters 32 --arithmetic-clusters 16"
+top_pool="--module polc_top --top --general-grid 20 12 --arithmetic-grid 30 20"
+top_pool+=" --general-clusters 36 --arithmetic-clusters 16"
+partition_pool="--module polc_partition --general-grid 6 6 --arithmetic-grid 12 12"
+partition_pool+=" --general-clusters 32 --arithmetic-clusters 16"
 rm -rf $work
 mkdir -p $work
 as_expected=0
@@ -39,24 +42,25 @@ run_case() {
 }
 
 # Add a pool to a copy of one released layout
-# $1 output name, $2 layout folder, then the pool's options
+# $1 output name, $2 layout folder, $3 def to write the DEF copy or - for the netlist alone, then the pool's options
 pool() {
-    local name=$1 layout=$2
-    shift 2
+    local name=$1 layout=$2 def=$work/$1.def
+    [ "$3" = def ] || def=-
+    shift 3
     python3 tests/spares/add_spares.py $release/$layout/6_final.def $release/$layout/6_final.v \
-        $work/$name.def $work/$name.v "$@" || { echo "spare-checks-selftest: cannot build $name"; exit 1; }
+        $def $work/$name.v "$@" || { echo "spare-checks-selftest: cannot build $name"; exit 1; }
 }
 
 echo "== synthetic pools in $work, from $release"
-pool top eco/pnr/polc_top $top_pool
-pool top_strip eco/pnr/strip/polc_top $top_pool
-pool partition pnr/polc_partition $partition_pool
-pool partition_strip pnr/strip/polc_partition $partition_pool
-pool top_no_xor2 eco/pnr/polc_top $top_pool --leave-out xor2
-pool top_fa_moved eco/pnr/polc_top $top_pool --move spare_a00_fa 590 420
-pool top_strip_cell eco/pnr/strip/polc_top $top_pool --cell spare_g05_nand2 NAND2xp33_ASAP7_75t_R
-pool top_strip_tie eco/pnr/strip/polc_top $top_pool --tie spare_g07_ao22 B1 spare_g07_lo0
-pool top_strip_output eco/pnr/strip/polc_top $top_pool --tie spare_g08_inv Y spare_g08_lo0
+pool top eco/pnr/polc_top def $top_pool
+pool top_strip eco/pnr/strip/polc_top - $top_pool
+pool partition pnr/polc_partition def $partition_pool
+pool partition_strip pnr/strip/polc_partition - $partition_pool
+pool top_no_xor2 eco/pnr/polc_top def $top_pool --leave-out xor2
+pool top_fa_moved eco/pnr/polc_top def $top_pool --move spare_a00_fa 590 420
+pool top_strip_cell eco/pnr/strip/polc_top - $top_pool --cell spare_g05_nand2 NAND2xp33_ASAP7_75t_R
+pool top_strip_tie eco/pnr/strip/polc_top - $top_pool --tie spare_g07_ao22 B1 spare_g07_lo0
+pool top_strip_output eco/pnr/strip/polc_top - $top_pool --tie spare_g08_inv Y spare_g08_lo0
 
 echo "== reach"
 run_case pass reach-top 'spare_reach: PASS' \
