@@ -9,7 +9,7 @@ release-checksums`` (the rebuilt databases of releases 1.0 and 1.1 equal the
 released ones). The spared layouts did not exist yet, so the first two checks
 were run on synthetic pools that ``tests/spares/add_spares.py`` adds to copies
 of the released DEFs and netlists. All figures below come from the scripts of
-commit a825c78 on release 1.1's build (commit 4751f77).
+commit cedcfb1 on release 1.1's build (commit 4751f77).
 
 How the reach check measures
 ----------------------------
@@ -77,7 +77,7 @@ Bad inputs
 ----------
 
 ``make spare-checks-selftest SPARES_TEST_RELEASE=<release 1.1 build>`` ran 12
-cases in 114 s, and each ended as expected.
+cases in 87 s, and each ended as expected.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,7 @@ release-checksums-list`` with ``RELEASE_ROOT`` at a checkout of 4751f77 whose
 build is release 1.1's. One file of that checkout, the netlist figures of the runs
 folder, differs from the commit, and no build step reads it. A second build of the
 same commit passed ``make release-checksums`` with all 41 files equal, in
-45 s.
+33 s, and so did release 1.1's own build.
 
 The six GDS files of the two builds differ as plain files. Every differing
 byte lies in the date words of a BGNLIB or BGNSTR record, and with those
