@@ -97,7 +97,7 @@ power-breakdown:
 	test $$failed -eq 0
 
 # Spare-cell pool of release 1.2
-# The placeholder limits stand until the specification fixes them.
+# The specification's limits of each level come from spares/spares.mk.
 SPARES_PNR ?= build/spares/pnr
 SPARE_LEVEL ?= polc_top
 SPARE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -108,6 +108,7 @@ SPARE_REACH_GENERAL_P95 ?= 25
 SPARE_REACH_GENERAL_MAX ?= 60
 SPARE_REACH_ARITHMETIC_P95 ?= 15
 SPARE_REACH_ARITHMETIC_MAX ?= 30
+SPARE_REACH_SKIP ?=
 SPARES_REACH_DEF ?= $(SPARES_PNR)$(if $(filter base,$(REVISION)),,/$(REVISION))/$(SPARE_LEVEL)/6_final.def
 SPARE_REACH_REPORT ?= $(CHECKS_DIR)/spares/reach_$(SPARE_LEVEL).tsv
 SPARE_COMPARE_BASE ?= $(SPARES_PNR)/$(SPARE_LEVEL)/6_final.v
@@ -121,7 +122,7 @@ spare-reach:
 	@timeout $(CHECKS_TIMEOUT) python3 checks/spare_reach.py $(SPARES_REACH_DEF) $(SPARE_LEFS) --kinds $(SPARE_KINDS) \
 	    --general-p95 $(SPARE_REACH_GENERAL_P95) --general-max $(SPARE_REACH_GENERAL_MAX) \
 	    --arithmetic-p95 $(SPARE_REACH_ARITHMETIC_P95) --arithmetic-max $(SPARE_REACH_ARITHMETIC_MAX) \
-	    --report $(SPARE_REACH_REPORT)
+	    --report $(SPARE_REACH_REPORT) $(foreach pattern,$(SPARE_REACH_SKIP),--skip '$(pattern)')
 
 spare-compare:
 	@echo "== checks/spare_compare.py on $(SPARE_COMPARE_BASE) and $(SPARE_COMPARE_STRIP)"

@@ -2,6 +2,7 @@
 # Reach of the spare-cell pool
 
 import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -116,12 +117,12 @@ def centre(name, master, placement, sizes, database_units):
 
 
 # Sort every component into spares, measured cells and cells left out
-def classify(components, clock_inputs, sizes, database_units):
+def classify(components, clock_inputs, sizes, database_units, skipped=()):
     spares = {}
     kind_class = {}
     general = []
     arithmetic = []
-    left_out = {"physical": 0, "tie": 0, "macro": 0, "clock tree": 0}
+    left_out = {"physical": 0, "tie": 0, "macro": 0, "clock tree": 0, "skipped": 0}
     for name, master, placement in components:
         if name.startswith("spare_"):
             match = SPARE.match(name)
@@ -143,6 +144,8 @@ def classify(components, clock_inputs, sizes, database_units):
             left_out["macro"] += 1
         elif CLOCK_CELL.match(master) and (name, "A") in clock_inputs:
             left_out["clock tree"] += 1
+        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in skipped):
+            left_out["skipped"] += 1
         else:
             point = centre(name, master, placement, sizes, database_units)
             general.append((name, point))
@@ -206,6 +209,8 @@ def main():
     parser.add_argument("--arithmetic-p95", type=float, required=True, help="95th percentile limit of fa and maj, um")
     parser.add_argument("--arithmetic-max", type=float, required=True, help="largest distance of fa and maj, um")
     parser.add_argument("--report", help="also write the table to this TSV file")
+    parser.add_argument("--skip", action="append", default=[], metavar="PATTERN",
+                        help="leave out the cells whose instance names match this pattern")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -218,7 +223,8 @@ def main():
         sizes = read_sizes(arguments.lefs)
         print(f"spare_reach: reading {arguments.def_file}", flush=True)
         database_units, components, clock_inputs, clock_nets = read_def(arguments.def_file)
-        spares, kind_class, general, arithmetic, left_out = classify(components, clock_inputs, sizes, database_units)
+        spares, kind_class, general, arithmetic, left_out = classify(components, clock_inputs, sizes, database_units,
+                                                                    arguments.skip)
     except ReachError as error:
         print(f"spare_reach: FAIL ({error})")
         return 1
@@ -226,7 +232,8 @@ def main():
     print(f"spare_reach: {len(components)} components, {len(general)} cells measured for the general kinds, "
           f"{len(arithmetic)} for fa and maj; left out {left_out['physical']} tap, filler and decap cells, "
           f"{left_out['tie']} tie cells, {left_out['macro']} macros and blocks, {left_out['clock tree']} clock tree "
-          f"buffers and inverters ({clock_nets} clock nets)", flush=True)
+          f"buffers and inverters ({clock_nets} clock nets), {left_out['skipped']} cells matching "
+          f"{' '.join(arguments.skip) or 'no skip pattern'}", flush=True)
 
     # Measure every kind that is present or required
     failures = []

@@ -34,6 +34,10 @@ set spare_arithmetic_cells {
 set spare_general_clusters [dict get {partition 36 top 32} $spare_level]
 set spare_arithmetic_clusters 12
 
+# Of these, the clusters first placed at the cells farthest from the others
+set spare_general_outlying 4
+set spare_arithmetic_outlying 2
+
 # Ties
 # A general cluster's inputs hang on two tie cells, the first half of its kinds on one and the rest on the other.
 set spare_tie_cell TIELOx1_ASAP7_75t_L

@@ -76,18 +76,27 @@ signoff-spares-top: signoff-spares-partition $(ECO_SOURCE)/patched $(ECO_REFEREN
 signoff-spares: signoff-spares-top
 
 # Own checks on the spared designs of a revision
-# The specification's section on the spare-cell pool gives the reach limits.
-SPARE_REACH_PARTITION := --general-p95 25 --general-max 60 --arithmetic-p95 15 --arithmetic-max 30
-SPARE_REACH_TOP := --general-p95 25 --general-max 80 --arithmetic-p95 15 --arithmetic-max 30
+# The specification's section on the spare-cell pool gives the reach limits. The top's port buffers at the die's
+# edges are left out of its reach, since no spare fits beside them.
+SPARE_REACH_PARTITION := SPARE_REACH_GENERAL_P95=25 SPARE_REACH_GENERAL_MAX=60 SPARE_REACH_ARITHMETIC_P95=15 \
+                         SPARE_REACH_ARITHMETIC_MAX=30
+SPARE_REACH_TOP := SPARE_REACH_GENERAL_P95=25 SPARE_REACH_GENERAL_MAX=80 SPARE_REACH_ARITHMETIC_P95=15 \
+                   SPARE_REACH_ARITHMETIC_MAX=30 SPARE_REACH_SKIP='*_port_buffer'
 
 own-checks-spares:
 	$(MAKE) --no-print-directory own-checks PARTITION_SIGNOFF_OUT=$(SPARES_PARTITION_OUT) TOP_SIGNOFF_OUT=$(SPARES_TOP_OUT) \
 	    CHECKS_DIR=$(SPARES_CHECKS_DIR) SCAN_PARTITION_NETLIST=$(SPARES_PARTITION)/6_final.v SCAN_TOP_NETLIST=$(SPARES_TOP)/6_final.v \
 	    REVISION_PINS_DEF=$(SPARES_TOP)/6_final.def SCAN_BUILD=build/scan-spares$(REVISION_SUFFIX)
-	$(MAKE) --no-print-directory spare-reach SPARES_REACH_DEF=$(SPARES_PARTITION)/6_final.def SPARE_REACH_LIMITS="$(SPARE_REACH_PARTITION)" \
-	    SPARE_REACH_LEVEL=partition
-	$(MAKE) --no-print-directory spare-reach SPARES_REACH_DEF=$(SPARES_TOP)/6_final.def SPARE_REACH_LIMITS="$(SPARE_REACH_TOP)" \
-	    SPARE_REACH_LEVEL=top
+	$(MAKE) --no-print-directory spare-reach SPARE_LEVEL=polc_partition SPARES_REACH_DEF=$(SPARES_PARTITION)/6_final.def \
+	    CHECKS_DIR=$(SPARES_CHECKS_DIR) $(SPARE_REACH_PARTITION)
+	$(MAKE) --no-print-directory spare-reach SPARE_LEVEL=polc_top SPARES_REACH_DEF=$(SPARES_TOP)/6_final.def \
+	    CHECKS_DIR=$(SPARES_CHECKS_DIR) $(SPARE_REACH_TOP)
+
+# Both revisions' spared netlists, one level at a time
+.PHONY: spare-compare-levels
+spare-compare-levels:
+	$(MAKE) --no-print-directory spare-compare SPARE_LEVEL=polc_partition
+	$(MAKE) --no-print-directory spare-compare SPARE_LEVEL=polc_top
 
 # Release 1.2 of a revision
 spares-revision: signoff-spares

@@ -106,41 +106,32 @@ proc bin_cells {cells} {
     return $points
 }
 
-# Find cluster centres by weighted k-means over the bins
-# The first centres lie at equal steps of cell count along the bins sorted by x, then y. Each centre then goes
-# to the bin nearest its cluster's mean, so that it stands among the cells and never over a macro.
-proc cluster_centres {cells count} {
-    set points [lsort -real -index 0 [lsort -real -index 1 [bin_cells $cells]]]
-    set total 0
-    foreach point $points {
-        incr total [lindex $point 2]
-    }
-    set centres {}
-    set seen 0
-    set next 0
-    foreach point $points {
-        incr seen [lindex $point 2]
-        while {[llength $centres] < $count && $seen >= ($next + 0.5) * $total / $count} {
-            lappend centres [lrange $point 0 1]
-            incr next
+# Refine centres by weighted k-means over the bins
+# Each centre then goes to the bin nearest its cluster's mean, so that it stands among the cells and never over
+# a macro.
+proc nearest_centre {x y centres} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach centre $centres {
+        set distance [expr {($x - [lindex $centre 0]) ** 2 + ($y - [lindex $centre 1]) ** 2}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $index
         }
+        incr index
     }
+    return [list $best $best_distance]
+}
+
+proc refine_centres {points centres} {
+    set count [llength $centres]
     for {set iteration 0} {$iteration < $::spare_iterations} {incr iteration} {
         set sums [lrepeat $count {0.0 0.0 0}]
         set members [lrepeat $count {}]
         foreach point $points {
             lassign $point x y weight
-            set best 0
-            set best_distance Inf
-            set index 0
-            foreach centre $centres {
-                set distance [expr {($x - [lindex $centre 0]) ** 2 + ($y - [lindex $centre 1]) ** 2}]
-                if {$distance < $best_distance} {
-                    set best_distance $distance
-                    set best $index
-                }
-                incr index
-            }
+            set best [lindex [nearest_centre $x $y $centres] 0]
             lassign [lindex $sums $best] sum_x sum_y sum_weight
             lset sums $best [list [expr {$sum_x + $x * $weight}] [expr {$sum_y + $y * $weight}] [expr {$sum_weight + $weight}]]
             lset members $best end+1 $point
@@ -173,8 +164,46 @@ proc cluster_centres {cells count} {
         }
         lappend snapped $best
     }
-    puts "spares: $count centres after [expr {$iteration + 1}] rounds"
     return $snapped
+}
+
+# Find cluster centres over a set of cells
+# The first centres lie at equal steps of cell count along the bins sorted by x, then y, and k-means refines
+# them. The last few centres then go one by one to the bin farthest from every centre, and k-means refines them
+# all again, so that cells far from the bulk of the logic get a cluster too.
+proc cluster_centres {cells count outlying} {
+    set points [lsort -real -index 0 [lsort -real -index 1 [bin_cells $cells]]]
+    set total 0
+    foreach point $points {
+        incr total [lindex $point 2]
+    }
+    set bulk [expr {$count - $outlying}]
+    set centres {}
+    set seen 0
+    set next 0
+    foreach point $points {
+        incr seen [lindex $point 2]
+        while {[llength $centres] < $bulk && $seen >= ($next + 0.5) * $total / $bulk} {
+            lappend centres [lrange $point 0 1]
+            incr next
+        }
+    }
+    set centres [refine_centres $points $centres]
+    for {set index 0} {$index < $outlying} {incr index} {
+        set farthest {}
+        set farthest_distance -1.0
+        foreach point $points {
+            set distance [lindex [nearest_centre [lindex $point 0] [lindex $point 1] $centres] 1]
+            if {$distance > $farthest_distance} {
+                set farthest_distance $distance
+                set farthest [lrange $point 0 1]
+            }
+        }
+        lappend centres $farthest
+    }
+    set centres [refine_centres $points $centres]
+    puts "spares: $count centres, $outlying of them first placed at the farthest cells"
+    return $centres
 }
 
 # Create a cell at a point, to be legalized later
@@ -239,8 +268,8 @@ proc build_cluster {prefix centre cells ties} {
 }
 
 # Place the clusters
-set general_centres [cluster_centres $logic_cells $spare_general_clusters]
-set arithmetic_centres [cluster_centres $arithmetic_cells $spare_arithmetic_clusters]
+set general_centres [cluster_centres $logic_cells $spare_general_clusters $spare_general_outlying]
+set arithmetic_centres [cluster_centres $arithmetic_cells $spare_arithmetic_clusters $spare_arithmetic_outlying]
 set tied_pins 0
 set index 0
 foreach centre $general_centres {
