@@ -1148,7 +1148,10 @@ top, each with two ties, and an arithmetic cluster holds two spares and a tie.
 The clusters stand where the logic is. Their centres come from a weighted
 k-means over the positions of the level's logic cells, counted in bins of
 2 um, and each centre then moves to the nearest bin that holds cells, so that
-it never falls over a macro. Logic cells are the standard cells but taps,
+it never falls over a macro. The last four general and two arithmetic centres
+first go one by one to the cells farthest from every other centre, and
+k-means then refines all of them, so that cells away from the bulk of the
+logic are served too. Logic cells are the standard cells but taps,
 fillers, ties, and the clock tree's buffers and inverters, which the frozen
 clock tree keeps. The arithmetic clusters are found the same way over the
 full adders and majority cells alone. In the partition the clusters spread
@@ -1164,11 +1167,13 @@ nearest spares stand at the spine's edge, about 250 um away, and a fix there
 would resize the port buffer in place.
 
 The reach is the distance between cell centres from a cell to the nearest
-spare of a kind. Clustering the released layouts in this way gave 95% of the
-partition's logic cells a cluster centre within 22 um and every cell one
-within 54 um, and 17 um and 63 um at the top. The limits leave room for the
-spread of a cluster's cells, which legalization places within a few microns
-of the centre.
+spare of a kind, and its 95th percentile is taken by nearest rank. Plain
+k-means on the released layouts gave 95% of the partition's logic cells a
+cluster centre within 22 um and every cell one within 54 um, and 17 um and
+63 um at the top. The limits leave room for the spread of a cluster's cells,
+which legalization places within a few microns of the centre. Plain k-means
+left two of the partition's full adders 100 um from any arithmetic cluster,
+which the outlying centres now serve.
 
 .. list-table:: Reach limits, for each spare kind
    :header-rows: 1
