@@ -68,6 +68,29 @@ early-partition-strip:
 early-top-strip:
 	$(MAKE) --no-print-directory REVISION=strip early-top
 
+# The spare-cell pool's configurations before their layouts exist
+# Lock and the early checks run on the placement and synthesized netlist of the released configurations. The tops'
+# configurations name the ECO's design, whose files stand in the patched copy, and the released synthesized netlist
+# stands in for their equivalence reference, which needs the partition's views.
+.PHONY: early-spares early-partition-spares early-top-spares early-partition-strip-spares early-top-strip-spares
+early-spares: early-partition-spares early-top-spares early-partition-strip-spares early-top-strip-spares
+
+early-partition-spares: $(PARTITION_PLACED_DEF)
+	@echo "== early sign-off of polc_partition$(REVISION_SUFFIX) with spares on $(PARTITION_PLACED_DEF)"
+	$(SIGNOFF) run signoff/polc_partition$(REVISION_CONFIG)_spares.toml -j $(THREADS) --early $(PARTITION_PLACED_DEF) \
+	    --out build/signoff-early-partition$(REVISION_SUFFIX)-spares
+
+early-top-spares: build/synth/polc_top/synth.v $(ECO_SOURCE)/patched
+	@echo "== early sign-off of polc_top$(REVISION_SUFFIX) with spares on its synthesized netlist"
+	$(SIGNOFF) run signoff/polc_top$(REVISION_CONFIG)_spares.toml -j $(THREADS) --early build/synth/polc_top/synth.v \
+	    --out build/signoff-early-top$(REVISION_SUFFIX)-spares
+
+early-partition-strip-spares:
+	$(MAKE) --no-print-directory REVISION=strip early-partition-spares
+
+early-top-strip-spares:
+	$(MAKE) --no-print-directory REVISION=strip early-top-spares
+
 # Testbench checks of both levels
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 ci-bench: ci-bench-partition ci-bench-top
