@@ -109,30 +109,88 @@ ci-bench-eco: eco-source
 	$(SIGNOFF) run signoff/polc_top_eco1.toml -j $(THREADS) --only $(ECO_BENCH_CHECKS) --out build/signoff-bench-eco1
 
 # Continuous integration
-# Run every step even after a failure, so that one run reports them all.
-CI_STEPS := ci-bench-partition ci-bench-top ci-bench-eco bench synth-partition place-partition eq-partition-placed \
-            synth-top early-partition early-top floorplan-check early-partition-strip early-top-strip
+# The steps run in three lanes side by side, each step on THREADS threads. A lane runs its steps in order, and a
+# step also waits for the steps in other lanes whose build files it reads. Every step runs even after another
+# fails, so that one run reports them all, but a step whose input step failed counts as failed without running,
+# since it would rebuild that step's files beside other steps.
+CI_DIR := build/ci
 
-.PHONY: eq-partition-placed
+# Lanes, balanced by the steps' times in a serial run
+CI_LANE_1 := ci-bench-top eq-partition-placed bench
+CI_LANE_2 := ci-bench-partition ci-bench-eco early-top-strip early-top-spares early-partition-spares
+CI_LANE_3 := synth-partition place-partition synth-top early-top early-partition floorplan-check early-partition-strip \
+             early-partition-strip-spares early-top-strip-spares
+CI_LANES := CI_LANE_1 CI_LANE_2 CI_LANE_3
+CI_STEPS := $(foreach lane,$(CI_LANES),$($(lane)))
+CI_STEP_TARGETS := $(addprefix ci-step-,$(CI_STEPS))
+
+.PHONY: eq-partition-placed ci-steps $(CI_STEP_TARGETS)
 eq-partition-placed:
 	$(MAKE) --no-print-directory eq-partition EQ_NETLIST=$(PARTITION_PLACED_NETLIST)
 
+# Order each lane, whatever the step before gave
+# $(1) the lane's steps
+define ci_lane
+$(if $(word 2,$(1)),ci-step-$(word 2,$(1)): | ci-step-$(word 1,$(1))
+$(call ci_lane,$(wordlist 2,$(words $(1)),$(1))))
+endef
+$(foreach lane,$(CI_LANES),$(eval $(call ci_lane,$($(lane)))))
+
+# Steps that read another step's build files
+ci-step-place-partition: ci-step-synth-partition
+ci-step-eq-partition-placed ci-step-early-partition ci-step-early-partition-spares: ci-step-place-partition
+ci-step-early-partition-strip: ci-step-place-partition
+ci-step-early-partition-strip-spares: ci-step-early-partition-strip
+ci-step-early-top ci-step-early-top-strip: ci-step-synth-top
+ci-step-early-top-spares ci-step-early-top-strip-spares: ci-step-synth-top ci-step-ci-bench-eco
+ci-step-floorplan-check: ci-step-place-partition ci-step-synth-top
+
+# Build the partition's views after early-top
+# The top's configuration names them. With none built, early-top takes the partition as a block without arcs, but
+# it fails on the LEF, SS and FF views that floorplan-check writes, which lack the TT view.
+ci-step-floorplan-check: | ci-step-early-top
+
 ci:
-	@passed=0; failed=0; failures=""; began=$$(date +%s); \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@began=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j$(words $(CI_LANES)) ci-steps; \
+	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-	    echo "== ci: $$step"; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); result=passed; \
+	    if [ "$$(cat $(CI_DIR)/$$step.result 2>/dev/null)" = passed ]; then \
+	        passed=$$((passed + 1)); \
 	    else \
-	        failed=$$((failed + 1)); result=FAILED; failures="$$failures $$step"; \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; \
 	    fi; \
-	    echo "== ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failures" ]; then echo "== ci: failed:$$failures"; fi; \
-	echo "== ci: $$(( $$(date +%s) - began )) s in all"; \
+	echo "== ci: $$(( $$(date +%s) - began )) s in all, in $(words $(CI_LANES)) lanes"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-steps: $(CI_STEP_TARGETS)
+
+# Run one step into its log, and print the log whole once the step ends
+# The step's own make runs serially, outside CI's job slots and without -k, as it would alone. The jobserver is
+# taken out of its flags, since make warns about -j1 in a submake that holds one.
+$(CI_STEP_TARGETS): ci-step-%:
+	@step=$*; log=$(CI_DIR)/$$step.log; start=$$(date +%s); \
+	flock $(CI_DIR)/print.lock echo "== ci: $$step started, log in $$log"; \
+	echo "== ci: $$step" > $$log; \
+	missing=""; \
+	for input in $(patsubst ci-step-%,%,$^); do \
+	    [ "$$(cat $(CI_DIR)/$$input.result 2>/dev/null)" = passed ] || missing="$$missing $$input"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	    echo "== ci: $$step not run, its input steps failed:$$missing" >> $$log; result=FAILED; \
+	elif MAKEFLAGS="$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))" \
+	    $(MAKE) --no-print-directory -S -j1 $$step >> $$log 2>&1; then \
+	    result=passed; \
+	else \
+	    result=FAILED; \
+	fi; \
+	echo $$result > $(CI_DIR)/$$step.result; \
+	echo "== ci: $$step $$result in $$(( $$(date +%s) - start )) s" >> $$log; \
+	flock $(CI_DIR)/print.lock cat $$log
 
 # Sign-off of release 1.2, and of every configuration
 # make signoff rebuilds the layouts that release 1.2 starts from (release 1.0's of both levels and revisions and
