@@ -249,7 +249,7 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Testbench, coverage and mutants at both levels, the ECO configuration's bench on the patched copy, the bench's own runs with the partition entry monitor, synthesis, the partition's flow through global placement, equivalence of the placed netlist, early sign-off of both levels in both revisions and the floorplan check |
+| `make ci` | Testbench, coverage and mutants at both levels, the ECO configuration's bench on the patched copy, the bench's own runs with the partition entry monitor, synthesis, the partition's flow through global placement, equivalence of the placed netlist, early sign-off of both levels in both revisions, with and without the spare-cell pool, and the floorplan check, in three lanes side by side with each step's output in `build/ci/` |
 | `make model-check` | Reference model self-test and the generated test vectors |
 | `make bench`, `make bench-xcheck` | The testbench's runs on the RTL, and the four-state reset check |
 | `make bench-partition` | The partition bench's runs on the partition's RTL |
