@@ -205,16 +205,20 @@ signoff: spares-revision
 signoff-all: signoff-revision spares-revision
 else
 signoff:
-	+$(MAKE) --no-print-directory -j2 released-base released-strip
-	$(MAKE) --no-print-directory release-checksums
-	+$(MAKE) --no-print-directory -j2 spares-base spares-strip
-	$(MAKE) --no-print-directory spare-compare-levels
+	+@failed=0; \
+	$(MAKE) --no-print-directory -j2 released-base released-strip || exit 1; \
+	$(MAKE) --no-print-directory release-checksums || failed=1; \
+	$(MAKE) --no-print-directory -j2 spares-base spares-strip || failed=1; \
+	$(MAKE) --no-print-directory spare-compare-levels || failed=1; \
+	test $$failed -eq 0
 
 signoff-all:
-	+$(MAKE) --no-print-directory -j2 signoff-base signoff-strip
-	$(MAKE) --no-print-directory release-checksums
-	+$(MAKE) --no-print-directory -j2 spares-base spares-strip
-	$(MAKE) --no-print-directory spare-compare-levels
+	+@failed=0; \
+	$(MAKE) --no-print-directory -j2 signoff-base signoff-strip || failed=1; \
+	$(MAKE) --no-print-directory release-checksums || failed=1; \
+	$(MAKE) --no-print-directory -j2 spares-base spares-strip || failed=1; \
+	$(MAKE) --no-print-directory spare-compare-levels || failed=1; \
+	test $$failed -eq 0
 endif
 
 REVISION_MAKE := $(MAKE) --no-print-directory -j1

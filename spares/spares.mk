@@ -84,19 +84,23 @@ SPARE_REACH_TOP := SPARE_REACH_GENERAL_P95=25 SPARE_REACH_GENERAL_MAX=80 SPARE_R
                    SPARE_REACH_ARITHMETIC_MAX=30 SPARE_REACH_SKIP='*_port_buffer'
 
 own-checks-spares:
+	@failed=0; \
 	$(MAKE) --no-print-directory own-checks PARTITION_SIGNOFF_OUT=$(SPARES_PARTITION_OUT) TOP_SIGNOFF_OUT=$(SPARES_TOP_OUT) \
 	    CHECKS_DIR=$(SPARES_CHECKS_DIR) SCAN_PARTITION_NETLIST=$(SPARES_PARTITION)/6_final.v SCAN_TOP_NETLIST=$(SPARES_TOP)/6_final.v \
-	    REVISION_PINS_DEF=$(SPARES_TOP)/6_final.def SCAN_BUILD=build/scan-spares$(REVISION_SUFFIX)
+	    REVISION_PINS_DEF=$(SPARES_TOP)/6_final.def SCAN_BUILD=build/scan-spares$(REVISION_SUFFIX) || failed=1; \
 	$(MAKE) --no-print-directory spare-reach SPARE_LEVEL=polc_partition SPARES_REACH_DEF=$(SPARES_PARTITION)/6_final.def \
-	    CHECKS_DIR=$(SPARES_CHECKS_DIR) $(SPARE_REACH_PARTITION)
+	    CHECKS_DIR=$(SPARES_CHECKS_DIR) $(SPARE_REACH_PARTITION) || failed=1; \
 	$(MAKE) --no-print-directory spare-reach SPARE_LEVEL=polc_top SPARES_REACH_DEF=$(SPARES_TOP)/6_final.def \
-	    CHECKS_DIR=$(SPARES_CHECKS_DIR) $(SPARE_REACH_TOP)
+	    CHECKS_DIR=$(SPARES_CHECKS_DIR) $(SPARE_REACH_TOP) || failed=1; \
+	test $$failed -eq 0
 
 # Both revisions' spared netlists, one level at a time
 .PHONY: spare-compare-levels
 spare-compare-levels:
-	$(MAKE) --no-print-directory spare-compare SPARE_LEVEL=polc_partition
-	$(MAKE) --no-print-directory spare-compare SPARE_LEVEL=polc_top
+	@failed=0; \
+	$(MAKE) --no-print-directory spare-compare SPARE_LEVEL=polc_partition || failed=1; \
+	$(MAKE) --no-print-directory spare-compare SPARE_LEVEL=polc_top || failed=1; \
+	test $$failed -eq 0
 
 # Release 1.2 of a revision
 spares-revision: signoff-spares
