@@ -19,7 +19,19 @@ unset_timing_derate
 set sinks [all_registers -clock clk_core -clock_pins]
 set link_sinks [all_registers -clock clk_link -clock_pins]
 set all_sinks [all_registers -clock_pins]
-set unclocked [expr {[llength $all_sinks] - [llength $sinks] - [llength $link_sinks]}]
+
+# Leave out the spare flip-flops
+# The spare-cell pool's flip-flops have their clocks tied low and stand on no clock tree.
+set spare_sinks 0
+foreach pin $all_sinks {
+    if {[regexp {(^|/)spare_[ga][0-9]+_} [get_full_name $pin]]} {
+        incr spare_sinks
+    }
+}
+if {$spare_sinks > 0} {
+    puts "$check_name: $spare_sinks spare flip-flops with tied clocks left out"
+}
+set unclocked [expr {[llength $all_sinks] - $spare_sinks - [llength $sinks] - [llength $link_sinks]}]
 if {[llength $sinks] == 0} {
     error "$check_name: clk_core reaches no register"
 }

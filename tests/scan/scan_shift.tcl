@@ -47,14 +47,19 @@ proc read_netlist {path} {
     set design ""
     set ports {}
     set flops 0
+    set spares 0
     set partitions 0
     foreach line [split [read_file $path] \n] {
         if {$design eq ""} {
             regexp {^\s*module\s+(\w+)} $line -> design
         } elseif {[regexp {^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;} $line -> direction msb lsb port]} {
             lappend ports $direction $port [expr {$msb eq "" ? 1 : abs($msb - $lsb) + 1}]
-        } elseif {[regexp {^\s*SDFHx[1-4]_ASAP7_75t_(?:L|R|SL)\s} $line]} {
-            incr flops
+        } elseif {[regexp {^\s*SDFHx[1-4]_ASAP7_75t_(?:L|R|SL)\s+(\S+)} $line -> instance]} {
+            if {[string match spare_* $instance]} {
+                incr spares
+            } else {
+                incr flops
+            }
         } elseif {[regexp {^\s*polc_partition\s} $line]} {
             incr partitions
         } elseif {[regexp {^\s*endmodule} $line]} {
@@ -64,13 +69,16 @@ proc read_netlist {path} {
     if {$design eq ""} {
         fail "no module in $path"
     }
-    return [dict create design $design ports $ports flops $flops partitions $partitions]
+    return [dict create design $design ports $ports flops $flops spares $spares partitions $partitions]
 }
 
 # Check that every scan flip-flop of a netlist is on a chain
 proc check_coverage {netlist lengths} {
     set chained [tcl::mathop::+ {*}[dict values $lengths]]
     puts "scan shift: [dict get $netlist design] has [dict get $netlist flops] scan flip-flops, $chained on its chains"
+    if {[dict get $netlist spares] > 0} {
+        puts "scan shift: [dict get $netlist design] also holds [dict get $netlist spares] spare scan flip-flops, tied and on no chain"
+    }
     if {[dict get $netlist flops] != $chained} {
         fail "[dict get $netlist design] has scan flip-flops off its chains"
     }
