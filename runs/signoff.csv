@@ -15,6 +15,22 @@ polc_partition,setup_slack_ns,0.030839
 polc_partition,synth_cells,23827
 polc_partition,timed_endpoints,24592
 polc_partition,wire_length_um,444996
+polc_partition_spares,bench_frame_cycles,2151
+polc_partition_spares,bench_latency_cycles,115
+polc_partition_spares,bench_workload_from_ns,15384
+polc_partition_spares,bench_workload_to_ns,32973
+polc_partition_spares,cell_area_um2,4445.38
+polc_partition_spares,core_area_um2,47244.1
+polc_partition_spares,die_area_um2,47716
+polc_partition_spares,excepted_endpoints,0
+polc_partition_spares,exceptions,2
+polc_partition_spares,hold_slack_ns,0.00915
+polc_partition_spares,period_ns,0.909
+polc_partition_spares,power_mw,91.8179
+polc_partition_spares,setup_slack_ns,0.030827
+polc_partition_spares,synth_cells,23827
+polc_partition_spares,timed_endpoints,24592
+polc_partition_spares,wire_length_um,445340
 polc_partition_strip,bench_frame_cycles,2151
 polc_partition_strip,bench_latency_cycles,115
 polc_partition_strip,bench_workload_from_ns,15384
@@ -31,6 +47,22 @@ polc_partition_strip,setup_slack_ns,0.033788
 polc_partition_strip,synth_cells,23827
 polc_partition_strip,timed_endpoints,24592
 polc_partition_strip,wire_length_um,477563
+polc_partition_strip_spares,bench_frame_cycles,2151
+polc_partition_strip_spares,bench_latency_cycles,115
+polc_partition_strip_spares,bench_workload_from_ns,15384
+polc_partition_strip_spares,bench_workload_to_ns,32973
+polc_partition_strip_spares,cell_area_um2,4452.91
+polc_partition_strip_spares,core_area_um2,45223
+polc_partition_strip_spares,die_area_um2,45685.6
+polc_partition_strip_spares,excepted_endpoints,0
+polc_partition_strip_spares,exceptions,2
+polc_partition_strip_spares,hold_slack_ns,0.009468
+polc_partition_strip_spares,period_ns,0.909
+polc_partition_strip_spares,power_mw,91.9007
+polc_partition_strip_spares,setup_slack_ns,0.03371
+polc_partition_strip_spares,synth_cells,23827
+polc_partition_strip_spares,timed_endpoints,24592
+polc_partition_strip_spares,wire_length_um,477909
 polc_top,bench_frame_cycles,2151
 polc_top,bench_latency_cycles,115
 polc_top,bench_workload_from_ns,15384
@@ -65,6 +97,23 @@ polc_top_eco1,setup_slack_ns,0.026737
 polc_top_eco1,synth_cells,22807
 polc_top_eco1,timed_endpoints,27430
 polc_top_eco1,wire_length_um,619850
+polc_top_spares,bench_frame_cycles,2151
+polc_top_spares,bench_latency_cycles,115
+polc_top_spares,bench_workload_from_ns,15384
+polc_top_spares,bench_workload_to_ns,32973
+polc_top_spares,cell_area_um2,4723.05
+polc_top_spares,core_area_um2,249831
+polc_top_spares,die_area_um2,250927
+polc_top_spares,excepted_endpoints,72
+polc_top_spares,exceptions,14
+polc_top_spares,hold_slack_ns,0.009966
+polc_top_spares,max_delays_ns,0.909
+polc_top_spares,period_ns,0.909
+polc_top_spares,power_mw,429.444
+polc_top_spares,setup_slack_ns,0.026572
+polc_top_spares,synth_cells,22807
+polc_top_spares,timed_endpoints,27430
+polc_top_spares,wire_length_um,620208
 polc_top_strip,bench_frame_cycles,2151
 polc_top_strip,bench_latency_cycles,115
 polc_top_strip,bench_workload_from_ns,15384
@@ -99,3 +148,20 @@ polc_top_strip_eco1,setup_slack_ns,0.04766
 polc_top_strip_eco1,synth_cells,22807
 polc_top_strip_eco1,timed_endpoints,27430
 polc_top_strip_eco1,wire_length_um,602076
+polc_top_strip_spares,bench_frame_cycles,2151
+polc_top_strip_spares,bench_latency_cycles,115
+polc_top_strip_spares,bench_workload_from_ns,15384
+polc_top_strip_spares,bench_workload_to_ns,32973
+polc_top_strip_spares,cell_area_um2,4767.3
+polc_top_strip_spares,core_area_um2,239608
+polc_top_strip_spares,die_area_um2,240685
+polc_top_strip_spares,excepted_endpoints,72
+polc_top_strip_spares,exceptions,14
+polc_top_strip_spares,hold_slack_ns,0.009054
+polc_top_strip_spares,max_delays_ns,0.909
+polc_top_strip_spares,period_ns,0.909
+polc_top_strip_spares,power_mw,430.004
+polc_top_strip_spares,setup_slack_ns,0.04767
+polc_top_strip_spares,synth_cells,22807
+polc_top_strip_spares,timed_endpoints,27430
+polc_top_strip_spares,wire_length_um,602433
