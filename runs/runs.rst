@@ -262,3 +262,9 @@ Records
 - spare-checks.rst: release 1.2's spare-pool checks on synthetic pools, their
   bad-input cases, and the checksums of releases 1.0 and 1.1 against a second
   build.
+- spares.rst: release 1.2's spare-cell pool as an ECO on both levels of both
+  revisions, the reach of each kind, its sign-off and own checks, and what
+  failed on the way.
+- release-1.2.rst: release 1.2, make signoff with the release bars at the
+  four spared configurations and make handoff of release 1.2's views on one
+  clean checkout.

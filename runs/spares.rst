@@ -174,3 +174,175 @@ What failed on the way
        arithmetic centres now start at the farthest cells. The general
        reach's 95th percentile also fell, from 22.5 to 19.2 um in the
        partition and from 16.0 to 13.5 um at the top (base).
+   * - Sign-off of a top started while its partition's run was still going
+     - ``power`` and ``ir`` failed: no ``report.json`` of the partition's run
+     - A top's run takes the partition's report as it starts. ``make`` signs
+       off each partition before its top, and ``spares/level_run.py`` now
+       refuses a top's run unless the partition's own run passed on the very
+       GDS that the top reads.
+   * - The own checks on the spared designs, as they stood
+     - The clock tree check failed on 208 register clock pins reached by no
+       clock, and the scan shift check on 36 (partition) and 32 (top) scan
+       flip-flops off the chains
+     - These are exactly the pool's flip-flops, whose clocks are tied low and
+       which stand on no chain. Both checks now leave out registers named
+       ``spare_*`` and print how many, and pass.
+
+Sign-off
+--------
+
+The configurations ``polc_partition_spares``, ``polc_partition_strip_spares``,
+``polc_top_spares`` and ``polc_top_strip_spares`` include their locked limits,
+take the level's released reference as ``files.synth`` (the partition's
+synthesized netlist, release 1.1's equivalence reference at the top), and
+have a ``[frozen]`` table whose start is the revision's released
+``6_final.def`` of that level, keeping ports, pins, outline, placement, clock
+tree and logic, with ``spare_*`` excepted. Their goals are the
+specification's bounds. Whole runs of all four with ``--record`` on the
+development build passed every check:
+
+.. code-block:: text
+
+   SIGNOFF PASS polc_partition_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS polc_partition_strip_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS polc_top_spares: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS polc_top_strip_spares: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS  frozen       7 of 7 items passed
+           note: clock_tree: frozen.except allows 64 changes      (top; 36 in the partition)
+           note: logic: frozen.except allows 64 changes
+
+The exceptions are the pool's flip-flops. Sign-off counted no spare as an
+unconstrained endpoint, an unread input or an added clock sink: structure,
+constrained and clocks passed with no entry for the pool, and equiv proved
+every spared netlist equal to its released reference. The record of
+``polc_partition_spares`` in ``runs/signoff.csv`` was put back from that
+run's own ``--record`` output after a stray checkout reverted the file; its
+lines are the run's, figure for figure.
+
+.. list-table:: Released and spared layouts, sign-off's figures
+   :header-rows: 1
+
+   * - Figure
+     - Partition, base
+     - Partition, strip
+     - Top, base
+     - Top, strip
+   * - Setup, func, SS
+     - +30.8, +30.8 ps
+     - +33.8, +33.7 ps
+     - +26.7, +26.6 ps
+     - +47.7, +47.7 ps
+   * - Hold, func, FF
+     - +9.2, +9.2 ps
+     - +9.5, +9.5 ps
+     - +10.0, +10.0 ps
+     - +9.1, +9.1 ps
+   * - Setup, shift, SS
+     - +3,628.7, +3,628.1 ps
+     - +3,624.8, +3,624.7 ps
+     - +324.8, +324.8 ps
+     - +325.8, +325.8 ps
+   * - Cells placed
+     - 30,092, 30,632
+     - 30,425, 30,965
+     - 29,912, 30,428
+     - 29,772, 30,288
+   * - Cell area
+     - 4,382.6, 4,445.4 um2
+     - 4,390.1, 4,452.9 um2
+     - 4,657.4, 4,723.0 um2
+     - 4,701.6, 4,767.3 um2
+   * - Wire length
+     - 444,996, 445,340 um
+     - 477,563, 477,909 um
+     - 619,850, 620,208 um
+     - 602,076, 602,433 um
+   * - Leakage at TT
+     - 1.7182, 1.7208 mW
+     - 1.7182, 1.7209 mW
+     - 1.2500, 1.2523 mW
+     - 1.3000, 1.3023 mW
+   * - Power at the workload
+     - 91.81, 91.82 mW
+     - 91.90, 91.90 mW
+     - 429.43, 429.44 mW
+     - 429.99, 430.00 mW
+   * - Static IR drop
+     - 0.81%, 0.81%
+     - 0.64%, 0.64%
+     - 1.40%, 1.40%
+     - 1.29%, 1.29%
+   * - Cells added, removed, resized, moved
+     - 540, 0, 0, 0
+     - 540, 0, 0, 0
+     - 516, 0, 0, 0
+     - 516, 0, 0, 0
+   * - Nets rerouted (bound)
+     - 146 (500)
+     - 152 (500)
+     - 194 (460)
+     - 120 (460)
+
+The released figures are those of release 1.1's run (run record "Release
+1.1"). The pool's leakage at TT, sign-off's power corner, is about 2.6 uW in
+each partition and 2.3 uW at the top, so 12.9 uW over the block, and the
+workload's power moves by at most 0.02 mW.
+
+Own checks
+----------
+
+``make own-checks-spares`` on both revisions of the development build gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Strip
+   * - Flat setup, func, SS
+     - +4.5 ps
+     - +20.4 ps
+   * - Flat hold, func, SS and FF
+     - +26.2 and +9.1 ps
+     - +26.8 and +9.0 ps
+   * - Flat timing, shift, setup at SS and hold at FF
+     - +324.8 and +9.1 ps
+     - +325.8 and +9.0 ps
+   * - ``clk_core`` insertion delay and skew, SS
+     - 550.5 and 85.8 ps
+     - 527.0 and 65.2 ps
+   * - ``clk_core`` insertion delay and skew, FF
+     - 421.5 and 73.3 ps
+     - 401.9 and 70.3 ps
+   * - SLVT share, block, top alone and partition
+     - 12.8%, 19.2%, 11.2%
+     - 15.2%, 30.2%, 11.5%
+   * - Partition utilization
+     - 45.69%
+     - 47.74%
+   * - Four-state reset check on the final netlists
+     - pass
+     - pass
+   * - Scan shift, partition and top chains
+     - 4 of 4, 8 of 8
+     - 4 of 4, 8 of 8
+   * - North pins against the base
+     - not applicable
+     - pass
+   * - Spare reach
+     - pass
+     - pass
+
+Against release 1.1, flat setup in the strip moved from +21.0 to +20.4 ps
+and flat hold at FF in the base from +9.2 to +9.1 ps; every other figure is
+unchanged. The router moved 120 to 194 released nets beside the tie nets,
+and sign-off's extraction of the moved wires is the likely cause; the paths
+were not traced.
+
+Not run
+-------
+
+No second mutant draw was judged on the spared configurations, whose RTL
+and benches are those of releases 1.0 and 1.1. CI runs the spare
+configurations' lock and early checks only, since it builds no spared
+layout.

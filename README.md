@@ -10,43 +10,51 @@ chosen 64-slope subset for the host's tomographic fit. It is built in ASAP7
 at 1.1 GHz as one top level, `polc_top`, holding four copies of one hardened
 partition, `polc_partition`, with 61 SRAMs in all.
 
-<img src="doc/images/polc_top_routed.png" alt="Routed top level" width="480">
+<img src="doc/images/polc_top_spares.png" alt="Top level of release 1.2, the spare-cell pool in green" width="480">
+
+## Release 1.2
+
+**Release 1.2 is commit fd7367a.** It adds a pool of spare cells to the
+partition and the top of both revisions, as a base-layer ECO on the released
+layouts (release 1.0's partition, release 1.1's ECO'd top), so that a change
+found after the base layers are made can be made in metal alone. Each
+partition gets 540 cells, 456 spares in 36 general and 12 arithmetic
+clusters with 84 tie cells, and each top 516, 440 spares with 76 tie cells:
+inverters and buffers, NAND and NOR, AND-OR and OR-AND, XOR, full adders,
+majority cells and the flip-flops that each level uses. Their inputs are
+tied low, their outputs open, their flip-flops on no clock tree and no scan
+chain, and every one carries `dont_touch` in the database and a name that
+starts with `spare_`. No released cell moves, is removed or resized, and the
+abstract, pins, outline and clock trees stay as released. Both revisions
+hold the same spares, each placed by its own floorplan. The specification
+(section Spare-cell pool) gives the mix, the size, the reach limits and the
+ECO's size bounds, and runs/spares.rst records the ECO.
+
+`make signoff THREADS=4 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release` on a clean
+checkout of fd7367a rebuilds releases 1.0 and 1.1's layouts of both levels
+and revisions, checks them against the released checksums
+(`spares/released.sha256`), adds the pool to all four layouts, signs off the
+four spared configurations at the release bars, runs the project's own
+checks on both revisions and compares the two revisions' spares
+(runs/release-1.2.rst). `make handoff` then builds release 1.2's views of
+both revisions with each level's list of spares for the next change.
+
+<img src="doc/images/polc_partition_spares.png" alt="Partition of release 1.2, the spare-cell pool in green" width="400">
 
 ## Release 1.1
 
-**Release 1.1 is commit 4751f77.** It fills STATUS fields 14
-(`commands_saturated`, commands clipped to 16 bits) and 15 (`latency_max`,
-the largest frame latency) as a functional ECO on both revisions' released
-top layouts. The released RTL, scripts and databases stay as they are: the
-RTL change, the reference model's and the bench's are patches in `eco/`,
-which `make` applies to a copy, and the ECO is a script on each revision's
-released top database. It adds 104 registers and 428 other cells (429 in the strip revision) in free
-sites, moves, removes and resizes no released cell, hangs the new registers
-on existing clock leaves and keeps the partition, the outline and the pins
-(runs/eco1.rst). Sign-off proves each ECO netlist equal to one reference of
-the patched logic and judges its placement, pins and outline against the
-released layout.
-
-`make signoff THREADS=4 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release` on a clean
-checkout of 4751f77 rebuilt both levels of both revisions to GDS, byte for
-byte as in release 1.0, ran the ECO on both tops, signed off all six
-configurations at the release bars and ran the project's own checks on each
-revision's released and ECO'd design, and every one passed, in 137 minutes.
-`make handoff` on the same checkout then built release 1.1's views of both
-revisions, with the top's timing model in agreement with flat timing at SS,
-TT and FF (runs/release-1.1.rst).
-
-```
-SIGNOFF PASS polc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-SIGNOFF PASS polc_partition_strip: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
-SIGNOFF PASS polc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-SIGNOFF PASS polc_top_strip: 31 passed; not applicable: antenna, rebuilt, faults
-SIGNOFF PASS polc_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
-SIGNOFF PASS polc_top_strip_eco1: 31 passed; not applicable: antenna, rebuilt, faults
-```
-
-The commits after 4751f77 change only documents, records, the pictures'
-script with its make rule, and tools/README.rst.
+Release 1.1 is commit 4751f77. It fills STATUS fields 14
+(`commands_saturated`) and 15 (`latency_max`) as a functional ECO on both
+revisions' released top layouts: 104 registers and 428 other cells (429 in
+the strip revision) in free sites, with no released cell moved, removed or
+resized (runs/eco1.rst). The RTL change, the reference model's and the
+bench's are patches in `eco/`, which `make` applies to a copy. Its release
+run signed off all six configurations of releases 1.0 and 1.1 at the release
+bars from one clean checkout (runs/release-1.1.rst). Release 1.2 rebuilds
+its ECO'd tops byte for byte and adds the pool to them. To rebuild release
+1.1 alone, check out 4751f77 and run `make signoff`; `make signoff-all` at
+release 1.2 signs off its configurations and release 1.0's too, and `make
+handoff HANDOFF_RELEASE=1.1` writes its views.
 
 <img src="doc/images/polc_top_eco1.png" alt="ECO'd top level, the ECO's cells in red" width="480">
 
@@ -54,10 +62,10 @@ script with its make rule, and tools/README.rst.
 
 Release 1.0 is commit 1e43863, signed off at the release bars at all four
 configurations from one clean checkout (runs/release-1.0.rst). Its RTL, its
-flow and its databases are unchanged in release 1.1: `make signoff` rebuilds
-them byte for byte before the ECO runs on them, and signs them off again,
-and `make handoff HANDOFF_RELEASE=1.0` writes its views. To rebuild it alone,
-check out 1e43863 and run `make signoff`.
+flow and its databases are unchanged in releases 1.1 and 1.2: `make signoff`
+rebuilds them byte for byte before the ECOs run on them, `make signoff-all`
+signs them off again, and `make handoff HANDOFF_RELEASE=1.0` writes its
+views. To rebuild it alone, check out 1e43863 and run `make signoff`.
 
 The second floorplan revision, the strip revision, cedes 17.28 um along the
 north edge to the neighboring block. It lays out the base's scan-inserted
@@ -72,56 +80,60 @@ off both.
 ## Targets and results
 
 The RTL is frozen at commit b15f427 (see below). Every figure in the two
-tables is release 1.1's and comes from the release run at 4751f77: the
-sign-off command's report of the configuration named (the ECO'd tops
-`polc_top_eco1` and `polc_top_strip_eco1` for the top's lines), or the
-project's own checks on that run's final netlists and sign-off's parasitics.
-The partition is release 1.0's, and release 1.0's own figures are in
-runs/release-1.0.rst. The hold buffers were counted on the released layouts
-in the clean run at 5da1942.
+tables is release 1.2's: the sign-off command's report of the spared
+configuration named (`polc_partition_spares`, `polc_top_spares` and their
+strip twins), or the project's own checks on that run's final netlists and
+sign-off's parasitics, from whole runs with `--record` on the development
+build of the layouts that the release commit rebuilds (runs/spares.rst) and
+the release run at fd7367a (runs/release-1.2.rst). Releases 1.0 and 1.1's
+own figures are in runs/release-1.0.rst and runs/release-1.1.rst. The hold
+buffers were counted on release 1.0's layouts in the clean run at 5da1942.
 
 | Target | Limit | Base | Strip |
 |---|---|---|---|
 | Frame period, 8 lanes, on every level's final netlist | at most 2,400 cycles | 2,151 cycles | 2,151 cycles |
 | Latency, last slope beat to last command beat, on every final netlist | at most 128 cycles | 115 cycles | 115 cycles |
-| Partition setup, func, SS | slack at least 0 | +30.8 ps | +33.8 ps |
+| Partition setup, func, SS | slack at least 0 | +30.8 ps | +33.7 ps |
 | Partition hold, func, FF | slack at least 0 | +9.2 ps | +9.5 ps |
 | Partition static IR drop | at most 1.5% | 0.81% | 0.64% |
-| Partition utilization | 46%, and at most 54% in the strip | 45.56% | 47.60% |
-| Top setup, func, SS | slack at least 0 | +26.7 ps | +47.7 ps |
+| Partition utilization | 46%, and at most 54% in the strip | 45.69% | 47.74% |
+| Top setup, func, SS | slack at least 0 | +26.6 ps | +47.7 ps |
 | Top hold, func, FF | slack at least 0 | +10.0 ps | +9.1 ps |
 | Top static IR drop | at most 1.5% | 1.40% | 1.29% |
 | DRC, LVS, routing rules, both levels | no error beyond a stock block's, no open | pass | pass |
-| Flat setup across the hierarchy, func, SS | slack at least 0 | +4.5 ps | +21.0 ps |
-| Flat hold across the hierarchy, func, SS and FF | slack at least 0 | +26.2 ps and +9.2 ps | +26.8 ps and +9.0 ps |
-| Flat timing in shift mode, setup at SS and hold at FF | slack at least 0 | +324.8 ps and +9.2 ps | +325.8 ps and +9.0 ps |
+| Flat setup across the hierarchy, func, SS | slack at least 0 | +4.5 ps | +20.4 ps |
+| Flat hold across the hierarchy, func, SS and FF | slack at least 0 | +26.2 ps and +9.1 ps | +26.8 ps and +9.0 ps |
+| Flat timing in shift mode, setup at SS and hold at FF | slack at least 0 | +324.8 ps and +9.1 ps | +325.8 ps and +9.0 ps |
 | clk_core insertion delay, whole hierarchy, SRAM clock pins included, SS and FF | at most 595 ps | 550.5 ps and 421.5 ps | 527.0 ps and 401.9 ps |
 | clk_core skew, whole hierarchy, SS and FF | at most 100 ps | 85.8 ps and 73.3 ps | 65.2 ps and 70.3 ps |
-| SLVT share of cells | at most 35% | 12.8% of the block (top 19.3%, partition 11.2%) | 15.2% (top 30.5%, partition 11.5%) |
+| SLVT share of cells | at most 35% | 12.8% of the block (top 19.2%, partition 11.2%) | 15.2% (top 30.2%, partition 11.5%) |
 | No control output unknown after reset, four-state, final netlists | none | pass | pass |
 | Scan shift through every chain | every chain | partition 4 of 4, top 8 of 8 | partition 4 of 4, top 8 of 8 |
 | Die | 1.4 wide over high in the base; at most 250,928 and 240,686 um2 (goals) | 592.704 by 423.36 um, 250,927 um2 | 592.704 by 406.08 um, 240,685 um2 |
-| Netlists and pins against the base | the same logic and ports; pins but the north scan pins identical | not applicable | frozen check passes at both levels; north pins moved with the edge (`make revision-pins`) |
-| ECO against the released top | ports, pins, outline and placement kept; the specification's size bounds | frozen check passes; 532 cells added, none moved, removed or resized; 946 nets rerouted (at most 600 and 1,200) | the same; 533 cells added; 1,108 nets rerouted |
-| ECO netlist against the patched logic | equivalent | equiv passes against the reference, rtl against the patched RTL | the same |
+| North pins against the base | moved with the edge, the other edges' pins kept | not applicable | pass (`make revision-pins`) |
+| Spare ECO against the released layouts | ports, pins, outline, placement, clock tree and logic kept but the pool; the specification's size bounds | frozen check passes at both levels; partition 540 cells added, none moved, removed or resized, 146 nets rerouted (at most 540 and 500); top 516 and 194 (at most 516 and 460) | the same; partition 540 and 152; top 516 and 120 |
+| Spared netlists against the released logic | equivalent | equiv passes against the released references at both levels, rtl against the RTL (the patched RTL at the top) | the same |
+| Spare reach, 95th percentile and largest, general kinds and `fa`, `maj` | 25 and 60 um (top 25 and 80 um), 15 and 30 um | partition 19.2 and 39.3 um, 11.8 and 16.0 um; top 13.5 and 46.4 um, 12.0 and 18.8 um | partition 19.2 and 45.4 um, 12.3 and 16.8 um; top 13.1 and 42.2 um, 11.1 and 17.7 um |
+| Spares of both revisions | the same instances, cells and ties | pass at both levels (`make spare-compare-levels`) | |
+| Released databases rebuilt | byte for byte, GDS write dates aside | 41 of 41 files of both revisions (`make release-checksums`) | |
 | Power at the workload, top with its four partitions | none (estimate, see below) | 429.4 mW | 430.0 mW |
 | Testbench coverage | 90% of lines and branches | top 99.5% and 99.0%, partition 100% | the same |
-| Mutants caught, default draw, at the release (main bench only) | 26 of 30, 14 of 20 in control | top 30 and 16, partition 27 and 16 | the same |
 
 Power is an upper estimate. Sign-off adds the specification's figure for
 each SRAM to the power in the SRAM's own Liberty view, so every SRAM is
 counted twice, and the static IR drops rest on that power. The integration
 notes break the power down (section "Power"). The kit's SRAM models have
 typical timing only. The frame
-and latency lines of the gate-level runs are in runs/netlist-figures.txt
-(written by `make netlist-figures`). The channels between the partitions and
+and latency lines of the gate-level runs of releases 1.0 and 1.1 are in
+runs/netlist-figures.txt (written by `make netlist-figures`), and release
+1.2's sign-off runs give the same figures. The channels between the partitions and
 the spine are 10.8 um, and 10.368 um between north and south partitions
 (floorplan), within 12 um. Both levels keep to M1 to M5 and M1 to M7.
 
 | Level | Cells at synthesis | Cells after routing, base and strip | Hold buffers, base and strip | Scan chains |
 |---|---|---|---|---|
-| `polc_partition` | 23,827 | 30,092 and 30,425 | not counted | 4 of 1,311 or 1,312 flops |
-| `polc_top` | 22,278 | 29,380 and 29,239, and 29,912 and 29,772 with the ECO | 1,639 and 1,598 | 144 on `clk_link`, 3 of about 1,818, 4 of about 5,246 through the partitions |
+| `polc_partition` | 23,827 | 30,092 and 30,425, and 30,632 and 30,965 with the pool | not counted | 4 of 1,311 or 1,312 flops |
+| `polc_top` | 22,278 | 29,380 and 29,239, 29,912 and 29,772 with release 1.1's ECO, and 30,428 and 30,288 with the pool | 1,639 and 1,598 | 144 on `clk_link`, 3 of about 1,818, 4 of about 5,246 through the partitions |
 
 ## Closed and open
 
@@ -176,10 +188,23 @@ Closed:
   interface specification, tested at the partition's ports by the partition
   bench's `+test=release` run, and watched in every run of `make bench` by a
   monitor bound into each partition (runs/partition-reset.rst).
-- Continuous integration: `make ci` passed 13 of 13 steps on clean clones
-  with an empty home folder, in 1,849 s at 4751f77 while the release run
-  shared the machine, and in 1,608 s at 6a3be83, after which only this file
-  and runs/release-1.1.rst changed.
+- The spare-cell pool of release 1.2 (runs/spares.rst): specified with its
+  mix, size, reach limits and the ECO's size bounds (specification, section
+  Spare-cell pool), added by `spares/spares.tcl` to the partition and the
+  top of both revisions, the spared partition's views written again with its
+  abstract equal to the released LEF byte for byte, and signed off with
+  frozen checks against the released layouts and the size goals. The
+  project checks the pool's reach on each layout (`make spare-reach`), the
+  two revisions' spares against each other (`make spare-compare`) and the
+  rebuilt releases 1.0 and 1.1 against their checksums (`make
+  release-checksums`); each was seen to fail on bad inputs
+  (runs/spare-checks.rst). The hand-off of release 1.2 lists each level's
+  spares for the next change.
+- Continuous integration: `make ci` runs its 17 steps in three lanes side by
+  side, and passed all 17 on a clean clone of fd7367a with an empty home
+  folder in 687 s, while the release run built its layouts beside it,
+  against 1,608 s for release 1.1's 13 serial steps. It adds the early
+  sign-off of the four spare-pool configurations.
 
 Open:
 
@@ -219,7 +244,18 @@ Open:
   bench paces, and its bounds are one cycle apart; the wrap of field 14
   runs only as a one-off run outside the run list (runs/eco1-bench.rst).
 - CI runs the ECO configuration's lock, design and bench, not its coverage
-  and mutants, which the sign-off runs judge.
+  and mutants, which the sign-off runs judge, and the spare configurations'
+  lock and early checks on the released placement and synthesized netlist,
+  since CI builds no spared layout.
+- The top's 134 port buffers at the die's west and east edges and in its
+  south corner stand in full rows of their own, so no spare fits beside
+  them. They are left out of the top's reach, and their nearest spares stand
+  at the spine's edge, about 250 um away.
+- The pool's reach is measured between cell centres, not along routes, and
+  a general cluster's two tie cells carry 8 and 20 inputs in the partition
+  (11 and 19 at the top), since the kinds are shared out in order.
+- The own clock tree and scan shift checks leave out flip-flops by their
+  `spare_` names, so a register misnamed so would escape them.
 
 Weaknesses found by probes and left as they are: a second draw of mutants
 (`--seed 2`) catches 28 of 30 in the partition with the partition bench's
@@ -237,6 +273,8 @@ The RTL was frozen at commit b15f427, once the testbench passed every run
 and both levels had reached GDS with it, and `rtl/` is locked as released in
 release 1.0. A change after release is a patch in `eco/` on a copy of the
 sources, made on the released databases by an ECO, as release 1.1 is.
+Release 1.2 changes no logic: its pool adds cells whose outputs drive
+nothing.
 
 ## Building and testing
 
@@ -256,7 +294,10 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make synth` | Synthesis of both levels |
 | `make finish-partition`, `make finish-top` | Each level from its netlist to GDS |
 | `make views-partition` | The partition's LEF and its Liberty at SS, TT and FF |
-| `make signoff` | Every level of both revisions to GDS, the ECO on both tops, the sign-off command on all six configurations, then the project's own checks on each revision's released and ECO'd design; `REVISION=base` or `strip` does one (`SIGNOFF_JOBS` sets the sign-off command's job count, `THREADS` the layout steps', whose results here were all made at 4; `SIGNOFF_FLAGS=--release` judges the release bars) |
+| `make signoff` | Release 1.2: every level of both revisions to GDS and the ECO on both tops as released, the check of those databases against `spares/released.sha256`, the spare-cell pool on all four layouts, the sign-off command on the four spared configurations, the project's own checks on both revisions' spared designs and the comparison of both revisions' spares; `REVISION=base` or `strip` does one revision without the two comparisons (`SIGNOFF_JOBS` sets the sign-off command's job count, `THREADS` the layout steps', whose results here were all made at 4; `SIGNOFF_FLAGS=--release` judges the release bars) |
+| `make signoff-all` | The same, with releases 1.0 and 1.1's six configurations signed off first and their own checks |
+| `make spares-layouts`, `make signoff-spares`, `make own-checks-spares` | One revision's spared layouts in `build/spares/pnr`, their sign-off, and the own checks with the spare reach on them |
+| `make spare-compare-levels`, `make spares-pictures` | Both revisions' spares compared at each level, and pictures of the four spared layouts |
 | `make own-checks` | Flat timing, clock insertion and skew, SLVT share, partition utilization, scan shift of both levels, the four-state reset check and, in the strip, the north pins, on the final netlists of one revision |
 | `make netlist-figures` | The testbench's frame and latency figures from sign-off's gate-level runs of every final netlist, into runs/netlist-figures.txt |
 | `make scan-check-partition`, `make scan-check-top` | Scan shift simulation through every chain |
@@ -264,7 +305,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make eco-top` | The ECO on one revision's released top, into `build/eco/pnr` (`REVISION=strip` for the strip) |
 | `make signoff-eco`, `make own-checks-eco` | The sign-off command on one revision's ECO'd top, and the project's own checks on it |
 | `make eco-pictures` | Pictures of both ECO'd tops with the ECO's cells marked |
-| `make handoff` | Release 1.1's views that neighbours and chip integration take, for both revisions (`REVISION=base` or `strip` for one, `HANDOFF_RELEASE=1.0` for release 1.0's), with the top's timing model checked against flat timing at SS, TT and FF |
+| `make handoff` | Release 1.2's views that neighbours and chip integration take, for both revisions, with each level's list of spares (`REVISION=base` or `strip` for one, `HANDOFF_RELEASE=1.1` or `1.0` for the earlier releases' views), with the top's timing model checked against flat timing at SS, TT and FF |
 | `make handoff-clock-tree` | Clock insertion delay and skew across the hierarchy on the hand-off's netlists and parasitics |
 | `make spare-reach` | Distance from the logic of one spared layout in `build/spares/pnr` to the nearest spare of each kind, against the reach limits (`SPARE_LEVEL=polc_partition` or `polc_top`, `REVISION`, `SPARE_REACH_GENERAL_P95` and the like) |
 | `make spare-compare` | The spare pools of both revisions at one level, which must match spare by spare and pin by pin, with every spare's inputs on its cluster's tie nets and its outputs open |
@@ -285,6 +326,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | runs/handoff.rst | The hand-off views, their comparison with flat timing and the figures for integration |
 | runs/eco1.rst | Release 1.1's ECO: its edits, its sign-off and what failed on the way |
 | runs/eco1-bench.rst | STATUS fields 14 and 15 in the testbench |
-| runs/release-1.1.rst, runs/release-1.0.rst | The release runs |
+| runs/release-1.2.rst, runs/release-1.1.rst, runs/release-1.0.rst | The release runs |
+| runs/spares.rst | Release 1.2's spare-cell ECO, its sign-off and what failed on the way |
 | runs/spare-checks.rst | Release 1.2's spare-pool checks on synthetic pools and the release checksums |
 | tools/README.rst | The tools, their versions and which one runs each step |
