@@ -10,25 +10,29 @@ and keep every west, east and south pin where the base has it, so the mirror
 drive (east) and the input link (west) see the same block in both.
 
 Release 1.1 adds two loop-health figures to the STATUS reply (fields 14 and
-15, below) by an ECO on the released top of each revision. The partition,
-the outline, the pins and every released cell's place are those of release
-1.0, so your floorplan and pin planning need no change.
+15, below) by an ECO on the released top of each revision. Release 1.2 adds a
+pool of spare cells to the partition and the top of both revisions, so that a
+later change can be made in metal alone (section "Spare cells"). Neither
+changes the outline, the pins, the supply pins or any released cell's place,
+so your floorplan and pin planning need no change.
 
-``make handoff`` builds release 1.1's views for both revisions into
-``build/handoff/release-1.1/base`` and ``build/handoff/release-1.1/strip``:
+``make handoff`` builds release 1.2's views for both revisions into
+``build/handoff/release-1.2/base`` and ``build/handoff/release-1.2/strip``:
 the merged GDS, LEF abstracts, Liberty models at SS, TT and FF, netlists with
-and without supply pins, SPEF, the top's constraints for each mode and a
-manifest of checksums that names the release and the revision. ``make
-handoff HANDOFF_RELEASE=1.0`` builds release 1.0's views into
-``build/handoff/release-1.0``.
-The LEF is the reference for every shape given here. Unless a table says
-otherwise, every figure comes from the run of release 1.1: ``make signoff``
-with the release bars, ``make handoff`` and ``make handoff-clock-tree`` on a
-clean checkout of commit 4751f77 (run record "Release 1.1"): the sign-off
-command's reports on the ECO'd tops, the project's own checks on sign-off's
-netlists and parasitics, and the hand-off's comparison of the top's model
-with flat timing. Release 1.0's figures are in its run record ("Release
-1.0"); the ECO moved the port and clock figures by at most 9 ps.
+and without supply pins, SPEF, the top's constraints for each mode, each
+level's list of spare cells and a manifest of checksums that names the
+release and the revision. ``make handoff HANDOFF_RELEASE=1.1`` and
+``HANDOFF_RELEASE=1.0`` build the earlier releases' views into
+``build/handoff/release-1.1`` and ``build/handoff/release-1.0``.
+The LEF is the reference for every shape given here, and the partition's
+abstract of release 1.2 equals release 1.0's byte for byte. Unless a table
+says otherwise, every figure comes from release 1.2's spared layouts, which
+the release run of commit fd7367a rebuilds (run record "Release 1.2"): the
+sign-off command's reports on the spared configurations, the project's own
+checks on sign-off's netlists and parasitics, and the hand-off's comparison
+of the top's model with flat timing. The pool moved the port figures by at
+most 1 ps and the clock figures by at most 0.1 ps. Releases 1.0 and 1.1's figures
+are in their run records.
 
 Outline and pins
 ----------------
@@ -168,7 +172,7 @@ timing the channel in your own analysis, since the model carries them.
      - ``clk_link`` in the model, with 5% derates
    * - Base
      - SS
-     - 395.0 to 483.1 ps
+     - 395.1 to 483.1 ps
      - 88.1 ps
      - 351.2 to 491.7 ps
      - 131.7 to 152.8 ps
@@ -260,41 +264,41 @@ port:
    * - Base TT
      - +399.1 / +30.6 ps
      - +482.5 / +105.2 ps
-     - +217.4 / +31.5 ps
-     - +220.5 / +93.8 ps
-     - +191.3 / +15.3 ps
-     - +211.5 / +125.4 ps
+     - +216.4 / +30.5 ps
+     - +219.5 / +92.8 ps
+     - +190.3 / +14.3 ps
+     - +210.5 / +124.4 ps
    * - Base FF
-     - +455.8 / +25.8 ps
-     - +511.6 / +92.0 ps
-     - +261.4 / +28.6 ps
-     - +280.7 / +70.1 ps
-     - +244.9 / +8.5 ps
-     - +271.9 / +83.9 ps
+     - +455.7 / +25.8 ps
+     - +511.6 / +91.9 ps
+     - +260.7 / +27.9 ps
+     - +280.0 / +69.4 ps
+     - +244.2 / +7.8 ps
+     - +271.2 / +83.2 ps
    * - Strip SS
      - +336.3 / +33.9 ps
      - +177.9 / +330.4 ps
-     - +162.0 / +67.8 ps
-     - +173.4 / +101.3 ps
-     - +87.8 / +19.8 ps
-     - +65.9 / +204.3 ps
+     - +161.7 / +67.5 ps
+     - +173.1 / +101.0 ps
+     - +87.5 / +19.5 ps
+     - +65.6 / +204.0 ps
    * - Strip TT
      - +416.5 / +32.1 ps
      - +312.9 / +242.9 ps
-     - +233.3 / +58.8 ps
-     - +265.8 / +70.3 ps
-     - +194.9 / +17.4 ps
-     - +209.2 / +129.2 ps
+     - +233.0 / +58.5 ps
+     - +265.5 / +70.1 ps
+     - +194.6 / +17.1 ps
+     - +208.8 / +128.9 ps
    * - Strip FF
      - +464.7 / +26.6 ps
      - +387.6 / +193.4 ps
-     - +272.8 / +53.0 ps
-     - +312.5 / +52.5 ps
-     - +246.9 / +15.3 ps
-     - +276.8 / +85.2 ps
+     - +272.7 / +52.9 ps
+     - +312.4 / +52.4 ps
+     - +246.8 / +15.2 ps
+     - +276.6 / +85.1 ps
 
 In shift mode the worst slack over the whole block, ports included, is
-+324.8 ps of setup at SS and +9.2 ps of hold at FF in the base, and +325.8
++324.8 ps of setup at SS and +9.1 ps of hold at FF in the base, and +325.8
 ps and +9.0 ps in the strip revision (the project's flat timing check). The
 top's Liberty model is written in the functional mode only. Its check arcs
 hold the 5% on-chip variation, and its delay arcs and clock latency do not,
@@ -322,9 +326,10 @@ Scan
 The block has eight muxed-D chains: chain 0 on ``clk_link``, chains 1 to 3 on
 ``clk_core`` in the top, and chains 4 to 7 through the four partitions. Hold
 ``scan_en`` low in functional mode. The kit's scan flip-flop has an inverting
-output, so a chain may invert its data. Release 1.1 keeps the chains of
-release 1.0, so the released test patterns stand. Its 104 new registers are
-on no chain, and scan does not reach their faults.
+output, so a chain may invert its data. Releases 1.1 and 1.2 keep the chains of
+release 1.0, so the released test patterns stand. Release 1.1's 104 new
+registers are on no chain, and scan does not reach their faults. The spare
+flip-flops of release 1.2 are on no chain either.
 
 STATUS fields 14 and 15
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,6 +343,33 @@ of its last command beat, saturating at 65,535. The interface specification
 frame. Your loop supervisor can read the latency at the input link's port as
 field 15 plus 4 or 5 cycles for a frame whose last slope beat did not wait in
 the input buffer. Release 1.0 reads 0 in both fields.
+
+Spare cells
+-----------
+
+Release 1.2 adds a pool of spare cells to every level, 540 cells in each
+partition and 516 at the top, in clusters where the logic stands: 36 general
+clusters over the partition's channels and bands, 32 over the top's spine,
+and 12 arithmetic clusters over the full adders of each level. A general
+cluster holds an inverter and a buffer in LVT and a strong one of each in
+SLVT, a NAND, a NOR, two AND-ORs, two OR-ANDs and an XOR in LVT, a scan
+flip-flop (``SDFHx1``, RVT) and at the top also a plain flip-flop
+(``DFFHQNx1``, RVT). An arithmetic cluster holds a full adder and a majority
+cell. The specification's section Spare-cell pool gives the mix and how far
+each cell lies from a spare of each kind.
+
+Each spare's inputs, clock and scan pins included, are tied low by its
+cluster's ``TIELOx1`` cells, and its outputs are open, so the pool draws only
+leakage: 2.6 uW in each partition and 2.3 uW at the top at TT, 12.9 uW over
+the block. The spare flip-flops stand on no clock tree and no scan chain.
+Every spare, tie cell and tie net carries ``dont_touch`` in the layout
+database, and every name starts with ``spare_``: ``spare_gNN_KIND`` in a
+general cluster, ``spare_aNN_KIND`` in an arithmetic one, tie cells
+``spare_gNN_tie0`` and ``tie1`` driving the nets ``spare_gNN_lo0`` and
+``lo1``. Both revisions hold the same spares, each placed by its own
+floorplan. The hand-off lists each level's spares with their cell, place,
+orientation and tie net (``spares/polc_partition_spares.tsv`` and
+``spares/polc_top_spares.tsv`` under the release's folder).
 
 Throughput and latency
 ----------------------
@@ -353,8 +385,9 @@ Power
 -----
 
 At the workload of the testbench's ``+test=workload`` run, sign-off gives
-429.4 mW for the base and 430.0 mW for the strip revision (release 1.1 run
-at commit 4751f77), 0.15 mW more than release 1.0's 429.3 and 429.8 mW. The top counts each of its four partitions at the power
+429.4 mW for the base and 430.0 mW for the strip revision, as in release 1.1,
+0.15 mW more than release 1.0's 429.3 and 429.8 mW. The spare pool adds
+12.9 uW of leakage, which moves neither figure by more than 0.02 mW. The top counts each of its four partitions at the power
 of the partition's own sign-off run, 91.8 mW in the base and 91.9 mW in the
 strip revision.
 
