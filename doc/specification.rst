@@ -1229,6 +1229,12 @@ Both revisions of a level hold the same spares, with the same names, cells
 and ties. Each revision places them by its own floorplan, so that each level
 keeps one netlist for both revisions.
 
+A later change in metal alone takes spares from the clusters nearest the
+logic that it fixes. It moves their inputs from the tie net to the logic,
+connects their outputs, and routes only the changed nets, so that every cell
+and fill keeps its place and the base layers stay as released. Its sign-off
+configuration can then keep ``base_layers`` against this release's layout.
+
 Size of the ECO
 ~~~~~~~~~~~~~~~
 
