@@ -26,8 +26,9 @@ release and the revision. ``make handoff HANDOFF_RELEASE=1.1`` and
 ``build/handoff/release-1.1`` and ``build/handoff/release-1.0``.
 The LEF is the reference for every shape given here, and the partition's
 abstract of release 1.2 equals release 1.0's byte for byte. Unless a table
-says otherwise, every figure comes from release 1.2's spared layouts, which
-the release run of commit fd7367a rebuilds (run record "Release 1.2"): the
+says otherwise, every figure comes from the release run of release 1.2 at
+commit fd7367a (run record "Release 1.2"), or the development build's runs
+on the same, byte-identical layouts: the
 sign-off command's reports on the spared configurations, the project's own
 checks on sign-off's netlists and parasitics, and the hand-off's comparison
 of the top's model with flat timing. The pool moved the port figures by at

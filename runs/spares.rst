@@ -41,7 +41,9 @@ configurations of the four spared layouts held from their first commit
 Unless a line says otherwise, the figures below come from the development
 build at commit e6465a3, whose released databases pass the checksum list,
 and from whole sign-off runs of the four spared configurations with
-``--record`` on it.
+``--record`` on it. The release run at fd7367a (run record "Release 1.2")
+rebuilt the four spared layouts byte for byte (DEF and database) and gave
+the same figures.
 
 The ECO step
 ------------

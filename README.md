@@ -31,13 +31,25 @@ hold the same spares, each placed by its own floorplan. The specification
 ECO's size bounds, and runs/spares.rst records the ECO.
 
 `make signoff THREADS=4 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release` on a clean
-checkout of fd7367a rebuilds releases 1.0 and 1.1's layouts of both levels
-and revisions, checks them against the released checksums
-(`spares/released.sha256`), adds the pool to all four layouts, signs off the
-four spared configurations at the release bars, runs the project's own
-checks on both revisions and compares the two revisions' spares
-(runs/release-1.2.rst). `make handoff` then builds release 1.2's views of
-both revisions with each level's list of spares for the next change.
+checkout of fd7367a rebuilt releases 1.0 and 1.1's layouts of both levels
+and revisions, found all 41 of their databases, netlists and views equal to
+the released ones (`spares/released.sha256`, GDS write dates aside), added
+the pool to all four layouts, signed off the four spared configurations at
+the release bars, ran the project's own checks on both revisions and
+compared the two revisions' spares, and every one passed, in 114 minutes.
+`make handoff` on the same checkout then built release 1.2's views of both
+revisions with each level's list of spares, with the top's timing model in
+agreement with flat timing at SS, TT and FF (runs/release-1.2.rst).
+
+```
+SIGNOFF PASS polc_partition_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS polc_partition_strip_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS polc_top_spares: 31 passed; not applicable: antenna, rebuilt, faults
+SIGNOFF PASS polc_top_strip_spares: 31 passed; not applicable: antenna, rebuilt, faults
+```
+
+The commits after fd7367a change only documents, records, the pictures and
+tools/README.rst.
 
 <img src="doc/images/polc_partition_spares.png" alt="Partition of release 1.2, the spare-cell pool in green" width="400">
 
@@ -80,12 +92,12 @@ off both.
 ## Targets and results
 
 The RTL is frozen at commit b15f427 (see below). Every figure in the two
-tables is release 1.2's: the sign-off command's report of the spared
+tables is release 1.2's and comes from the release run at fd7367a
+(runs/release-1.2.rst): the sign-off command's report of the spared
 configuration named (`polc_partition_spares`, `polc_top_spares` and their
 strip twins), or the project's own checks on that run's final netlists and
-sign-off's parasitics, from whole runs with `--record` on the development
-build of the layouts that the release commit rebuilds (runs/spares.rst) and
-the release run at fd7367a (runs/release-1.2.rst). Releases 1.0 and 1.1's
+sign-off's parasitics. The development build's runs (runs/spares.rst) gave
+the same figures on byte-identical layouts. Releases 1.0 and 1.1's
 own figures are in runs/release-1.0.rst and runs/release-1.1.rst. The hold
 buffers were counted on release 1.0's layouts in the clean run at 5da1942.
 
@@ -118,6 +130,7 @@ buffers were counted on release 1.0's layouts in the clean run at 5da1942.
 | Released databases rebuilt | byte for byte, GDS write dates aside | 41 of 41 files of both revisions (`make release-checksums`) | |
 | Power at the workload, top with its four partitions | none (estimate, see below) | 429.4 mW | 430.0 mW |
 | Testbench coverage | 90% of lines and branches | top 99.5% and 99.0%, partition 100% | the same |
+| Mutants caught, default draw, at the release (main bench only) | 26 of 30, 14 of 20 in control | top 30 and 16, partition 27 and 16 | the same |
 
 Power is an upper estimate. Sign-off adds the specification's figure for
 each SRAM to the power in the SRAM's own Liberty view, so every SRAM is
@@ -188,6 +201,11 @@ Closed:
   interface specification, tested at the partition's ports by the partition
   bench's `+test=release` run, and watched in every run of `make bench` by a
   monitor bound into each partition (runs/partition-reset.rst).
+- Release 1.2 at commit fd7367a: sign-off of the four spared configurations
+  at the release bars from one clean checkout, with releases 1.0 and 1.1's
+  databases rebuilt and found equal to the released ones, the own checks on
+  both revisions' spared designs and release 1.2's hand-off views, from the
+  same checkout (runs/release-1.2.rst).
 - The spare-cell pool of release 1.2 (runs/spares.rst): specified with its
   mix, size, reach limits and the ECO's size bounds (specification, section
   Spare-cell pool), added by `spares/spares.tcl` to the partition and the
