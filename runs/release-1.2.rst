@@ -8,8 +8,9 @@ THREADS=4 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release`` ran on a fresh clone of it
 with an empty ``build/``, and ``make handoff THREADS=4`` and ``make
 handoff-clock-tree`` (once for each revision) then ran on the same checkout.
 ``make signoff`` took 114 minutes of wall time and ended with status 0.
-The commits after fd7367a change only documents, records, the pictures and
-tools/README.rst, which no target of the run reads.
+The commits after fd7367a change only documents, records and the pictures,
+which no target of the run reads. ``make handoff-clock-tree`` passed in both
+revisions.
 
 Sign-off
 --------

@@ -48,8 +48,7 @@ SIGNOFF PASS polc_top_spares: 31 passed; not applicable: antenna, rebuilt, fault
 SIGNOFF PASS polc_top_strip_spares: 31 passed; not applicable: antenna, rebuilt, faults
 ```
 
-The commits after fd7367a change only documents, records, the pictures and
-tools/README.rst.
+The commits after fd7367a change only documents, records and the pictures.
 
 <img src="doc/images/polc_partition_spares.png" alt="Partition of release 1.2, the spare-cell pool in green" width="400">
 
