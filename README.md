@@ -219,8 +219,9 @@ Closed:
   spares for the next change.
 - Continuous integration: `make ci` runs its 17 steps in three lanes side by
   side, and passed all 17 on a clean clone of fd7367a with an empty home
-  folder in 687 s, while the release run built its layouts beside it,
-  against 1,608 s for release 1.1's 13 serial steps. It adds the early
+  folder in 687 s, while the release run built its layouts beside it, and
+  in 699 s at 7b99fe2, after which only this file changed, against 1,608 s
+  for release 1.1's 13 serial steps. It adds the early
   sign-off of the four spare-pool configurations.
 
 Open:
