@@ -7,6 +7,7 @@
 -include checks/checks.mk
 -include flow/scan/scan.mk
 -include eco/eco.mk
+-include eco/saturation.mk
 -include spares/spares.mk
 -include handoff/handoff.mk
 
