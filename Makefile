@@ -7,8 +7,8 @@
 -include checks/checks.mk
 -include flow/scan/scan.mk
 -include eco/eco.mk
--include eco/saturation.mk
 -include spares/spares.mk
+-include eco/saturation.mk
 -include handoff/handoff.mk
 
 .DEFAULT_GOAL := synth

@@ -22,3 +22,68 @@ $(SATURATION_SOURCE)/patched: $(SATURATION_SOURCE_INPUTS)
 	done
 	@cd $(SATURATION_SOURCE) && $(MODEL_RUN) model/generate_vectors.py --output tests/cases $(sort $(wildcard tests/cases/*.py))
 	@touch $@
+
+# The patched top of a revision
+# The change takes spares of release 1.2's pool at the top and rewires them. The base builds into build/eco2/pnr and
+# the strip revision into build/eco2/pnr/strip; both read their release 1.2 top and spared partition.
+SATURATION_PNR := $(SATURATION_DIR)/pnr$(if $(filter base,$(REVISION)),,/$(REVISION))/polc_top
+SATURATION_SETTINGS := eco/saturation/settings.tcl eco/saturation/patch.txt
+SATURATION_TOP_LAYER = $(shell sed -n 's/^set saturation_max_layer //p' eco/saturation/settings.tcl)
+saturation_env = SATURATION_START=$(SPARES_TOP) SATURATION_PARTITION_DIR=$(SPARES_PARTITION) SATURATION_DIR=$(SATURATION_PNR)
+
+.PHONY: saturation-top
+
+saturation-top: $(SATURATION_PNR)/6_final.odb $(SATURATION_PNR)/6_final.gds
+
+# Connect the spares, and clear the changed nets' wires
+$(SATURATION_PNR)/edited.odb: $(SPARES_TOP)/6_final.odb $(SPARES_TOP)/6_final.spef $(SPARES_PARTITION_VIEWS) eco/saturation/edit.tcl \
+                              $(SATURATION_SETTINGS) $(TOP_STAGE)
+	$(call top_step,eco/saturation/edit.tcl,$(SATURATION_PNR)/edit.log,$(saturation_env))
+
+$(SATURATION_PNR)/edited.def $(SATURATION_PNR)/changed_nets.txt: $(SATURATION_PNR)/edited.odb ;
+
+# Route the changed nets with every other net held
+$(SATURATION_PNR)/routed.def: $(SATURATION_PNR)/edited.def $(SATURATION_PNR)/changed_nets.txt eco/saturation/route.tcl \
+                              $(SATURATION_SETTINGS)
+	$(call top_step,eco/saturation/route.tcl,$(SATURATION_PNR)/route.log,$(saturation_env))
+
+$(SATURATION_PNR)/changed_wires.tcl: $(SATURATION_PNR)/routed.def eco/saturation/wires.py
+	python3 eco/saturation/wires.py encode $< $(SATURATION_PNR)/changed_nets.txt $(SATURATION_TOP_LAYER) $@
+
+# Wire the changed nets into the edited database, and check the patched DEF against release 1.2's
+$(SATURATION_PNR)/6_final.odb: $(SATURATION_PNR)/edited.odb $(SATURATION_PNR)/changed_wires.tcl eco/saturation/finish.tcl \
+                               eco/saturation/wires.py $(TOP_STAGE)
+	$(call top_step,eco/saturation/finish.tcl,$(SATURATION_PNR)/finish.log,$(saturation_env))
+	python3 eco/saturation/wires.py check $(SPARES_TOP)/6_final.def $(SATURATION_PNR)/routed.def $(SATURATION_PNR)/6_final.def \
+	    $(SATURATION_PNR)/changed_nets.txt
+
+$(SATURATION_PNR)/6_final.def $(SATURATION_PNR)/6_final.v $(SATURATION_PNR)/6_final.spef: $(SATURATION_PNR)/6_final.odb ;
+
+# Merge the cells' and the spared partition's layouts
+$(SATURATION_PNR)/6_final.gds: $(SATURATION_PNR)/6_final.def $(SPARES_PARTITION)/6_final.gds $(SPARES_PARTITION)/views/polc_partition.lef \
+                               flow/top/merge_gds.py
+	@echo "== flow/top/merge_gds.py, log in $(SATURATION_PNR)/6_final_gds.log"
+	@$(PYTHON_EXE) flow/top/merge_gds.py $< $@ $(SPARES_PARTITION)/6_final.gds $(TOP_MACRO_LEFS) \
+	    $(SPARES_PARTITION)/views/polc_partition.lef > $(SATURATION_PNR)/6_final_gds.log 2>&1; status=$$?; \
+	cat $(SATURATION_PNR)/6_final_gds.log; exit $$status
+
+# Equivalence reference: release 1.1's with the same patch
+SATURATION_REFERENCE := $(SATURATION_DIR)/reference/synth.v
+
+.PHONY: saturation-reference
+saturation-reference: $(SATURATION_REFERENCE)
+
+$(SATURATION_REFERENCE): $(ECO_REFERENCE) eco/saturation/reference.py $(SATURATION_SETTINGS)
+	@mkdir -p $(dir $@)
+	python3 eco/saturation/reference.py $(ECO_REFERENCE) eco/saturation/patch.txt $(SPARES_TOP)/6_final.v $@
+
+# Sign off the patched top of a revision, after its spared partition's run
+SATURATION_SIGNOFF_OUT := build/signoff-top$(REVISION_SUFFIX)-eco2
+SATURATION_CHECKS_DIR := build/checks-eco2$(REVISION_SUFFIX)
+
+.PHONY: signoff-saturation own-checks-saturation saturation-revision
+
+signoff-saturation: signoff-spares-partition $(SATURATION_SOURCE)/patched $(SATURATION_REFERENCE) $(SATURATION_PNR)/6_final.def \
+                    $(SATURATION_PNR)/6_final.gds $(SPARES_TOP)/6_final.def $(SPARES_PARTITION_VIEWS)
+	@python3 spares/level_run.py $(SPARES_PARTITION)/6_final.gds $(SPARES_PARTITION_OUT)/report.json
+	$(SIGNOFF) run signoff/polc_top$(REVISION_CONFIG)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SATURATION_SIGNOFF_OUT)
