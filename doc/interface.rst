@@ -274,8 +274,8 @@ A STATUS reply is a header (bits 7 to 0 hold 0x09, bits 31 to 16 hold 2) and
 two payload beats of sixteen 16-bit fields. Field f lies in payload beat f/8,
 bits ``16(f mod 8)+15`` to ``16(f mod 8)``. The fields are sampled as the
 reply's header enters the core's output stage, at least one core cycle before
-the header is transferred. Counters wrap at 2^16 and clear on a core reset
-only.
+the header is transferred. Counters clear on a core reset only, and wrap at
+2^16 but for field 14, which saturates.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +329,7 @@ only.
    * - 14
      - ``commands_saturated``
      - Commands clipped to the 16-bit range in the command beats sent ahead
-       of the reply's header
+       of the reply's header, saturating at 65,535
    * - 15
      - ``latency_max``
      - The largest frame latency in core cycles, saturating at 65,535
@@ -338,6 +338,39 @@ A command is clipped when its value before clipping, (x + 128) >> 8 for the
 state x, lies outside -32,768 to 32,767, which is when x is above 8,388,479
 or below -8,388,736. A reply can go out between a frame's command beats, and
 ``commands_saturated`` then counts exactly the beats ahead of its header.
+
+Each command beat adds its clipped commands to ``commands_saturated`` while
+the sum stays at or below 65,535. A beat that lands on 65,535 leaves the field
+at 65,535. A beat that would take it past 65,535 sets exactly 65,535, and the
+field holds 65,535 through every later beat until a core reset returns it to
+zero. A reply carries the count after the last command beat ahead of its
+header, so a reply sampled between two beats reads the count after the first.
+From a count of 65,531, for example:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last command beat ahead of the reply's header
+     - Commands it clips
+     - Field 14 in the reply
+   * - The beat that leaves the count at 65,531
+     - any
+     - 65,531
+   * - The next beat, which lands on 65,535
+     - 4
+     - 65,535
+   * - The next beat, which would take it to 65,538
+     - 3
+     - 65,535
+   * - Any later beat
+     - 0 to 8
+     - 65,535
+   * - None since a core reset
+     - none
+     - 0
+
+Releases 1.1 and 1.2 wrap field 14 at 2^16 like the other counters, so the
+reply after the third beat above reads 2 there (65,538 modulo 65,536).
 
 A frame's latency is H - T, where T is the core cycle in which the core takes
 the frame's last slope beat from the input buffer and H the cycle in which
