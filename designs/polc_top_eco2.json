@@ -24,12 +24,12 @@
       "+test=rules",
       "+test=rules +seed=2 +gaps=3 +withdraw=20",
       "+test=replies",
-      "+test=vectors +case=basic +case_dir=build/eco2/source/tests/cases",
-      "+test=vectors +case=saturation +case_dir=build/eco2/source/tests/cases",
+      "+test=vectors +cases=basic,saturation +case_dir=build/eco2/source/tests/cases",
       "+test=vectors +case=config +ready=random:50 +case_dir=build/eco2/source/tests/cases",
       "+test=vectors +case=covariance +ready=random:50 +case_dir=build/eco2/source/tests/cases",
       "+test=vectors +case=rewrite +gaps=2 +case_dir=build/eco2/source/tests/cases",
-      "+test=health"
+      "+test=health",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",
