@@ -1247,3 +1247,215 @@ neighbouring wires to reach them. These neighbours are allowed at about five
 for each tie net, which bounds ``nets_rerouted`` at 500 in the partition and
 460 at the top. The sign-off configurations of the four spared layouts hold
 these bounds as goals.
+
+Saturating command count
+------------------------
+
+Release 1.3 makes STATUS field 14 (``commands_saturated``) saturate at
+65,535, as the interface specification describes it, where releases 1.1 and
+1.2 wrap. The change is an RTL patch on the copy that carries release 1.1's
+patches, and a metal-only ECO on each revision's release 1.2 top, made
+from spares of its pool. No cell is added, removed, moved or resized at
+either level, and the partition is release 1.2's.
+
+Logic
+~~~~~
+
+The counter adds each beat's clipped commands, 0 to 8, to a 16-bit count.
+The low three bits and the count meet in a small adder whose carry into bit 3
+(c3) follows the beat's clip flags, and bits 3 to 15 then increment by c3
+through a chain of AND gates. A beat overflows exactly when c3 is 1 and bits 3
+to 15 are all 1 (U), so the overflow is c3 & U, and U comes from the
+registers alone, well ahead of c3.
+
+On an overflowing beat the patch keeps bits 3 to 15, which are all 1, by
+raising their hold enable, and sets bits 0 to 2. The released hold enable
+(net ``eco1_n23335``, 16 loads) is ``~beat & ~reset``. The patch moves it to
+a strong spare that drives ``hold | (overflow & beat & ~reset)``. Bits 1 and 2
+take ``sum | overflow`` in place of their sum bit, whose gate already ANDs it
+with the beat, and bit 0 takes ``D | (overflow & beat & ~reset)`` in front of
+its register's D pin.
+
+The released carry chain leaves the counter's worst setup path 7.3 ps of
+slack at SS in the base (24.3 ps in the strip), from c3 through the chain's
+six AND gates to bits 14 and 15. A patch that takes its overflow from the end
+of the chain, or from its middle, adds its gates to that path, so the
+overflow is built in parallel with the chain.
+
+Mapping onto the pool
+~~~~~~~~~~~~~~~~~~~~~
+
+The patch takes 21 spares of four general clusters. Cluster g11 is the
+nearest to the counter in the strip and fourth in the base, and holds the
+cells on the overflow's path. The product U, which has time to spare, takes
+the next clusters out. Distances are from the spare's centre to the centre of
+the counter's 16 registers, base and strip.
+
+.. list-table:: Spares taken
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Base, strip (um)
+     - Function
+   * - spare_g21_nand2
+     - NAND2x1
+     - 22.8, 15.2
+     - ~q9 | ~q13
+   * - spare_g21_ao21
+     - AO21x1
+     - 22.6, 14.8
+     - QN3 | QN4
+   * - spare_g21_ao22
+     - AO22x1
+     - 21.4, 13.6
+     - QN5 | QN6
+   * - spare_g21_oa22
+     - OA22x2
+     - 22.9, 14.5
+     - QN7 | QN8
+   * - spare_g21_nor2
+     - NOR2x1
+     - 22.6, 15.1
+     - ~(QN10 | QN11)
+   * - spare_g10_nor2
+     - NOR2x1
+     - 30.4, 27.6
+     - ~(QN12 | QN14)
+   * - spare_g10_nand2
+     - NAND2x1
+     - 30.6, 29.3
+     - QN10 | QN11 | QN12 | QN14
+   * - spare_g10_ao21
+     - AO21x1
+     - 29.3, 29.4
+     - any of bits 3 to 6 low
+   * - spare_g10_ao22
+     - AO22x1
+     - 31.0, 29.0
+     - any of bits 7, 8, 10, 11, 12 and 14 low
+   * - spare_g10_oa22
+     - OA22x2
+     - 30.7, 29.1
+     - any of bits 9, 13 and 15 low
+   * - spare_g22_ao21
+     - AO21x1
+     - 23.1, 31.8
+     - any of bits 3 to 8, 10 to 12 and 14 low
+   * - spare_g22_ao22
+     - AO22x1
+     - 22.6, 31.6
+     - ~U
+   * - spare_g11_nor2
+     - NOR2x1
+     - 15.7, 3.7
+     - overflow = ~(~U | ~c3)
+   * - spare_g11_inv
+     - INVx2
+     - 16.1, 3.3
+     - beat
+   * - spare_g21_oa21
+     - OA21x2
+     - 22.0, 14.8
+     - beat & ~reset
+   * - spare_g11_ao21
+     - AO21x1
+     - 17.1, 4.5
+     - hold | (overflow & beat & ~reset)
+   * - spare_g11_buf_strong
+     - BUFx6f (SLVT)
+     - 16.5, 3.1
+     - drives the hold enable's 16 loads
+   * - spare_g11_buf
+     - BUFx2
+     - 16.4, 4.0
+     - overflow for bits 0 to 2
+   * - spare_g11_oa22
+     - OA22x2
+     - 15.5, 3.7
+     - bit 0's D | (overflow & beat & ~reset)
+   * - spare_g11_ao22
+     - AO22x1
+     - 17.5, 4.9
+     - bit 1's sum | overflow
+   * - spare_g11_oa21
+     - OA21x2
+     - 16.1, 4.2
+     - (bit 2's sum | overflow) & beat & ~reset
+
+QNn is register n's QN output and qn its inverted copy. The released cells
+that drive the patch's inputs are the counter's registers (QN3 to QN8, QN10
+to QN12, QN14 and QN15) and their output inverters (q9 and q13), the
+inverter of the low adder's carry (``eco1_39801``, c3 inverted), the
+inverters of the beat and of the core reset (``eco1_26757`` and
+``eco1_26775``), bit 0's AND-OR (``eco1_39792``), and the full adders of
+bits 1 and 2 (``eco1_39796`` and ``eco1_39799``). Four released pins move: the
+hold enable's AND2 (``eco1_39791``) drives a new net into the strong spare's
+AND-OR, bit 0's register takes its D from spare_g11_oa22, and bits 1 and 2's
+AND-ORs (``eco1_39797`` and ``eco1_39800``) take their sum from the spares.
+Every other input of a taken spare stays on its tie. eco/saturation/patch.txt
+lists the mapping, and the ECO and the equivalence reference read it.
+
+Nets and masks
+~~~~~~~~~~~~~~
+
+The patch changes 49 nets. Of these, 21 are new: the output nets of 20
+spares and the net from the released AND2 into the strong spare's AND-OR. The
+28 released nets are the 13 register outputs and the three inverter outputs
+(c3, the beat and the core reset inverted) that gain a spare's input, the
+hold enable, which changes driver, bit 0's D net and the two sum nets, which
+lose a pin and gain a spare's, and the eight tie nets of the four clusters,
+which lose pins. The changed nets are routed on M2 to M4, with M1
+for pin access, in a session where every other net's wiring is fixed.
+
+.. list-table:: Masks
+   :header-rows: 1
+
+   * - Masks
+     - Change
+   * - M1 to M4, V1 to V3
+     - The changed nets' new wiring, and the removal of their released wiring
+   * - M5, V4
+     - Removal of the released wiring of the hold enable (both revisions), and
+       of four nets that gain a spare's input in the strip: QN7, QN8, QN15 and
+       q13
+   * - M6, V5
+     - Removal of the hold enable's released wiring
+   * - M7, V6 and above
+     - Held
+
+The strong spare must drive the hold enable's 16 loads, so the hold enable is
+routed again, and its released wiring on M5 and M6 comes off. For bits 7, 8
+and 13, neither the register's output nor its inverted copy lies below M5 in
+the strip, and for bit 15 each polarity lies below M5 in one revision only.
+Both revisions share one netlist, so the strip opens M5 and V4 for these four
+nets. Every other net of each revision keeps its released wiring on every
+layer, which make checks net by net against release 1.2's DEF.
+
+Timing and size
+~~~~~~~~~~~~~~~
+
+Placement estimates before the first routing put the worst setup path
+through the taken spares 17.4 ps above the counter's released worst path in
+the base (45.1 ps against 27.7 ps on the estimate's own scale, which reads the
+released path 20.4 ps better than its extracted 7.3 ps), and 35.8 ps above it
+in the strip. The counter's released worst path loses 1.2 ps in the base and
+1.0 ps in the strip to the loads that the patch adds, so about 6 ps of
+extracted setup slack was expected to remain in the base.
+
+The bound on ``nets_rerouted`` is the 49 changed nets, since no other net may
+move, and ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` are 0. The sign-off configurations of both patched tops hold
+these as goals, and keep ports, pins, outline, placement, base layers, clock
+tree, and the masks M7 and V6.
+
+Two mappings were tried first and estimated the same way. Taking the overflow
+from the chain's end (c15 & q15, eight spares of g11) missed the counter's
+worst path by 279 ps, and the lookahead of this mapping driving the hold
+enable through its released AND2 missed it by 189 ps, since that gate and
+the spares' x1 drives are slow on the long wires. eco/saturation/mappings
+keeps both.
+
+The equivalence reference of the patched tops is release 1.1's reference
+with this mapping: the 21 spares as new cells of the same masters, their
+other inputs tied low, and the same four pins moved.

@@ -171,6 +171,17 @@ close $channel
 # Estimate the new paths on placement
 estimate_parasitics -placement
 report_counter "patched estimate"
+set taken_outputs {}
+foreach spare $spares {
+    lappend taken_outputs spare_[lindex $spare 0]_[lindex $spare 1]/Y
+}
+foreach delay {max min} {
+    set path [find_timing_paths -path_delay $delay -through [get_pins $taken_outputs] -group_path_count 1]
+    puts [format "saturation: patched estimate, worst %s slack through the taken spares %.1f ps" \
+        [dict get {max setup min hold} $delay] [get_property $path slack]]
+    report_checks -path_delay $delay -through [get_pins $taken_outputs] -fields {fanout capacitance slew} -digits 1 \
+        > $eco_dir/patched_estimate_spares_$delay.rpt
+}
 
 # Save the edited design
 write_db $eco_dir/edited.odb

@@ -72,5 +72,22 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/6_final.spef
 read_spef $eco_dir/6_final.spef
 report_stage saturation
+set taken_outputs {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        lappend taken_outputs [$inst getName]/Y
+    }
+}
+foreach corner $corners {
+    foreach delay {max min} {
+        set path [find_timing_paths -path_delay $delay -corner $corner -through [get_pins $taken_outputs] -group_path_count 1]
+        puts [format "saturation: %s worst %s slack through the %d taken spares %.1f ps" $corner \
+            [dict get {max setup min hold} $delay] [llength $taken_outputs] [get_property $path slack]]
+    }
+}
+report_checks -path_delay max -through [get_pins $taken_outputs] -fields {fanout capacitance slew} -digits 1 \
+    > $eco_dir/6_final_spares_setup.rpt
+report_checks -path_delay min -corner FF -through [get_pins $taken_outputs] -fields {fanout capacitance slew} -digits 1 \
+    > $eco_dir/6_final_spares_hold.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $eco_dir/6_final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $eco_dir/6_final_hold.rpt
