@@ -122,12 +122,13 @@ spare-reach:
 	@timeout $(CHECKS_TIMEOUT) python3 checks/spare_reach.py $(SPARES_REACH_DEF) $(SPARE_LEFS) --kinds $(SPARE_KINDS) \
 	    --general-p95 $(SPARE_REACH_GENERAL_P95) --general-max $(SPARE_REACH_GENERAL_MAX) \
 	    --arithmetic-p95 $(SPARE_REACH_ARITHMETIC_P95) --arithmetic-max $(SPARE_REACH_ARITHMETIC_MAX) \
-	    --report $(SPARE_REACH_REPORT) $(foreach pattern,$(SPARE_REACH_SKIP),--skip '$(pattern)')
+	    --report $(SPARE_REACH_REPORT) $(foreach pattern,$(SPARE_REACH_SKIP),--skip '$(pattern)') \
+	    $(foreach name,$(SPARE_REACH_TAKEN),--taken $(name))
 
 spare-compare:
 	@echo "== checks/spare_compare.py on $(SPARE_COMPARE_BASE) and $(SPARE_COMPARE_STRIP)"
 	@timeout $(CHECKS_TIMEOUT) python3 checks/spare_compare.py $(SPARE_COMPARE_BASE) $(SPARE_COMPARE_STRIP) \
-	    $(foreach lef,$(SPARE_LEFS),--lef $(lef))
+	    $(foreach lef,$(SPARE_LEFS),--lef $(lef)) $(if $(SPARE_COMPARE_PATCH),--patch $(SPARE_COMPARE_PATCH))
 
 # Released databases of releases 1.0 and 1.1, byte for byte but for the GDS dates
 # RELEASE_ROOT names a project root whose build/ holds the build to check or list, by default this one.
@@ -153,3 +154,8 @@ release-checksums-list:
 SPARES_TEST_RELEASE ?= build
 spare-checks-selftest:
 	@SPARES_TEST_RELEASE=$(SPARES_TEST_RELEASE) tests/spares/run_bad_inputs.sh
+
+# Patch checks of release 1.3 on good and bad copies of its netlists and DEF
+.PHONY: patch-checks-selftest
+patch-checks-selftest:
+	@tests/patch/run_bad_inputs.sh

@@ -123,10 +123,10 @@ def read_pool(path):
 
 
 # Check the ties of one revision's pool and list every pin's connection
-def judge(pool, intruders, cells, label):
+def judge(pool, intruders, cells, label, taken=frozenset()):
     problems = [f"{label}: {intruder}" for intruder in intruders]
     listing = {}
-    counts = {"spares": 0, "ties": 0}
+    counts = {"spares": 0, "ties": 0, "taken": 0}
     for instance, (master, pins) in sorted(pool.items()):
         match = SPARE.match(instance)
         if not match:
@@ -141,6 +141,10 @@ def judge(pool, intruders, cells, label):
             problems.append(f"{label}: {instance} connects {', '.join(sorted(unknown))}, which {master} lacks")
         tie = TIE.match(kind)
         counts["ties" if tie else "spares"] += 1
+        if instance in taken:
+            counts["taken"] += 1
+            listing[instance] = (master, {pin: pins.get(pin) or OPEN for pin in cells[master]})
+            continue
         if tie and not master.startswith(TIE_CELL):
             problems.append(f"{label}: tie {instance} is a {master}, not a {TIE_CELL}")
         listing[instance] = (master, {pin: pins.get(pin) or OPEN for pin in cells[master]})
@@ -185,21 +189,35 @@ def main():
     parser.add_argument("base", help="the base revision's 6_final.v")
     parser.add_argument("strip", help="the strip revision's 6_final.v")
     parser.add_argument("--lef", action="append", help="standard-cell LEF files (default: the kit's three)")
+    parser.add_argument("--patch", help="a metal-only patch whose spares are taken: their connections are compared "
+                                        "between the revisions, but not held to the pool's rules")
     arguments = parser.parse_args()
 
     revisions = {}
     problems = []
     try:
         cells = read_pins(arguments.lef or default_lefs())
+        taken = set()
+        if arguments.patch:
+            for line in open(arguments.patch):
+                words = line.split()
+                if words and words[0] == "spare":
+                    taken.add(f"spare_{words[1]}_{words[2]}")
+            if not taken:
+                raise NetlistError(f"{arguments.patch} takes no spare")
         for label, path in (("base", arguments.base), ("strip", arguments.strip)):
             if not os.path.isfile(path):
                 raise NetlistError(f"missing {path}")
             print(f"spare_compare: reading {path}", flush=True)
             pool, intruders = read_pool(path)
-            listing, counts, found = judge(pool, intruders, cells, label)
+            listing, counts, found = judge(pool, intruders, cells, label, taken)
+            missing = taken - set(pool)
+            if missing:
+                found.append(f"{label}: the patch takes {', '.join(sorted(missing))}, which the netlist lacks")
             revisions[label] = listing
             problems += found
-            print(f"spare_compare: {label}: {counts['spares']} spares and {counts['ties']} ties in {path}")
+            print(f"spare_compare: {label}: {counts['spares']} spares ({counts['taken']} taken by the patch) and "
+                  f"{counts['ties']} ties in {path}")
     except (NetlistError, OSError) as error:
         print(f"spare_compare: FAIL ({error})")
         return 1

@@ -117,14 +117,14 @@ def centre(name, master, placement, sizes, database_units):
 
 
 # Sort every component into spares, measured cells and cells left out
-def classify(components, clock_inputs, sizes, database_units, skipped=()):
+def classify(components, clock_inputs, sizes, database_units, skipped=(), taken=frozenset()):
     spares = {}
     kind_class = {}
     general = []
     arithmetic = []
     left_out = {"physical": 0, "tie": 0, "macro": 0, "clock tree": 0, "skipped": 0}
     for name, master, placement in components:
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in taken:
             match = SPARE.match(name)
             if not match:
                 raise ReachError(f"the spare {name} is not named spare_gNN_<kind> or spare_aNN_<kind>")
@@ -209,6 +209,8 @@ def main():
     parser.add_argument("--arithmetic-p95", type=float, required=True, help="95th percentile limit of fa and maj, um")
     parser.add_argument("--arithmetic-max", type=float, required=True, help="largest distance of fa and maj, um")
     parser.add_argument("--report", help="also write the table to this TSV file")
+    parser.add_argument("--taken", action="append", default=[], metavar="NAME",
+                        help="a spare that a patch has taken, measured as a logic cell and no longer in the pool")
     parser.add_argument("--skip", action="append", default=[], metavar="PATTERN",
                         help="leave out the cells whose instance names match this pattern")
     arguments = parser.parse_args()
@@ -223,15 +225,19 @@ def main():
         sizes = read_sizes(arguments.lefs)
         print(f"spare_reach: reading {arguments.def_file}", flush=True)
         database_units, components, clock_inputs, clock_nets = read_def(arguments.def_file)
+        names = {name for name, _, _ in components}
+        unknown = [name for name in arguments.taken if name not in names]
+        if unknown:
+            raise ReachError(f"the taken spares {', '.join(unknown)} are not in the DEF")
         spares, kind_class, general, arithmetic, left_out = classify(components, clock_inputs, sizes, database_units,
-                                                                    arguments.skip)
+                                                                    arguments.skip, set(arguments.taken))
     except ReachError as error:
         print(f"spare_reach: FAIL ({error})")
         return 1
 
     print(f"spare_reach: {len(components)} components, {len(general)} cells measured for the general kinds, "
           f"{len(arithmetic)} for fa and maj; left out {left_out['physical']} tap, filler and decap cells, "
-          f"{left_out['tie']} tie cells, {left_out['macro']} macros and blocks, {left_out['clock tree']} clock tree "
+          f"{left_out['tie']} tie cells, {len(arguments.taken)} taken spares measured as logic, {left_out['macro']} macros and blocks, {left_out['clock tree']} clock tree "
           f"buffers and inverters ({clock_nets} clock nets), {left_out['skipped']} cells matching "
           f"{' '.join(arguments.skip) or 'no skip pattern'}", flush=True)
 

@@ -87,3 +87,31 @@ signoff-saturation: signoff-spares-partition $(SATURATION_SOURCE)/patched $(SATU
                     $(SATURATION_PNR)/6_final.gds $(SPARES_TOP)/6_final.def $(SPARES_PARTITION_VIEWS)
 	@python3 spares/level_run.py $(SPARES_PARTITION)/6_final.gds $(SPARES_PARTITION_OUT)/report.json
 	$(SIGNOFF) run signoff/polc_top$(REVISION_CONFIG)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SATURATION_SIGNOFF_OUT)
+
+# Own checks on the patched top of a revision, with the spared partition's
+# The remaining pool's reach is measured at the top, the taken spares counted as logic.
+SATURATION_TAKEN = $(shell awk '$$1 == "spare" {print "spare_" $$2 "_" $$3}' eco/saturation/patch.txt)
+
+own-checks-saturation:
+	@failed=0; \
+	$(MAKE) --no-print-directory own-checks PARTITION_SIGNOFF_OUT=$(SPARES_PARTITION_OUT) TOP_SIGNOFF_OUT=$(SATURATION_SIGNOFF_OUT) \
+	    CHECKS_DIR=$(SATURATION_CHECKS_DIR) SCAN_PARTITION_NETLIST=$(SPARES_PARTITION)/6_final.v \
+	    SCAN_TOP_NETLIST=$(SATURATION_PNR)/6_final.v REVISION_PINS_DEF=$(SATURATION_PNR)/6_final.def \
+	    SCAN_BUILD=build/scan-eco2$(REVISION_SUFFIX) || failed=1; \
+	$(MAKE) --no-print-directory spare-reach SPARE_LEVEL=polc_top SPARES_REACH_DEF=$(SATURATION_PNR)/6_final.def \
+	    CHECKS_DIR=$(SATURATION_CHECKS_DIR) $(SPARE_REACH_TOP) SPARE_REACH_TAKEN='$(SATURATION_TAKEN)' || failed=1; \
+	test $$failed -eq 0
+
+# Both revisions take the same patch, connection by connection, and keep alike pools
+.PHONY: saturation-compare
+saturation-compare:
+	@echo "== checks/patch_compare.py on both revisions' patched tops"
+	@timeout $(CHECKS_TIMEOUT) python3 checks/patch_compare.py eco/saturation/patch.txt \
+	    base=build/spares/pnr/polc_top/6_final.v,$(SATURATION_DIR)/pnr/polc_top/6_final.v \
+	    strip=build/spares/pnr/strip/polc_top/6_final.v,$(SATURATION_DIR)/pnr/strip/polc_top/6_final.v
+	@$(MAKE) --no-print-directory spare-compare SPARE_LEVEL=polc_top SPARE_COMPARE_BASE=$(SATURATION_DIR)/pnr/polc_top/6_final.v \
+	    SPARE_COMPARE_STRIP=$(SATURATION_DIR)/pnr/strip/polc_top/6_final.v SPARE_COMPARE_PATCH=eco/saturation/patch.txt
+
+# Release 1.3 of a revision
+saturation-revision: signoff-saturation
+	$(MAKE) --no-print-directory own-checks-saturation
