@@ -130,15 +130,17 @@ spare-compare:
 	@timeout $(CHECKS_TIMEOUT) python3 checks/spare_compare.py $(SPARE_COMPARE_BASE) $(SPARE_COMPARE_STRIP) \
 	    $(foreach lef,$(SPARE_LEFS),--lef $(lef)) $(if $(SPARE_COMPARE_PATCH),--patch $(SPARE_COMPARE_PATCH))
 
-# Released databases of releases 1.0 and 1.1, byte for byte but for the GDS dates
+# Released databases of releases 1.0 to 1.2, byte for byte but for the GDS dates
 # RELEASE_ROOT names a project root whose build/ holds the build to check or list, by default this one.
 RELEASE_ROOT ?= .
 RELEASE_CHECKSUMS := spares/released.sha256
 RELEASED_LEVELS := pnr/polc_partition pnr/polc_top eco/pnr/polc_top pnr/strip/polc_partition pnr/strip/polc_top \
                    eco/pnr/strip/polc_top
+RELEASED_LEVELS += spares/pnr/polc_partition spares/pnr/polc_top spares/pnr/strip/polc_partition spares/pnr/strip/polc_top
 RELEASED_FILES := build/synth/polc_partition/synth.v build/synth/polc_top/synth.v build/eco/reference/synth.v \
     $(foreach level,$(RELEASED_LEVELS),$(foreach file,odb def v spef gds,build/$(level)/6_final.$(file))) \
-    $(foreach views,pnr/polc_partition/views pnr/strip/polc_partition/views,build/$(views)/polc_partition.lef \
+    $(foreach views,pnr/polc_partition/views pnr/strip/polc_partition/views spares/pnr/polc_partition/views \
+        spares/pnr/strip/polc_partition/views,build/$(views)/polc_partition.lef \
         $(foreach corner,SS TT FF,build/$(views)/polc_partition_$(corner).lib))
 
 release-checksums:
