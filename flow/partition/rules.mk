@@ -31,10 +31,13 @@ picture-partition: doc/images/polc_partition$(REVISION_SUFFIX)_routed.png
 $(PARTITION_PNR)/1_floorplan.odb: $(PARTITION_NETLIST) flow/partition/floorplan.tcl flow/scan/scan_swap.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
 	$(call run_step,flow/partition/floorplan.tcl,$(PARTITION_PNR)/1_floorplan.log,NETLIST=$(PARTITION_NETLIST))
 
-$(PARTITION_PNR)/2_place.odb: $(PARTITION_PNR)/1_floorplan.odb flow/partition/place.tcl flow/scan/scan_stitch.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
+# The step writes the chain order and the early views before the database, so the files are one group of
+# targets, and no file of the group waits on another. A later revision keeps the base's chains and writes no order.
+$(PARTITION_PNR)/2_place.odb $(PARTITION_PNR)/2_place.def $(PARTITION_PNR)/2_place.v \
+        $(if $(filter base,$(REVISION)),$(PARTITION_PNR)/scan_chains.txt) \
+        $(PARTITION_PNR)/polc_partition.lef $(PARTITION_PNR)/polc_partition.lib &: $(PARTITION_PNR)/1_floorplan.odb \
+        flow/partition/place.tcl flow/scan/scan_stitch.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)
 	$(call run_step,flow/partition/place.tcl,$(PARTITION_PNR)/2_place.log)
-
-$(PARTITION_PNR)/2_place.def $(PARTITION_PNR)/2_place.v $(PARTITION_PNR)/scan_chains.txt $(PARTITION_PNR)/polc_partition.lef $(PARTITION_PNR)/polc_partition.lib: $(PARTITION_PNR)/2_place.odb ;
 
 $(PARTITION_PNR)/3_cts.odb: $(PARTITION_PNR)/2_place.odb flow/partition/cts.tcl flow/partition/clock.tcl $(PARTITION_STAGE)
 	$(call partition_step,flow/partition/cts.tcl,$(PARTITION_PNR)/3_cts.log)

@@ -31,10 +31,13 @@ $(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_PARTITION_LEF) $(TOP_PARTITION_
                             flow/scan/scan_swap.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
 	$(call run_step,flow/top/floorplan.tcl,$(TOP_PNR)/1_floorplan.log,NETLIST=$(TOP_NETLIST))
 
-$(TOP_PNR)/2_place.odb: $(TOP_PNR)/1_floorplan.odb flow/top/place.tcl flow/scan/scan_stitch.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
+# The step writes the chain order before the database, so the files are one group of targets, and no file of
+# the group waits on another: a rule of the chain order on the database made make -n remake the scan netlist.
+# A later revision keeps the base's chains and writes no order.
+$(TOP_PNR)/2_place.odb $(TOP_PNR)/2_place.def $(TOP_PNR)/2_place.v $(if $(filter base,$(REVISION)),$(TOP_PNR)/scan_chains.txt) &: \
+        $(TOP_PNR)/1_floorplan.odb \
+        flow/top/place.tcl flow/scan/scan_stitch.tcl $(TOP_SETTINGS) $(FLOW_COMMON)
 	$(call run_step,flow/top/place.tcl,$(TOP_PNR)/2_place.log)
-
-$(TOP_PNR)/2_place.def $(TOP_PNR)/2_place.v $(TOP_PNR)/scan_chains.txt: $(TOP_PNR)/2_place.odb ;
 
 $(TOP_PNR)/3_cts.odb: $(TOP_PNR)/2_place.odb flow/top/cts.tcl $(TOP_STAGE)
 	$(call top_step,flow/top/cts.tcl,$(TOP_PNR)/3_cts.log)
