@@ -28,7 +28,7 @@ PARTITION_PLACED_DEF ?= $(PARTITION_PNR)/2_place.def
 PARTITION_PLACED_NETLIST ?= $(PARTITION_PNR)/2_place.v
 
 .PHONY: synth synth-partition synth-top eq-partition early early-partition early-top \
-        ci-bench ci-bench-partition ci-bench-top ci-bench-eco ci signoff signoff-partition signoff-top
+        ci-bench ci-bench-partition ci-bench-top ci-bench-eco ci-bench-eco2 ci signoff signoff-partition signoff-top
 
 # Synthesis
 synth: synth-partition synth-top
@@ -92,6 +92,16 @@ early-partition-strip-spares:
 early-top-strip-spares:
 	$(MAKE) --no-print-directory REVISION=strip early-top-spares
 
+# The patched tops' configurations before their layouts exist, on the released synthesized netlist as above
+.PHONY: early-top-eco2 early-top-strip-eco2
+early-top-eco2: build/synth/polc_top/synth.v $(SATURATION_SOURCE)/patched
+	@echo "== early sign-off of polc_top$(REVISION_SUFFIX) with the saturating field on its synthesized netlist"
+	$(SIGNOFF) run signoff/polc_top$(REVISION_CONFIG)_eco2.toml -j $(THREADS) --early build/synth/polc_top/synth.v \
+	    --out build/signoff-early-top$(REVISION_SUFFIX)-eco2
+
+early-top-strip-eco2:
+	$(MAKE) --no-print-directory REVISION=strip early-top-eco2
+
 # Testbench checks of both levels
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 ci-bench: ci-bench-partition ci-bench-top
@@ -109,6 +119,11 @@ ci-bench-eco: eco-source
 	@echo "== $(ECO_BENCH_CHECKS) of polc_top_eco1"
 	$(SIGNOFF) run signoff/polc_top_eco1.toml -j $(THREADS) --only $(ECO_BENCH_CHECKS) --out build/signoff-bench-eco1
 
+# The release 1.3 configuration's bench on its patched copy, without its mutants
+ci-bench-eco2: saturation-source
+	@echo "== $(ECO_BENCH_CHECKS) of polc_top_eco2"
+	$(SIGNOFF) run signoff/polc_top_eco2.toml -j $(THREADS) --only $(ECO_BENCH_CHECKS) --out build/signoff-bench-eco2
+
 # Continuous integration
 # The steps run in three lanes side by side, each step on THREADS threads. A lane runs its steps in order, and a
 # step also waits for the steps in other lanes whose build files it reads. Every step runs even after another
@@ -117,10 +132,10 @@ ci-bench-eco: eco-source
 CI_DIR := build/ci
 
 # Lanes, balanced by the steps' times in a serial run
-CI_LANE_1 := ci-bench-top eq-partition-placed bench
-CI_LANE_2 := ci-bench-partition ci-bench-eco early-top-strip early-top-spares early-partition-spares
+CI_LANE_1 := ci-bench-eco2 ci-bench-top eq-partition-placed bench
+CI_LANE_2 := ci-bench-partition ci-bench-eco early-top-strip early-top-spares early-partition-spares early-top-eco2
 CI_LANE_3 := synth-partition place-partition synth-top early-top early-partition floorplan-check early-partition-strip \
-             early-partition-strip-spares early-top-strip-spares
+             early-partition-strip-spares early-top-strip-spares early-top-strip-eco2
 CI_LANES := CI_LANE_1 CI_LANE_2 CI_LANE_3
 CI_STEPS := $(foreach lane,$(CI_LANES),$($(lane)))
 CI_STEP_TARGETS := $(addprefix ci-step-,$(CI_STEPS))
@@ -144,6 +159,7 @@ ci-step-early-partition-strip: ci-step-place-partition
 ci-step-early-partition-strip-spares: ci-step-early-partition-strip
 ci-step-early-top ci-step-early-top-strip: ci-step-synth-top
 ci-step-early-top-spares ci-step-early-top-strip-spares: ci-step-synth-top ci-step-ci-bench-eco
+ci-step-early-top-eco2 ci-step-early-top-strip-eco2: ci-step-synth-top ci-step-ci-bench-eco2
 ci-step-floorplan-check: ci-step-place-partition ci-step-synth-top
 
 # Build the partition's views after early-top
@@ -193,24 +209,26 @@ $(CI_STEP_TARGETS): ci-step-%:
 	echo "== ci: $$step $$result in $$(( $$(date +%s) - start )) s" >> $$log; \
 	flock $(CI_DIR)/print.lock cat $$log
 
-# Sign-off of release 1.2, and of every configuration
-# make signoff rebuilds the layouts that release 1.2 starts from (release 1.0's of both levels and revisions and
-# release 1.1's ECO'd tops), checks them against the released checksums, adds the spare-cell pool, signs off the
-# four spared configurations and runs the own checks on both revisions. make signoff-all signs off releases 1.0
-# and 1.1's six configurations first, with their own checks. make signoff REVISION=strip (or base) does one
-# revision's release 1.2 without the checksum and revision comparisons, which need both.
+# Sign-off of release 1.3, and of every configuration
+# make signoff rebuilds the layouts that release 1.3 starts from (release 1.0's of both levels and revisions,
+# release 1.1's ECO'd tops and release 1.2's spared layouts), checks them against the released checksums, patches
+# both revisions' tops, signs off the spared partitions and the patched tops, runs the own checks on both revisions
+# and compares the two revisions' patches. make signoff-all signs off releases 1.0 to 1.2's ten configurations
+# first, with their own checks. make signoff REVISION=strip (or base) does one revision's release 1.3 without the
+# checksum and revision comparisons, which need both.
 # Both revisions lay out the scan-inserted netlists that the base's placement decides, so the strip waits for
 # them, and the two are then built and signed off side by side, each partition before its top.
 ifeq ($(origin REVISION),command line)
-signoff: spares-revision
-signoff-all: signoff-revision spares-revision
+signoff: saturation-revision
+signoff-all: signoff-revision spares-revision saturation-revision
 else
 signoff:
 	+@failed=0; \
 	$(MAKE) --no-print-directory -j2 released-base released-strip || exit 1; \
+	$(MAKE) --no-print-directory -j2 spared-base spared-strip || exit 1; \
 	$(MAKE) --no-print-directory release-checksums || failed=1; \
-	$(MAKE) --no-print-directory -j2 spares-base spares-strip || failed=1; \
-	$(MAKE) --no-print-directory spare-compare-levels || failed=1; \
+	$(MAKE) --no-print-directory -j2 saturation-base saturation-strip || failed=1; \
+	$(MAKE) --no-print-directory saturation-compare || failed=1; \
 	test $$failed -eq 0
 
 signoff-all:
@@ -219,12 +237,14 @@ signoff-all:
 	$(MAKE) --no-print-directory release-checksums || failed=1; \
 	$(MAKE) --no-print-directory -j2 spares-base spares-strip || failed=1; \
 	$(MAKE) --no-print-directory spare-compare-levels || failed=1; \
+	$(MAKE) --no-print-directory -j2 saturation-base saturation-strip || failed=1; \
+	$(MAKE) --no-print-directory saturation-compare || failed=1; \
 	test $$failed -eq 0
 endif
 
 REVISION_MAKE := $(MAKE) --no-print-directory -j1
 .PHONY: signoff-all signoff-revision signoff-base signoff-strip base-partition-scan base-layouts strip-partition-views \
-        released-base released-strip spares-base spares-strip
+        released-base released-strip spares-base spares-strip spared-base spared-strip saturation-base saturation-strip
 
 signoff-revision: signoff-partition signoff-top signoff-eco
 	$(MAKE) --no-print-directory own-checks
@@ -257,6 +277,19 @@ spares-base:
 
 spares-strip:
 	+$(REVISION_MAKE) REVISION=strip spares-revision
+
+# Release 1.2's spared layouts of each revision, and release 1.3 on them
+spared-base:
+	+$(REVISION_MAKE) REVISION=base spares-layouts
+
+spared-strip:
+	+$(REVISION_MAKE) REVISION=strip spares-layouts
+
+saturation-base:
+	+$(REVISION_MAKE) REVISION=base saturation-revision
+
+saturation-strip:
+	+$(REVISION_MAKE) REVISION=strip saturation-revision
 
 # Collect the testbench's throughput and latency on every final netlist of both revisions
 .PHONY: netlist-figures
