@@ -115,3 +115,14 @@ saturation-compare:
 # Release 1.3 of a revision
 saturation-revision: signoff-saturation
 	$(MAKE) --no-print-directory own-checks-saturation
+
+# Pictures of both revisions' patched tops around the counter
+SATURATION_PICTURE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: saturation-pictures
+saturation-pictures:
+	$(PYTHON_EXE) eco/saturation/picture.py $(SATURATION_DIR)/pnr/polc_top/6_final.def $(SATURATION_DIR)/pnr/polc_top/changed_nets.txt \
+	    eco/saturation/patch.txt doc/images/polc_top_eco2.png polc_top $(SATURATION_PICTURE_LEFS)
+	$(PYTHON_EXE) eco/saturation/picture.py $(SATURATION_DIR)/pnr/strip/polc_top/6_final.def \
+	    $(SATURATION_DIR)/pnr/strip/polc_top/changed_nets.txt eco/saturation/patch.txt doc/images/polc_top-strip_eco2.png polc_top \
+	    $(SATURATION_PICTURE_LEFS)
