@@ -7,16 +7,20 @@ else
 HANDOFF_REVISIONS := $(REVISION)
 endif
 
-# Release 1.2 hands off both spared levels. HANDOFF_RELEASE=1.1 hands off the ECO'd top with the released partition,
-# and HANDOFF_RELEASE=1.0 the released top.
-HANDOFF_RELEASE ?= 1.2
+# Release 1.3 hands off the patched top with release 1.2's spared partition. HANDOFF_RELEASE=1.2 hands off both
+# spared levels, HANDOFF_RELEASE=1.1 the ECO'd top with the released partition, and HANDOFF_RELEASE=1.0 the
+# released top.
+HANDOFF_RELEASE ?= 1.3
 HANDOFF_PARTITION_PNR := $(PARTITION_PNR)
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_TOP_PNR := $(TOP_PNR)
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_TOP_PNR := $(ECO_PNR)
-else
+else ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_TOP_PNR := $(SPARES_TOP)
+HANDOFF_PARTITION_PNR := $(SPARES_PARTITION)
+else
+HANDOFF_TOP_PNR := $(SATURATION_PNR)
 HANDOFF_PARTITION_PNR := $(SPARES_PARTITION)
 endif
 HANDOFF_DIR := build/handoff/release-$(HANDOFF_RELEASE)/$(REVISION)
@@ -39,8 +43,12 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/gds/$(level).g
                      $(HANDOFF_DIR)/netlist/$(level).v $(HANDOFF_DIR)/netlist/$(level)_pg.v \
                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef)) \
                  $(HANDOFF_TOP_LIBS) $(HANDOFF_PARTITION_LIBS) $(HANDOFF_SDCS)
-ifeq ($(HANDOFF_RELEASE),1.2)
+ifneq ($(filter 1.2 1.3,$(HANDOFF_RELEASE)),)
 HANDOFF_FILES += $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/spares/$(level)_spares.tsv)
+endif
+ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_FILES += $(HANDOFF_DIR)/eco/polc_top_masks.tsv
+HANDOFF_TAKEN := --patch eco/saturation/patch.txt
 endif
 HANDOFF_COMPARISONS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare/$(corner).log)
 
@@ -96,7 +104,12 @@ $(HANDOFF_DIR)/spares/polc_partition_spares.tsv: $(HANDOFF_PARTITION_PNR)/6_fina
 
 $(HANDOFF_DIR)/spares/polc_top_spares.tsv: $(HANDOFF_TOP_PNR)/6_final.def handoff/spare_list.py
 	@mkdir -p $(@D)
-	python3 handoff/spare_list.py $< $@
+	python3 handoff/spare_list.py $< $@ $(HANDOFF_TAKEN)
+
+# Masks that release 1.3's patch changes at the top
+$(HANDOFF_DIR)/eco/polc_top_masks.tsv: $(HANDOFF_TOP_PNR)/6_final.def $(SPARES_TOP)/6_final.def eco/saturation/wires.py
+	@mkdir -p $(@D)
+	python3 eco/saturation/wires.py masks $(SPARES_TOP)/6_final.def $< $(HANDOFF_TOP_PNR)/changed_nets.txt $@
 
 # Netlists and parasitics of each level, and the top's abstract
 $(HANDOFF_DIR)/netlist/polc_partition.v: $(HANDOFF_PARTITION_PNR)/6_final.odb handoff/level.tcl $(PARTITION_SETTINGS) $(FLOW_COMMON)

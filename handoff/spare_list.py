@@ -44,8 +44,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("output")
+    parser.add_argument("--patch", help="a patch whose spares are taken, and left out of the list")
     args = parser.parse_args()
     cells, ties = read_def(args.def_file)
+    taken = set()
+    if args.patch:
+        for line in open(args.patch):
+            words = line.split()
+            if words[:1] == ["spare"]:
+                taken.add(f"spare_{words[1]}_{words[2]}")
+        missing = taken - set(cells)
+        if not taken or missing:
+            sys.exit(f"spare_list: the patch takes {len(taken)} spares, {len(missing)} of them missing from {args.def_file}")
+        for name in taken:
+            del cells[name]
     if not cells:
         sys.exit(f"spare_list: no spare cells in {args.def_file}")
 
@@ -61,7 +73,8 @@ def main():
     with open(args.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     spares = sum(1 for name in cells if not re.search(r"_tie\d+$", name))
-    print(f"spare_list: {spares} spares and {len(cells) - spares} tie cells of {args.def_file} in {args.output}")
+    print(f"spare_list: {spares} spares and {len(cells) - spares} tie cells of {args.def_file} in {args.output}"
+          f"{f', {len(taken)} taken spares left out' if taken else ''}")
 
 
 if __name__ == "__main__":

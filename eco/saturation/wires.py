@@ -5,6 +5,8 @@ wires.py encode ROUTED_DEF CHANGED_NETS TOP_LAYER WIRES_TCL
 wires.py check START_DEF ROUTED_DEF FINAL_DEF CHANGED_NETS
     checks that the patched DEF keeps every other net's wiring, and every section but its nets, as released,
     and that each changed net is wired exactly as routed
+wires.py masks START_DEF FINAL_DEF CHANGED_NETS OUT_TSV
+    lists each metal and via mask that the patch changes, with the nets whose wiring leaves it or comes onto it
 """
 
 import re
@@ -114,10 +116,57 @@ def check(start_def, routed_def, final_def, changed_list):
         sys.exit(1)
 
 
+def shapes(entry):
+    """Metal layers and vias of a net's wiring, each with its shapes."""
+    found = {}
+    for layer, items in routing(entry):
+        current = layer
+        points = []
+        for item in items:
+            if item[0] == 'point':
+                points.append(item[1:])
+            elif item[0] == 'via':
+                found.setdefault(item[1], set()).add(points[-1] if points else None)
+                current = f'M{item[1][-1]}'
+            else:
+                found.setdefault(current, set()).add(('rect', points[-1] if points else None) + item[1:])
+        if len(points) > 1:
+            found.setdefault(layer, set()).update(zip(points, points[1:]))
+        elif points:
+            found.setdefault(layer, set()).add(points[0])
+    return found
+
+
+def masks(start_def, final_def, changed_list, output):
+    with open(changed_list) as handle:
+        changed = handle.read().split()
+    _, released, _ = nets_section(start_def)
+    _, final, _ = nets_section(final_def)
+    removed, added = {}, {}
+    for name in changed:
+        before = shapes(released[name]) if name in released else {}
+        after = shapes(final[name])
+        for layer in set(before) | set(after):
+            if before.get(layer, set()) - after.get(layer, set()):
+                removed.setdefault(layer, []).append(name)
+            if after.get(layer, set()) - before.get(layer, set()):
+                added.setdefault(layer, []).append(name)
+    order = sorted(set(removed) | set(added), key=lambda layer: (int(re.sub(r'\D', '', layer)[-1]), layer.startswith('VIA')))
+    lines = ['mask\tnets_removed\tnets_added\tremoved_from\tadded_to']
+    for layer in order:
+        lines.append(f'{layer}\t{len(removed.get(layer, []))}\t{len(added.get(layer, []))}\t'
+                     f'{",".join(sorted(removed.get(layer, [])))}\t{",".join(sorted(added.get(layer, [])))}')
+    with open(output, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+    print(f'wires: {len(order)} masks changed by {len(changed)} nets in {output}: {" ".join(order)}')
+
+
 if __name__ == '__main__':
     if sys.argv[1:2] == ['encode'] and len(sys.argv) == 6:
         encode(*sys.argv[2:])
     elif sys.argv[1:2] == ['check'] and len(sys.argv) == 6:
         check(*sys.argv[2:])
+    elif sys.argv[1:2] == ['masks'] and len(sys.argv) == 6:
+        masks(*sys.argv[2:])
     else:
         sys.exit(__doc__)
