@@ -9,6 +9,12 @@ with a failing case. A second reading of the corrected plan against its packet
 rules and its power budget found five more cases (rows 16 to 20). Each fault
 is fixed in the plan, which is kept here as the specification. A later change
 to the architecture is reviewed the same way and adds its rows to this table.
+Release 1.3's interface change to STATUS field 14 and its spare mapping were
+read the same way, and row 21, which is still open, came from that reading.
+The saturating rule held in every case worked through the interface rule and
+the mapping, and in the exhaustive next-state check of the counter
+(``tests/saturation/cone_check.py``) on the patched top and its equivalence
+reference.
 
 A fault is serious where it gives a wrong result, a deadlock or a missed
 target, and minor where it is a gap in a budget or a rule. Bench runs are
@@ -185,3 +191,15 @@ named by their plusargs, and ``+test=xcheck`` is the four-state reset check.
        a further request is dropped and counted. Only command beats
        interleave with a reply.
      - ``+test=rules``
+   * - 21
+     - The specification gives each spare's distance from its centre to the
+       centre of the counter's 16 registers, but the base figures run to the
+       mean of the registers' lower-left corners, 0.54 um left of and 0.14 um
+       below their centre. On release 1.2's base top, spare_g21_nand2 lies
+       22.3 um from the registers' centre (22.8 um in the table),
+       spare_g11_nor2 16.3 um (15.7 um) and spare_g11_oa22 16.0 um (15.5 um).
+     - Minor
+     - Open. The ECO measures from the registers' centres and the table is
+       made again, or the specification says that the distances run to the
+       mean of the registers' placed origins.
+     - None yet
