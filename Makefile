@@ -9,6 +9,7 @@
 -include eco/eco.mk
 -include spares/spares.mk
 -include eco/saturation.mk
+-include tests/saturation/saturation.mk
 -include handoff/handoff.mk
 
 .DEFAULT_GOAL := synth
