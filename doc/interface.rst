@@ -341,11 +341,11 @@ or below -8,388,736. A reply can go out between a frame's command beats, and
 
 Each command beat adds its clipped commands to ``commands_saturated`` while
 the sum stays at or below 65,535. A beat that lands on 65,535 leaves the field
-at 65,535. A beat that would take it past 65,535 sets exactly 65,535, and the
-field holds 65,535 through every later beat until a core reset returns it to
-zero. A reply carries the count after the last command beat ahead of its
-header, so a reply sampled between two beats reads the count after the first.
-From a count of 65,531, for example:
+at 65,535. A beat that would take it past 65,535, from below or from 65,535,
+sets exactly 65,535, and the field holds 65,535 through every later beat
+until a core reset returns it to zero. A reply carries the count after the
+last command beat ahead of its header, so a reply sampled between two beats
+reads the count after the first. From a count of 65,531, for example:
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +369,10 @@ From a count of 65,531, for example:
      - none
      - 0
 
-Releases 1.1 and 1.2 wrap field 14 at 2^16 like the other counters, so the
-reply after the third beat above reads 2 there (65,538 modulo 65,536).
+Had the beat after 65,531 clipped 8 commands, it would have set 65,535 in the
+same way. Releases 1.1 and 1.2 wrap field 14 at 2^16 like the other
+counters, so there the reply after the third beat above reads 2 (65,538
+modulo 65,536), and after a beat of 8 from 65,531 it reads 3.
 
 A frame's latency is H - T, where T is the core cycle in which the core takes
 the frame's last slope beat from the input buffer and H the cycle in which
