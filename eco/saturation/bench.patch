@@ -73,7 +73,7 @@ diff -ruN a/tb/polc_tb.sv b/tb/polc_tb.sv
        if ($value$plusargs("clip_frames=%d", frames)) begin
          cycle_limit += frames * 2200;
          note($sformatf("%0d frames back to back with every command clipped", frames));
-@@ -1666,6 +1672,126 @@
+@@ -1666,6 +1672,152 @@
        reset_then_status();
      endtask
  
@@ -127,25 +127,29 @@ diff -ruN a/tb/polc_tb.sv b/tb/polc_tb.sv
 +      end
 +    endtask
 +
-+    // Field 14 across 65,535 by traffic: just below, landing on it, a beat that would pass it and later beats, then
-+    // a core reset; beats_stray, which gets as many stray beats, wraps at 2^16 meanwhile
++    // 511 frames back to back with every command clipped, 65,408 commands, each frame followed by its stray beats
++    function void offer_ramp(int strays);
++      note($sformatf("511 frames back to back with every command clipped, each followed by %0d stray beats", strays));
++      repeat (511) offer_clipped_frame(strays);
++    endfunction
++
++    // Field 14 across 65,535 by traffic: from 65,531 landing on it, then a beat from there that would pass it, and
++    // later beats, then a core reset. beats_stray gets as many stray beats as the clipped commands, and wraps at 2^16
++    // meanwhile. With +crossings=2, a second crossing after the reset passes 65,535 from below, in twice the time.
 +    task test_saturation();
-+      int ramp;
 +      int clipped [16];
++      int crossings;
 +      longint clipped_sent_here;
 +      longint strays_sent;
-+      longint handshakes;
-+      ramp = 511;
-+      cycle_limit = 120000 + ramp * 2600;
++      if (!$value$plusargs("crossings=%d", crossings)) crossings = 1;
++      cycle_limit = 200000 + crossings * 520 * 2600;
 +      reset_start();
 +      load_state_matrices();
 +      clipped_sent_here = 0;
 +      strays_sent = 0;
-+
-+      note($sformatf("%0d frames back to back with every command clipped, each followed by 128 stray beats", ramp));
-+      repeat (ramp) offer_clipped_frame(128);
-+      clipped_sent_here += ramp * 128;
-+      strays_sent += ramp * 128;
++      offer_ramp(128);
++      clipped_sent_here += 511 * 128;
++      strays_sent += 511 * 128;
 +      expect_counts("after the frames of clipped commands", clipped_sent_here, strays_sent);
 +
 +      // 120 clipped commands in beats 0 to 14 and 3 in beat 15, to 65,531
@@ -162,12 +166,12 @@ diff -ruN a/tb/polc_tb.sv b/tb/polc_tb.sv
 +      strays_sent += 4;
 +      expect_counts("after the beat that lands on 65,535", clipped_sent_here, strays_sent);
 +
-+      // Beat 15 alone clips 3 commands, which would take the field to 65,538
++      // Beat 15 alone clips 3 commands, which would take the field from 65,535 to 65,538
 +      foreach (clipped[b]) clipped[b] = b == 15 ? 3 : 0;
 +      send_chosen_frame(clipped, 3);
 +      clipped_sent_here += 3;
 +      strays_sent += 3;
-+      expect_counts("after the beat that would pass 65,535", clipped_sent_here, strays_sent);
++      expect_counts("after the beat that would pass 65,535 from it", clipped_sent_here, strays_sent);
 +
 +      // Later beats with every command clipped, and with none
 +      offer_clipped_frame(128);
@@ -195,12 +199,34 @@ diff -ruN a/tb/polc_tb.sv b/tb/polc_tb.sv
 +      clipped_sent_here += 16;
 +      strays_sent += 7;
 +      expect_counts("after the core reset and a frame", clipped_sent_here, strays_sent);
++      if (crossings < 2) return;
++
++      // The second crossing, without stray beats: 65,424, then 104 clipped commands in beats 0 to 12, to 65,528
++      offer_ramp(0);
++      clipped_sent_here += 511 * 128;
++      expect_counts("after the second frames of clipped commands", clipped_sent_here, strays_sent);
++      foreach (clipped[b]) clipped[b] = b < 13 ? 8 : 0;
++      send_chosen_frame(clipped, 0);
++      clipped_sent_here += 104;
++      expect_counts("just below 65,535 again", clipped_sent_here, strays_sent);
++
++      // Beat 15 alone clips 8 commands, which would take the field from 65,528 to 65,536
++      foreach (clipped[b]) clipped[b] = b == 15 ? 8 : 0;
++      send_chosen_frame(clipped, 0);
++      clipped_sent_here += 8;
++      expect_counts("after the beat that would pass 65,535 from below", clipped_sent_here, strays_sent);
++
++      // A later beat that clips one command
++      foreach (clipped[b]) clipped[b] = b == 0 ? 1 : 0;
++      send_chosen_frame(clipped, 0);
++      clipped_sent_here += 1;
++      expect_counts("after a later frame of one clipped command", clipped_sent_here, strays_sent);
 +    endtask
 +
      // Four-state check that control outputs are known after reset
      task test_xcheck();
        longint frames_before;
-@@ -1704,6 +1830,7 @@
+@@ -1704,6 +1856,7 @@
        "replies": steps.test_replies();
        "xcheck": steps.test_xcheck();
        "health": steps.test_health();
