@@ -268,3 +268,6 @@ Records
 - release-1.2.rst: release 1.2, make signoff with the release bars at the
   four spared configurations and make handoff of release 1.2's views on one
   clean checkout.
+- saturation-bench.rst: release 1.3's saturating STATUS field 14 in the
+  testbench, the run that takes it past 65,535 by traffic, the faulty copies
+  that it fails, and its sign-off bench and mutant runs.
