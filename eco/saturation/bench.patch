@@ -7,7 +7,7 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
      test=vectors,case=rewrite,gaps=2 \
 -    test=health
 +    test=health \
-+    test=saturation
++    test=saturation,crossings=2
  
  .PHONY: bench bench-xcheck bench-partition
  

@@ -5,7 +5,7 @@
 # passes when the good copy's run passes and every faulty copy's run fails. A run is judged as make bench judges it.
 SATURATION_SELFTEST_DIR := build/saturation-selftest
 SATURATION_FAULTS := $(basename $(notdir $(sort $(wildcard tests/saturation/*.patch))))
-SATURATION_SELFTEST_RUN := test=saturation
+SATURATION_SELFTEST_RUN := test=saturation +crossings=2
 
 .PHONY: saturation-bench-selftest
 
