@@ -104,16 +104,20 @@ clipped commands to 65,528, one whose beat 15 alone clips 8, which would
 take the field to 65,536 (reply: 65,535), and a frame of one clipped command
 (65,535). It passed in 30.7 s of CPU time in the self-test's build, and took
 39.9 s in sign-off's, which brought the twelve runs to 54 s and drew
-sign-off's note that over 40 s makes gatesim and mutants slow. It is
-therefore off the run list; putting it on would need ``"seconds"`` at 60 for
-that run, and doubles its time in gatesim and in every mutant run.
+sign-off's note that over 40 s makes gatesim and mutants slow. Sign-off's
+run list therefore keeps one crossing, and the self-test below runs
+``+test=saturation +crossings=2`` on the good copy and on every faulty one,
+so that a beat passing 65,535 from below is tried on the RTL in every CI run.
+At the gate level, the project's next-state check of the counter
+(``tests/saturation/cone_check.py``, design review row 21's reading) covers
+every count, clip pattern and reset on the patched netlists.
 
 Sign-off allows twelve runs at most, and the design already had twelve. The
 basic and saturation vectors, which ran with the same settings, now share
 one run, ``+test=vectors +cases=basic,saturation``, which plays both cases
 as before, each after its own reset; the other runs are as they were.
-``tb/bench.mk`` of the copy keeps its runs and adds ``test=saturation``, 13
-in all.
+``tb/bench.mk`` of the copy keeps its runs and adds
+``test=saturation,crossings=2``, 13 in all.
 
 Faulty copies
 -------------
@@ -121,7 +125,8 @@ Faulty copies
 ``make saturation-bench-selftest`` (``tests/saturation/saturation.mk``)
 copies the RTL and bench of ``build/eco2/source`` to
 ``build/saturation-selftest/COPY``, applies one patch of ``tests/saturation``
-to each faulty copy, builds the bench and runs ``+test=saturation``. It
+to each faulty copy, builds the bench and runs ``+test=saturation
++crossings=2``. It
 passes when the good copy passes and every faulty copy fails, judged as
 ``make bench`` judges a run. Each patch's first line names its fault.
 
@@ -168,28 +173,26 @@ passes when the good copy passes and every faulty copy fails, judged as
      - 14.3 s
      - ``beats_stray`` after the beat that would pass (65,535, expected 2)
        and after the later frames (65,535, expected 130 and 131)
-   * - ``escapes/atmax.patch``, not in the self-test
+   * - ``atmax.patch``
      - holds once the field reads 65,535, as ``latency_max``'s ages do, so
        a beat that would pass from below wraps
-     - pass: it escapes the run
-     - 16.1 s
-     - none; with ``+crossings=2`` it fails, 6 errors, first
-       ``commands_saturated 0 after the beat that would pass 65,535 from
-       below, expected 65535``
-
-The command and its last line::
-
-   make saturation-bench-selftest THREADS=4
-   saturation-bench-selftest: 0 of 6 copies judged wrongly
+     - one crossing: pass, it escapes the run; two crossings: FAIL, 6 errors
+     - 16.1 s, 28.8 s
+     - with two crossings, first ``commands_saturated 0 after the beat that
+       would pass 65,535 from below, expected 65535``
 
 The table gives the first run of the self-test, on the bench before
-``+crossings`` was added. The second, on commit b50db2f, judged all six
-copies the same way with the same errors, in 15.5 to 16.2 s a copy and 5
-minutes 19 s in all, most of it in the six builds. With ``+crossings=2`` the
-good copy passed (30.7 s), and the wrapping and late copies failed on the
-second crossing too (15 and 6 errors). No copy fails the check on landing
-alone: any counter that holds 65,535 reads 65,535 there, and the check would
-show one that holds a value below it or wraps on landing.
+``+crossings`` was added, with one crossing. The self-test now runs two, and
+at commit a066c0e it judged all seven copies rightly, the good copy passing
+in 30.6 s of CPU time and each faulty copy failing in 26.0 to 31.3 s::
+
+   make saturation-bench-selftest THREADS=4
+   saturation-bench-selftest: 0 of 7 copies judged wrongly
+
+With two crossings the wrapping and late copies fail on both crossings, and
+the early copy also just below the second. No copy fails the check on
+landing alone: any counter that holds 65,535 reads 65,535 there, and the
+check would show one that holds a value below it or wraps on landing.
 
 Sign-off
 --------
@@ -299,9 +302,11 @@ times the longest other run, so it will take most of gatesim's time.
 Not checked
 -----------
 
-The listed run tries a beat that would pass 65,535 from 65,535 alone, not
-from below it, so a field that holds only once it reads 65,535 passes it
-(``escapes/atmax.patch``); ``+crossings=2`` catches that at twice the time.
+Sign-off's listed run tries a beat that would pass 65,535 from 65,535
+alone, not from below it, so a field that holds only once it reads 65,535
+passes sign-off's bench, gatesim and mutant runs (``atmax.patch``). The
+self-test's second crossing catches it on the RTL, and the next-state check
+of the patched netlists covers the case at the gate level.
 A reply between two command beats of one
 frame is not aimed at near the boundary: the health run checks such replies
 against the beats ahead of them below the boundary, and the field's value
