@@ -10,7 +10,8 @@ rules and its power budget found five more cases (rows 16 to 20). Each fault
 is fixed in the plan, which is kept here as the specification. A later change
 to the architecture is reviewed the same way and adds its rows to this table.
 Release 1.3's interface change to STATUS field 14 and its spare mapping were
-read the same way, and row 21, which is still open, came from that reading.
+read the same way, after the first runs of the ECO and before the first
+sign-off run of the patched tops, and row 21 came from that reading.
 The saturating rule held in every case worked through the interface rule and
 the mapping, and in the exhaustive next-state check of the counter
 (``tests/saturation/cone_check.py``) on the patched top and its equivalence
@@ -199,7 +200,8 @@ named by their plusargs, and ``+test=xcheck`` is the four-state reset check.
        22.3 um from the registers' centre (22.8 um in the table),
        spare_g11_nor2 16.3 um (15.7 um) and spare_g11_oa22 16.0 um (15.5 um).
      - Minor
-     - Open. The ECO measures from the registers' centres and the table is
-       made again, or the specification says that the distances run to the
-       mean of the registers' placed origins.
-     - None yet
+     - The ECO measures from the mean of the registers' centres, and the
+       table gives the distances that it reports. The patched layouts are
+       byte for byte those of the earlier measure.
+     - The ECO's log (``make saturation-top``), which prints each taken
+       spare's distance

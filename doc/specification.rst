@@ -1288,8 +1288,8 @@ Mapping onto the pool
 The patch takes 21 spares of four general clusters. Cluster g11 is the
 nearest to the counter in the strip and fourth in the base, and holds the
 cells on the overflow's path. The product U, which has time to spare, takes
-the next clusters out. Distances are from the spare's centre to the centre of
-the counter's 16 registers, base and strip.
+the next clusters out. Distances run from the spare's centre to the mean of
+the centres of the counter's 16 registers, base and strip.
 
 .. list-table:: Spares taken
    :header-rows: 1
@@ -1300,87 +1300,87 @@ the counter's 16 registers, base and strip.
      - Function
    * - spare_g21_nand2
      - NAND2x1
-     - 22.8, 15.2
+     - 22.3, 14.8
      - ~q9 | ~q13
    * - spare_g21_ao21
      - AO21x1
-     - 22.6, 14.8
+     - 22.2, 14.4
      - QN3 | QN4
    * - spare_g21_ao22
      - AO22x1
-     - 21.4, 13.6
+     - 21.0, 13.2
      - QN5 | QN6
    * - spare_g21_oa22
      - OA22x2
-     - 22.9, 14.5
+     - 22.5, 14.1
      - QN7 | QN8
    * - spare_g21_nor2
      - NOR2x1
-     - 22.6, 15.1
+     - 22.1, 14.6
      - ~(QN10 | QN11)
    * - spare_g10_nor2
      - NOR2x1
-     - 30.4, 27.6
+     - 30.4, 27.4
      - ~(QN12 | QN14)
    * - spare_g10_nand2
      - NAND2x1
-     - 30.6, 29.3
+     - 30.6, 29.1
      - QN10 | QN11 | QN12 | QN14
    * - spare_g10_ao21
      - AO21x1
-     - 29.3, 29.4
+     - 29.4, 29.1
      - any of bits 3 to 6 low
    * - spare_g10_ao22
      - AO22x1
-     - 31.0, 29.0
+     - 31.0, 28.7
      - any of bits 7, 8, 10, 11, 12 and 14 low
    * - spare_g10_oa22
      - OA22x2
-     - 30.7, 29.1
+     - 30.8, 28.8
      - any of bits 9, 13 and 15 low
    * - spare_g22_ao21
      - AO21x1
-     - 23.1, 31.8
+     - 22.6, 31.3
      - any of bits 3 to 8, 10 to 12 and 14 low
    * - spare_g22_ao22
      - AO22x1
-     - 22.6, 31.6
+     - 22.0, 31.1
      - ~U
    * - spare_g11_nor2
      - NOR2x1
-     - 15.7, 3.7
+     - 16.3, 4.2
      - overflow = ~(~U | ~c3)
    * - spare_g11_inv
      - INVx2
-     - 16.1, 3.3
+     - 16.6, 3.8
      - beat
    * - spare_g21_oa21
      - OA21x2
-     - 22.0, 14.8
+     - 21.5, 14.4
      - beat & ~reset
    * - spare_g11_ao21
      - AO21x1
-     - 17.1, 4.5
+     - 17.6, 5.0
      - hold | (overflow & beat & ~reset)
    * - spare_g11_buf_strong
      - BUFx6f (SLVT)
-     - 16.5, 3.1
+     - 17.1, 3.6
      - drives the hold enable's 16 loads
    * - spare_g11_buf
      - BUFx2
-     - 16.4, 4.0
+     - 16.9, 4.5
      - overflow for bits 0 to 2
    * - spare_g11_oa22
      - OA22x2
-     - 15.5, 3.7
+     - 16.0, 4.2
      - bit 0's D | (overflow & beat & ~reset)
    * - spare_g11_ao22
      - AO22x1
-     - 17.5, 4.9
+     - 18.0, 5.4
      - bit 1's sum | overflow
    * - spare_g11_oa21
      - OA21x2
-     - 16.1, 4.2
+     - 16.6, 4.8
      - (bit 2's sum | overflow) & beat & ~reset
 
 QNn is register n's QN output and qn its inverted copy. The released cells

@@ -40,8 +40,9 @@ set centre_x 0.0
 set centre_y 0.0
 foreach inst $registers {
     lassign [$inst getLocation] x y
-    set centre_x [expr {$centre_x + $x / $dbu / $saturation_register_count}]
-    set centre_y [expr {$centre_y + $y / $dbu / $saturation_register_count}]
+    set master [$inst getMaster]
+    set centre_x [expr {$centre_x + ($x + [$master getWidth] / 2.0) / $dbu / $saturation_register_count}]
+    set centre_y [expr {$centre_y + ($y + [$master getHeight] / 2.0) / $dbu / $saturation_register_count}]
 }
 puts [format "saturation: %d counter registers about (%.1f, %.1f) um" [llength $registers] $centre_x $centre_y]
 
