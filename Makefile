@@ -133,7 +133,7 @@ ci-bench-eco2: saturation-source
 CI_DIR := build/ci
 
 # Lanes, balanced by the steps' times in a serial run
-CI_LANE_1 := ci-bench-eco2 ci-bench-top eq-partition-placed bench
+CI_LANE_1 := ci-bench-eco2 ci-bench-top eq-partition-placed bench saturation-bench-selftest
 CI_LANE_2 := ci-bench-partition ci-bench-eco early-top-strip early-top-spares early-partition-spares early-top-eco2
 CI_LANE_3 := synth-partition place-partition synth-top early-top early-partition floorplan-check early-partition-strip \
              early-partition-strip-spares early-top-strip-spares early-top-strip-eco2
@@ -161,6 +161,7 @@ ci-step-early-partition-strip-spares: ci-step-early-partition-strip
 ci-step-early-top ci-step-early-top-strip: ci-step-synth-top
 ci-step-early-top-spares ci-step-early-top-strip-spares: ci-step-synth-top ci-step-ci-bench-eco
 ci-step-early-top-eco2 ci-step-early-top-strip-eco2: ci-step-synth-top ci-step-ci-bench-eco2
+ci-step-saturation-bench-selftest: ci-step-ci-bench-eco2
 ci-step-floorplan-check: ci-step-place-partition ci-step-synth-top
 
 # Build the partition's views after early-top
