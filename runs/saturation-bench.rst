@@ -10,7 +10,7 @@ has the reference model saturate the field, and ``bench.patch`` has the
 testbench's scoreboard and its count at the ports saturate it and adds the
 run ``+test=saturation``. ``make saturation-source`` builds the copy in
 ``build/eco2/source``. The runs below were made on the bench of commit
-b50db2f with ``THREADS=4`` and ``-j 4``, one at a time, on a machine
+a0491cc with ``THREADS=4`` and ``-j 4``, one at a time, on a machine
 shared with other work (load average 9 to 10 of 15 cores), which makes CPU
 times vary by a quarter from run to run.
 
@@ -210,9 +210,9 @@ Sign-off
    * - ``signoff run signoff/polc_top_eco2.toml -j 4 --only mutants --out
        build/signoff-mutants-eco2``
      - mutants 30 of 30 over all modules (bar 26) and 16 of 20 in control
-       logic (bar 14), PASS, in 737 s; the same at commit 32b3aa2, in 702 s
+       logic (bar 14), PASS, in 737 s; the same at commit e23aa5f, in 702 s
    * - ``signoff run signoff/polc_top_eco2.toml -j 4 --only mutants --seed 2
-       --out build/signoff-mutants-eco2-seed2``, at commit 32b3aa2
+       --out build/signoff-mutants-eco2-seed2``, at commit e23aa5f
      - 25 of 30 over all modules and 18 of 20 in control logic, FAIL (bar
        26), in 684 s
 
