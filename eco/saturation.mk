@@ -36,11 +36,10 @@ saturation_env = SATURATION_START=$(SPARES_TOP) SATURATION_PARTITION_DIR=$(SPARE
 saturation-top: $(SATURATION_PNR)/6_final.odb $(SATURATION_PNR)/6_final.gds
 
 # Connect the spares, and clear the changed nets' wires
-$(SATURATION_PNR)/edited.odb: $(SPARES_TOP)/6_final.odb $(SPARES_TOP)/6_final.spef $(SPARES_PARTITION_VIEWS) eco/saturation/edit.tcl \
-                              $(SATURATION_SETTINGS) $(TOP_STAGE)
+# The step writes the list of changed nets before the database, so its files are one group of targets.
+$(SATURATION_PNR)/edited.odb $(SATURATION_PNR)/edited.def $(SATURATION_PNR)/changed_nets.txt &: $(SPARES_TOP)/6_final.odb \
+        $(SPARES_TOP)/6_final.spef $(SPARES_PARTITION_VIEWS) eco/saturation/edit.tcl $(SATURATION_SETTINGS) $(TOP_STAGE)
 	$(call top_step,eco/saturation/edit.tcl,$(SATURATION_PNR)/edit.log,$(saturation_env))
-
-$(SATURATION_PNR)/edited.def $(SATURATION_PNR)/changed_nets.txt: $(SATURATION_PNR)/edited.odb ;
 
 # Route the changed nets with every other net held
 $(SATURATION_PNR)/routed.def: $(SATURATION_PNR)/edited.def $(SATURATION_PNR)/changed_nets.txt eco/saturation/route.tcl \
