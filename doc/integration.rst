@@ -345,6 +345,25 @@ frame. Your loop supervisor can read the latency at the input link's port as
 field 15 plus 4 or 5 cycles for a frame whose last slope beat did not wait in
 the input buffer. Release 1.0 reads 0 in both fields.
 
+From release 1.3, field 14 saturates: each command beat adds its clipped
+commands while the sum stays at or below 65,535, a beat that would take the
+field past 65,535 sets exactly 65,535, and the field then holds 65,535 until
+a core reset returns it to 0. Releases 1.1 and 1.2 wrap it at 2^16. Every
+other counter of the reply keeps wrapping. A reply that reads 65,535 in
+field 14 therefore means 65,535 clipped commands or more since the last core
+reset, and your loop supervisor needs no longer poll faster than the field
+could wrap. The interface specification (section Output packets) gives the
+rule at the boundary.
+
+Release 1.3 makes the change in metal alone, at the top of both revisions,
+from spares of release 1.2's pool. Its masks differ from release 1.2's in M1
+to M6 and V1 to V5, and M7, V6 and the layers above are release 1.2's; the
+partition is release 1.2's. The hand-off lists the masks changed with the
+nets on each (``eco/polc_top_masks.tsv``) and the spares left for the next
+change (``spares/polc_top_spares.tsv``, 419 spares and 76 tie cells at the
+top). M5, V4, M6 and V5 change only where the released wiring of the hold
+enable, and in the strip revision of four more nets, was removed.
+
 Spare cells
 -----------
 
@@ -371,6 +390,150 @@ general cluster, ``spare_aNN_KIND`` in an arithmetic one, tie cells
 floorplan. The hand-off lists each level's spares with their cell, place,
 orientation and tie net (``spares/polc_partition_spares.tsv`` and
 ``spares/polc_top_spares.tsv`` under the release's folder).
+
+Release 1.3 takes 21 of the top's spares, in clusters g10, g11, g21 and g22,
+for the saturating field 14, and its hand-off lists the 419 spares and 76
+tie cells left at the top. The partition's pool is whole.
+
+Release 1.3's figures
+---------------------
+
+Release 1.3 changes the top's wiring near the counter of STATUS field 14
+only, and its port slack and clock figures stay within 2 ps of release
+1.2's. The figures below come from release 1.3's hand-off views and own
+checks on the development build at commit d865379 (``make handoff``, ``make
+handoff-clock-tree`` and ``make own-checks-saturation``); the release run
+of release 1.3 is still to be made. The top's timing model agreed with flat
+timing within 5 ps at SS, TT and FF in both revisions.
+
+.. list-table:: Slack at each port group, flat timing, func mode, setup / hold
+   :header-rows: 1
+
+   * - Revision, corner
+     - ``link_data``, ``link_type``, ``link_valid``
+     - ``link_ready``
+     - ``cmd_ready``
+     - ``cmd_data``, ``cmd_type``, ``cmd_valid``
+     - ``scan_in``
+     - ``scan_out``
+   * - Base SS
+     - +303.3 / +33.8 ps
+     - +431.1 / +126.5 ps
+     - +135.8 / +32.4 ps
+     - +97.1 / +131.8 ps
+     - +85.7 / +16.0 ps
+     - +72.8 / +187.4 ps
+   * - Base TT
+     - +399.1 / +30.6 ps
+     - +482.5 / +105.2 ps
+     - +217.3 / +29.7 ps
+     - +218.5 / +93.7 ps
+     - +190.1 / +13.4 ps
+     - +210.7 / +125.4 ps
+   * - Base FF
+     - +455.7 / +25.8 ps
+     - +511.6 / +91.9 ps
+     - +262.6 / +28.5 ps
+     - +280.5 / +71.3 ps
+     - +245.3 / +8.3 ps
+     - +272.6 / +85.1 ps
+   * - Strip SS
+     - +336.3 / +33.9 ps
+     - +177.9 / +330.4 ps
+     - +163.2 / +69.0 ps
+     - +174.5 / +102.5 ps
+     - +88.9 / +20.8 ps
+     - +67.0 / +205.4 ps
+   * - Strip TT
+     - +416.5 / +32.1 ps
+     - +312.9 / +242.9 ps
+     - +233.6 / +59.1 ps
+     - +266.1 / +70.6 ps
+     - +195.1 / +17.6 ps
+     - +209.4 / +129.5 ps
+   * - Strip FF
+     - +464.7 / +26.6 ps
+     - +387.6 / +193.4 ps
+     - +273.1 / +53.2 ps
+     - +312.7 / +52.9 ps
+     - +247.2 / +15.6 ps
+     - +277.0 / +85.5 ps
+
+.. list-table:: ``clk_core`` on sign-off's parasitics
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - Earliest register
+     - Latest register
+     - Skew
+   * - Base
+     - SS
+     - 464.6 ps
+     - 550.5 ps
+     - 85.8 ps
+   * - Base
+     - FF
+     - 348.2 ps
+     - 421.5 ps
+     - 73.3 ps
+   * - Strip
+     - SS
+     - 461.8 ps
+     - 527.0 ps
+     - 65.2 ps
+   * - Strip
+     - FF
+     - 331.6 ps
+     - 401.9 ps
+     - 70.2 ps
+
+.. list-table:: ``clk_core`` and ``clk_link`` on the router's extraction
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - ``clk_core``, earliest to latest register
+     - ``clk_core`` skew
+     - ``clk_core`` in the model, with 5% derates
+     - ``clk_link`` in the model, with 5% derates
+   * - Base
+     - SS
+     - 395.1 to 484.8 ps
+     - 89.7 ps
+     - 351.2 to 493.4 ps
+     - 131.7 to 152.8 ps
+   * - Base
+     - TT
+     - 318.2 to 382.2 ps
+     - 64.0 ps
+     - 285.7 to 391.0 ps
+     - 102.2 to 119.0 ps
+   * - Base
+     - FF
+     - 276.5 to 327.6 ps
+     - 51.1 ps
+     - 249.9 to 336.7 ps
+     - 86.6 to 101.3 ps
+   * - Strip
+     - SS
+     - 384.8 to 461.4 ps
+     - 76.7 ps
+     - 344.5 to 468.9 ps
+     - 149.8 to 173.1 ps
+   * - Strip
+     - TT
+     - 312.0 to 362.5 ps
+     - 50.5 ps
+     - 281.3 to 370.3 ps
+     - 117.0 to 135.7 ps
+   * - Strip
+     - FF
+     - 274.0 to 316.1 ps
+     - 42.1 ps
+     - 248.5 to 324.7 ps
+     - 99.4 to 116.4 ps
+
 
 Throughput and latency
 ----------------------

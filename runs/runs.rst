@@ -271,3 +271,6 @@ Records
 - saturation-bench.rst: release 1.3's saturating STATUS field 14 in the
   testbench, the run that takes it past 65,535 by traffic, the faulty copies
   that it fails, and its sign-off bench and mutant runs.
+- eco2.rst: release 1.3's saturating STATUS field 14 as a metal-only ECO on
+  both revisions' release 1.2 tops, the masks that it changes, its
+  development sign-off and own checks, and what failed on the way.
