@@ -97,6 +97,23 @@ polc_top_eco1,setup_slack_ns,0.026737
 polc_top_eco1,synth_cells,22807
 polc_top_eco1,timed_endpoints,27430
 polc_top_eco1,wire_length_um,619850
+polc_top_eco2,bench_frame_cycles,2151
+polc_top_eco2,bench_latency_cycles,115
+polc_top_eco2,bench_workload_from_ns,15384
+polc_top_eco2,bench_workload_to_ns,32973
+polc_top_eco2,cell_area_um2,4723.05
+polc_top_eco2,core_area_um2,249831
+polc_top_eco2,die_area_um2,250927
+polc_top_eco2,excepted_endpoints,72
+polc_top_eco2,exceptions,14
+polc_top_eco2,hold_slack_ns,0.009998
+polc_top_eco2,max_delays_ns,0.909
+polc_top_eco2,period_ns,0.909
+polc_top_eco2,power_mw,429.448
+polc_top_eco2,setup_slack_ns,0.023162
+polc_top_eco2,synth_cells,22828
+polc_top_eco2,timed_endpoints,27430
+polc_top_eco2,wire_length_um,621419
 polc_top_spares,bench_frame_cycles,2151
 polc_top_spares,bench_latency_cycles,115
 polc_top_spares,bench_workload_from_ns,15384
@@ -148,6 +165,23 @@ polc_top_strip_eco1,setup_slack_ns,0.04766
 polc_top_strip_eco1,synth_cells,22807
 polc_top_strip_eco1,timed_endpoints,27430
 polc_top_strip_eco1,wire_length_um,602076
+polc_top_strip_eco2,bench_frame_cycles,2151
+polc_top_strip_eco2,bench_latency_cycles,115
+polc_top_strip_eco2,bench_workload_from_ns,15384
+polc_top_strip_eco2,bench_workload_to_ns,32973
+polc_top_strip_eco2,cell_area_um2,4767.3
+polc_top_strip_eco2,core_area_um2,239608
+polc_top_strip_eco2,die_area_um2,240685
+polc_top_strip_eco2,excepted_endpoints,72
+polc_top_strip_eco2,exceptions,14
+polc_top_strip_eco2,hold_slack_ns,0.009054
+polc_top_strip_eco2,max_delays_ns,0.909
+polc_top_strip_eco2,period_ns,0.909
+polc_top_strip_eco2,power_mw,430.006
+polc_top_strip_eco2,setup_slack_ns,0.043352
+polc_top_strip_eco2,synth_cells,22828
+polc_top_strip_eco2,timed_endpoints,27430
+polc_top_strip_eco2,wire_length_um,603118
 polc_top_strip_spares,bench_frame_cycles,2151
 polc_top_strip_spares,bench_latency_cycles,115
 polc_top_strip_spares,bench_workload_from_ns,15384

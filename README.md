@@ -12,6 +12,60 @@ partition, `polc_partition`, with 61 SRAMs in all.
 
 <img src="doc/images/polc_top_spares.png" alt="Top level of release 1.2, the spare-cell pool in green" width="480">
 
+## Release 1.3 (built and signed off in development, release run to come)
+
+Release 1.3 makes STATUS field 14 (`commands_saturated`) hold 65,535 from
+the command beat that would take it past 65,535, where releases 1.1 and 1.2
+wrap it at 2^16 (interface specification, STATUS fields). It is a metal-only
+change at the top of both revisions, made from release 1.2's spares: 21
+spares of four clusters near the counter are rewired, and no cell is added,
+removed, moved or resized at either level. The overflow is found by
+lookahead over the counter's upper bits, in parallel with its carry chain,
+which leaves only 7 ps at SS. The 49 changed nets are routed on M2 to M4
+with every other net held as released, and M7 and V6 and above stay as
+released. M5, M6, V4 and V5 lose the released wiring of the hold enable,
+which a strong spare now drives, and in the strip M5 and V4 also that of
+four nets that carry the counter's state only on M5 there. The partition is
+release 1.2's. The specification (section Saturating command count) gives
+the mapping, the masks and the size bound, and runs/eco2.rst records the
+ECO.
+
+<img src="doc/images/polc_top_eco2.png" alt="Release 1.3 around the counter: taken spares in red, the counter's registers in orange, the changed wiring in blue, the remaining pool in green" width="480">
+
+Whole sign-off runs of `polc_top_eco2` and `polc_top_strip_eco2` on the
+development build at d865379 passed every check but `record`, which found no
+row for them yet. Their frozen checks found ports, pins, outline, placement,
+base layers, clock tree and the masks M7 and V6 as in release 1.2, with 49
+nets rerouted against the bound of 49. Top setup at SS is +23.2 ps in the
+base and +43.4 ps in the strip (+26.6 and +47.7 ps in release 1.2), and
+hold at FF, IR drop and power are release 1.2's. Every own check passed on
+both revisions, with the counter's next state checked over every input on
+the patched netlist (tests/saturation/cone_check.py), and both revisions'
+patches compared connection by connection (`make saturation-compare`).
+
+Whole runs with `--record` at 7d7c79c, which wrote the configurations'
+rows in `runs/signoff.csv`, then gave:
+
+```
+SIGNOFF PASS polc_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+SIGNOFF PASS polc_top_strip_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+```
+
+A first release run on a clean checkout of fc11bba rebuilt releases 1.0 to
+1.2 and found all 69 of their files equal to the checksums, then stopped,
+since it had asked the sign-off command to record in a release run, which
+the command refuses. `make handoff` on the development build wrote release
+1.3's views of both revisions, with the top's model within 5 ps of flat
+timing at SS, TT and FF (doc/integration.rst, section Release 1.3's
+figures).
+
+Release 1.3 has no release commit yet. Its release run is `make signoff
+THREADS=4 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release` on a clean checkout, which
+rebuilds releases 1.0 to 1.2, checks 69 of their files against
+`spares/released.sha256`, patches both tops and signs off the spared
+partitions and the patched tops, then `make handoff`, which writes release
+1.3's views with the list of spares left and of masks changed.
+
 ## Release 1.2
 
 **Release 1.2 is commit fd7367a.** It adds a pool of spare cells to the
@@ -48,7 +102,12 @@ SIGNOFF PASS polc_top_spares: 31 passed; not applicable: antenna, rebuilt, fault
 SIGNOFF PASS polc_top_strip_spares: 31 passed; not applicable: antenna, rebuilt, faults
 ```
 
-The commits after fd7367a change only documents, records and the pictures.
+The commits up to 7462304 changed only documents, records and the pictures.
+Release 1.3 rebuilds release 1.2's spared layouts and views and finds them
+equal to their checksums before it patches the tops. To rebuild release 1.2
+alone, check out fd7367a and run `make signoff`; at later commits `make
+signoff-all` signs off its four configurations with the others, and `make
+handoff HANDOFF_RELEASE=1.2` writes its views.
 
 <img src="doc/images/polc_partition_spares.png" alt="Partition of release 1.2, the spare-cell pool in green" width="400">
 
@@ -222,10 +281,55 @@ Closed:
   folder in 687 s, while the release run built its layouts beside it, and
   in 699 s at 7b99fe2, after which only this file changed, against 1,608 s
   for release 1.1's 13 serial steps. It adds the early
-  sign-off of the four spare-pool configurations.
+  sign-off of the four spare-pool configurations. Release 1.3 adds four
+  steps (its bench on the patched copy, both patched tops' lock and early
+  checks, and the saturation self-test), and 21 of 21 passed on a clean
+  clone of 18c125c with an empty home folder in 1,657 s, beside the two
+  recording sign-off runs of release 1.3.
+
+- Release 1.3's saturating field 14 (runs/eco2.rst, runs/saturation-bench.rst):
+  the interface rule at the boundary, the RTL, model and bench patches in
+  `eco/saturation`, a bench run that takes the field past 65,535 by traffic
+  and fails on six faulty copies of the RTL (`make
+  saturation-bench-selftest`), the mapping onto 21 spares read against the
+  interface and the netlists by a reviewer with no part in it (design review,
+  row 21), the metal-only ECO on both revisions' release 1.2 tops with every
+  other net held (`make saturation-top`), its sign-off configurations with
+  frozen base layers and masks and the size goals, whole development
+  sign-off runs and every own check on both revisions, and the comparison of
+  both revisions' patches connection by connection (`make
+  saturation-compare`), each new check seen to fail on bad copies (`make
+  patch-checks-selftest`).
+- `make signoff` builds release 1.3: releases 1.0 to 1.2 rebuilt and their
+  69 files checked against `spares/released.sha256` (release 1.2's spared
+  layouts and views added), both tops patched, the spared partitions and
+  patched tops signed off and the own checks run on both revisions.
+- `make -n` no longer shows the base's scan netlists out of date: the place
+  step writes its chain order before its database, and its files are now
+  one group of targets.
 
 Open:
 
+- Release 1.3's release run has not been made. The sign-off command records
+  a configuration's figures only in a run of its own, so the recording runs
+  of both patched tops came first, and the release run, about two hours and
+  a quarter on this machine, did not fit after them. Release 1.3's hand-off
+  views exist from the development build only, and runs/release-1.3.rst is
+  not written.
+- Release 1.3 reroutes the hold enable of the counter's bits 3 to 15, whose
+  released wiring on M5 and M6 comes off, and in the strip four nets whose
+  released wiring on M5 comes off, so only M7, V6 and above are held whole.
+  Every other net keeps its released wiring on every layer.
+- Sign-off's bench run of release 1.3 passes 65,535 once, from 65,535 itself.
+  A beat that passes it from below runs only in the self-test's second
+  crossing on the RTL, so sign-off's gate-level runs and mutants would not
+  see a counter that holds only once it reads 65,535; the next-state check
+  of the patched netlists covers that case.
+- The review of release 1.3's mapping read it after the first runs of the
+  ECO, not before them, and before the first sign-off runs.
+- In the base, release 1.3's patch costs the counter's carry path 4.6 ps of
+  setup (+7.3 to +2.7 ps on the router's extraction, +26.6 to +23.2 ps at
+  sign-off); each stage is 0.1 to 1.4 ps slower and the cause was not traced.
 - The hand-off's timing model and the integration notes' second clock table
   take the router's extraction, on which the insertion delay reads 65 to
   75 ps earlier at SS than on sign-off's parasitics, since sign-off reads the
@@ -261,10 +365,11 @@ Open:
 - Field 15's lower bound is checked only on frames whose slope beats the
   bench paces, and its bounds are one cycle apart; the wrap of field 14
   runs only as a one-off run outside the run list (runs/eco1-bench.rst).
-- CI runs the ECO configuration's lock, design and bench, not its coverage
-  and mutants, which the sign-off runs judge, and the spare configurations'
-  lock and early checks on the released placement and synthesized netlist,
-  since CI builds no spared layout.
+- CI runs the ECO configurations' lock, design and bench, not their coverage
+  and mutants, which the sign-off runs judge, and the spare and patched
+  configurations' lock and early checks on the released placement and
+  synthesized netlist, since CI builds no spared or patched layout. Beside
+  two sign-off runs, CI took 1,657 s, above its aim of about 20 minutes.
 - The top's 134 port buffers at the die's west and east edges and in its
   south corner stand in full rows of their own, so no spare fits beside
   them. They are left out of the top's reach, and their nearest spares stand
@@ -292,7 +397,8 @@ and both levels had reached GDS with it, and `rtl/` is locked as released in
 release 1.0. A change after release is a patch in `eco/` on a copy of the
 sources, made on the released databases by an ECO, as release 1.1 is.
 Release 1.2 changes no logic: its pool adds cells whose outputs drive
-nothing.
+nothing. Release 1.3's change is a patch in `eco/saturation`, applied after
+release 1.1's, and made in metal on release 1.2's spares.
 
 ## Building and testing
 
@@ -305,15 +411,17 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Testbench, coverage and mutants at both levels, the ECO configuration's bench on the patched copy, the bench's own runs with the partition entry monitor, synthesis, the partition's flow through global placement, equivalence of the placed netlist, early sign-off of both levels in both revisions, with and without the spare-cell pool, and the floorplan check, in three lanes side by side with each step's output in `build/ci/` |
+| `make ci` | Testbench, coverage and mutants at both levels, the bench of releases 1.1 and 1.3 on their patched copies, the saturation self-test, the bench's own runs with the partition entry monitor, synthesis, the partition's flow through global placement, equivalence of the placed netlist, early sign-off of both levels in both revisions, with and without the spare-cell pool, and of both patched tops, and the floorplan check, in three lanes side by side with each step's output in `build/ci/` |
 | `make model-check` | Reference model self-test and the generated test vectors |
 | `make bench`, `make bench-xcheck` | The testbench's runs on the RTL, and the four-state reset check |
 | `make bench-partition` | The partition bench's runs on the partition's RTL |
 | `make synth` | Synthesis of both levels |
 | `make finish-partition`, `make finish-top` | Each level from its netlist to GDS |
 | `make views-partition` | The partition's LEF and its Liberty at SS, TT and FF |
-| `make signoff` | Release 1.2: every level of both revisions to GDS and the ECO on both tops as released, the check of those databases against `spares/released.sha256`, the spare-cell pool on all four layouts, the sign-off command on the four spared configurations, the project's own checks on both revisions' spared designs and the comparison of both revisions' spares; `REVISION=base` or `strip` does one revision without the two comparisons (`SIGNOFF_JOBS` sets the sign-off command's job count, `THREADS` the layout steps', whose results here were all made at 4; `SIGNOFF_FLAGS=--release` judges the release bars) |
-| `make signoff-all` | The same, with releases 1.0 and 1.1's six configurations signed off first and their own checks |
+| `make signoff` | Release 1.3: every level of both revisions to GDS, the ECO on both tops and the spare-cell pool on all four layouts as released, the check of those databases against `spares/released.sha256`, the saturating field's metal-only ECO on both tops, the sign-off command on the two spared partitions and the two patched tops, the project's own checks on both revisions and the comparison of both revisions' patches; `REVISION=base` or `strip` does one revision without the two comparisons (`SIGNOFF_JOBS` sets the sign-off command's job count, `THREADS` the layout steps', whose results here were all made at 4; `SIGNOFF_FLAGS=--release` judges the release bars) |
+| `make signoff-all` | The same, with releases 1.0 to 1.2's ten configurations signed off first and their own checks |
+| `make saturation-top`, `make own-checks-saturation`, `make saturation-compare`, `make saturation-pictures` | One revision's patched top in `build/eco2/pnr`, the own checks with the remaining pool's reach on it, both revisions' patches compared connection by connection, and pictures of both patched tops |
+| `make saturation-bench-selftest`, `make patch-checks-selftest` | The saturation run on the patched RTL and six faulty copies, and the patch checks on bad copies of the patched netlists |
 | `make spares-layouts`, `make signoff-spares`, `make own-checks-spares` | One revision's spared layouts in `build/spares/pnr`, their sign-off, and the own checks with the spare reach on them |
 | `make spare-compare-levels`, `make spares-pictures` | Both revisions' spares compared at each level, and pictures of the four spared layouts |
 | `make own-checks` | Flat timing, clock insertion and skew, SLVT share, partition utilization, scan shift of both levels, the four-state reset check and, in the strip, the north pins, on the final netlists of one revision |
