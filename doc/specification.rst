@@ -1456,6 +1456,16 @@ enable through its released AND2 missed it by 189 ps, since that gate and
 the spares' x1 drives are slow on the long wires. eco/saturation/mappings
 keeps both.
 
+The pool that the patch leaves still meets the reach limits of the section
+Spare-cell pool at the top of both revisions, the taken spares counted as
+logic: the general kinds' 95th percentile rises to 16.7 um in the base and
+19.3 um in the strip, and their largest distance stays at 46.4 and 42.2 um.
+Near the counter, untouched clusters stand 7.5, 13.3 and 13.6 um from the
+centre of its registers in the base (g16, g09 and g15) and 22.2 um in the
+strip (g25), cluster centre to register centre, and g11 keeps its strong
+inverter, NAND, XOR and flip-flops, g21 its inverters, buffers, XOR and
+flip-flops.
+
 The equivalence reference of the patched tops is release 1.1's reference
 with this mapping: the 21 spares as new cells of the same masters, their
 other inputs tied low, and the same four pins moved.
