@@ -1460,9 +1460,9 @@ The pool that the patch leaves still meets the reach limits of the section
 Spare-cell pool at the top of both revisions, the taken spares counted as
 logic: the general kinds' 95th percentile rises to 16.7 um in the base and
 19.3 um in the strip, and their largest distance stays at 46.4 and 42.2 um.
-Near the counter, untouched clusters stand 7.5, 13.3 and 13.6 um from the
-centre of its registers in the base (g16, g09 and g15) and 22.2 um in the
-strip (g25), cluster centre to register centre, and g11 keeps its strong
+Near the counter, untouched clusters stand 7.3, 13.5 and 13.5 um from the
+centre of its registers in the base (g16, g09 and g15) and 21.9 um in the
+strip (g25), from the mean of their spares' centres, and g11 keeps its strong
 inverter, NAND, XOR and flip-flops, g21 its inverters, buffers, XOR and
 flip-flops.
 
