@@ -259,10 +259,19 @@ and both final netlists. Each run took about 104 minutes, most of it in the
 deck's 516 and 492 windows beside the other's run.
 
 The release run of release 1.3, a clean ``make signoff`` with the release
-bars and ``make handoff``, has not been made. A first attempt passed the
-rebuild of releases 1.0 to 1.2 and the comparison of their 69 files with the
-checksums on a clean checkout of fc11bba, and then stopped, since it asked
-the sign-off command to record as well.
+bars and ``make handoff``, has not been completed. A first attempt passed
+the rebuild of releases 1.0 to 1.2 and the comparison of their 69 files with
+the checksums on a clean checkout of fc11bba, and then stopped, since it
+asked the sign-off command to record as well. A second, on a clean checkout
+of 397f730 with ``SIGNOFF_FLAGS=--release``, passed the comparison again
+(``release_checksums: PASS (69 files)``) and signed off both spared
+partitions at the release bars::
+
+   SIGNOFF PASS polc_partition_strip_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS polc_partition_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It was stopped 65 minutes in, with the patched tops' sign-off runs under way
+(``frozen`` had passed in the base), since the session's time ran out.
 
 Own checks
 ----------

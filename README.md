@@ -54,7 +54,13 @@ SIGNOFF PASS polc_top_strip_eco2: 30 passed; not applicable: antenna, rebuilt, f
 A first release run on a clean checkout of fc11bba rebuilt releases 1.0 to
 1.2 and found all 69 of their files equal to the checksums, then stopped,
 since it had asked the sign-off command to record in a release run, which
-the command refuses. `make handoff` on the development build wrote release
+the command refuses. A second, `make signoff THREADS=4 SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--release` on a clean checkout of 397f730, found the 69 files
+equal again and signed off both spared partitions at the release bars
+(`SIGNOFF PASS polc_partition_spares` and `polc_partition_strip_spares`, 30
+passed each, `"release": true`), and was stopped 65 minutes in, while the
+patched tops' sign-off had about an hour to go, since the session's time
+ran out. `make handoff` on the development build wrote release
 1.3's views of both revisions, with the top's model within 5 ps of flat
 timing at SS, TT and FF (doc/integration.rst, section Release 1.3's
 figures).
