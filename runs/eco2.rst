@@ -270,7 +270,7 @@ partitions at the release bars::
    SIGNOFF PASS polc_partition_strip_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS polc_partition_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-It was stopped 65 minutes in, with the patched tops' sign-off runs under way
+It was stopped 61 minutes in, with the patched tops' sign-off runs under way
 (``frozen`` had passed in the base), since the session's time ran out.
 
 Own checks

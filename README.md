@@ -58,8 +58,8 @@ the command refuses. A second, `make signoff THREADS=4 SIGNOFF_JOBS=7
 SIGNOFF_FLAGS=--release` on a clean checkout of 397f730, found the 69 files
 equal again and signed off both spared partitions at the release bars
 (`SIGNOFF PASS polc_partition_spares` and `polc_partition_strip_spares`, 30
-passed each, `"release": true`), and was stopped 65 minutes in, while the
-patched tops' sign-off had about an hour to go, since the session's time
+passed each, `"release": true`), and was stopped 61 minutes in, while the
+patched tops' sign-off had more than an hour to go, since the session's time
 ran out. `make handoff` on the development build wrote release
 1.3's views of both revisions, with the top's model within 5 ps of flat
 timing at SS, TT and FF (doc/integration.rst, section Release 1.3's
