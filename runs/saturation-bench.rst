@@ -204,7 +204,7 @@ Sign-off
      - Result
    * - ``signoff run signoff/polc_top_eco2.toml -j 4 --only
        lock,design,bench --out build/signoff-bench-eco2``
-     - lock N/A (no ``../shared/lock`` here), design 14 of 14 items, bench
+     - lock N/A (the clone had no locked set beside it), design 14 of 14 items, bench
        16 of 16 items (the 12 runs, the instance, both clocks and the
        reset) in 61 s, PARTIAL
    * - ``signoff run signoff/polc_top_eco2.toml -j 4 --only mutants --out
