@@ -291,7 +291,8 @@ Closed:
   steps (its bench on the patched copy, both patched tops' lock and early
   checks, and the saturation self-test), and 21 of 21 passed on a clean
   clone of 18c125c with an empty home folder in 1,657 s, beside the two
-  recording sign-off runs of release 1.3.
+  recording sign-off runs of release 1.3, and in 1,066 s at 1c1b563 with
+  the machine to itself, after which only documents changed.
 
 - Release 1.3's saturating field 14 (runs/eco2.rst, runs/saturation-bench.rst):
   the interface rule at the boundary, the RTL, model and bench patches in
@@ -374,8 +375,7 @@ Open:
 - CI runs the ECO configurations' lock, design and bench, not their coverage
   and mutants, which the sign-off runs judge, and the spare and patched
   configurations' lock and early checks on the released placement and
-  synthesized netlist, since CI builds no spared or patched layout. Beside
-  two sign-off runs, CI took 1,657 s, above its aim of about 20 minutes.
+  synthesized netlist, since CI builds no spared or patched layout.
 - The top's 134 port buffers at the die's west and east edges and in its
   south corner stand in full rows of their own, so no spare fits beside
   them. They are left out of the top's reach, and their nearest spares stand
