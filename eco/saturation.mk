@@ -115,6 +115,21 @@ saturation-compare:
 saturation-revision: signoff-saturation
 	$(MAKE) --no-print-directory own-checks-saturation
 
+# Trace of the counter's worst setup path, release 1.2's top against the patched top
+# Each top is timed at SS alone on its own SPEF; the comparison splits the slack's change into the clock side and
+# each stage's cell and wire, with each net's effective load and its coupling to the changed nets.
+SATURATION_TRACE := $(SATURATION_DIR)/trace$(REVISION_SUFFIX)
+saturation_trace_env = SATURATION_PARTITION_DIR=$(SPARES_PARTITION) TRACE_DB=$(1)/6_final.odb TRACE_SPEF=$(1)/6_final.spef \
+    TRACE_OUT=$(SATURATION_TRACE)/$(2).txt
+
+.PHONY: saturation-trace
+saturation-trace: $(SATURATION_PNR)/6_final.odb $(SPARES_TOP)/6_final.odb $(SPARES_PARTITION_VIEWS)
+	$(call top_step,eco/saturation/trace.tcl,$(SATURATION_TRACE)/released.log,$(call saturation_trace_env,$(SPARES_TOP),released))
+	$(call top_step,eco/saturation/trace.tcl,$(SATURATION_TRACE)/patched.log,$(call saturation_trace_env,$(SATURATION_PNR),patched))
+	@python3 eco/saturation/trace.py $(SATURATION_TRACE)/released.txt $(SATURATION_TRACE)/patched.txt $(SPARES_TOP)/6_final.spef \
+	    $(SATURATION_PNR)/6_final.spef $(SATURATION_PNR)/changed_nets.txt > $(SATURATION_TRACE)/trace.txt; status=$$?; \
+	cat $(SATURATION_TRACE)/trace.txt; exit $$status
+
 # Pictures of both revisions' patched tops around the counter
 SATURATION_PICTURE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 

@@ -89,10 +89,54 @@ check``).
 
 The worst setup path at SS is in both revisions the counter's own carry
 chain, from a clip flag through the low adder and the six AND gates to bit
-14. In the base it lost 4.6 ps: each stage from the launching register's clock
-pin to bit 14's D pin is 0.1 to 1.4 ps slower, 6.5 ps in all, and the capture
-clock 1.7 ps later. The new wires run through the same area as the path's
-nets, but the cause of each stage's change was not traced further. The
+14. It lost 4.6 ps in each revision. ``make saturation-trace`` (run on the
+development build after the sign-off, whose layouts the release run rebuilt
+byte for byte) times that path at SS alone on release 1.2's top and on the
+patched top, each on its own SPEF, and splits the change:
+
+.. list-table:: The counter's carry path to bit 14, router's extraction at SS
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Strip
+   * - Slack, release 1.2 and patched
+     - +7.28 and +2.72 ps
+     - +24.34 and +19.79 ps
+   * - Clock side (launching and capturing clock, reconvergence credit, setup figure)
+     - +0.18 ps of slack (launching +1.72 ps, capturing +1.57 ps)
+     - -0.15 ps
+   * - Data path, 17 cells and their wires
+     - +4.72 ps (cells +4.66, wires +0.06)
+     - +4.35 ps (cells +4.30, wires +0.05)
+   * - Stages whose net is coupled to a changed net, coupling and delay change
+     - four: the launching register's output (0.18 fF to ``eco2_low_9_15``,
+       +0.48 ps), the AO33's (0.28 fF to ``eco1_n02951``, +0.70 ps), two
+       carry nets (0.11 and 0.13 fF to ``eco1_n21233`` and ``eco1_n02946``,
+       +0.49 and +0.68 ps)
+     - two: two carry nets (0.28 and 0.16 fF to ``eco1_n02947``, +1.22 and
+       +0.77 ps)
+   * - Other stages
+     - 0.00 to 0.51 ps each, effective load within 0.04 fF
+     - -0.01 to 0.82 ps each, effective load within 0.12 fF
+
+So the loss is in the data path, not the clock. The changed nets that couple
+to it are counter registers' outputs (``eco1_n02946``, ``eco1_n02947``,
+``eco1_n02951``) and an inverted register bit (``eco1_n21233``) that now
+also feed the lookahead's spares, and one of the lookahead's own nets
+(``eco2_low_9_15``), all rerouted on M2 to M4 beside the carry chain. Each
+coupled stage is up to 1.2 ps slower, and its slower output slew costs the
+next stages up to 0.8 ps more, with hardly any change in their own load.
+The clock's later arrival in the base (1.6 to 1.7 ps at both ends) goes
+with new coupling on the clock's nets: ``clk_core_gates`` gains 0.42 fF,
+and a leaf net of ``clk_core`` 0.49 fF; the clock's stages were not timed
+one by one.
+Across the whole top, 328 held nets in the base (174 in the strip) couple
+to a changed net, with total capacitance changes of up to 0.82 fF; 3,607
+(2,022) other held nets change by at most 0.41 fF, whose cause the trace
+does not settle. The trace reads the router's extraction only; sign-off's
+own extraction gave the top's setup at SS 3.4 ps lower in the base and 4.3
+ps lower in the strip (+26.6 to +23.2 ps and +47.7 to +43.4 ps). The
 placement estimate had put the loss at 1.2 ps.
 
 Masks

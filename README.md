@@ -334,9 +334,14 @@ Open:
   of the patched netlists covers that case.
 - The review of release 1.3's mapping read it after the first runs of the
   ECO, not before them, and before the first sign-off runs.
-- In the base, release 1.3's patch costs the counter's carry path 4.6 ps of
-  setup (+7.3 to +2.7 ps on the router's extraction, +26.6 to +23.2 ps at
-  sign-off); each stage is 0.1 to 1.4 ps slower and the cause was not traced.
+- Release 1.3's patch costs the counter's carry path 4.6 ps of setup in
+  each revision on the router's extraction (+7.3 to +2.7 ps in the base,
+  +24.3 to +19.8 ps in the strip; the top's setup at sign-off went from
+  +26.6 to +23.2 and +47.7 to +43.4 ps). `make saturation-trace` puts it in
+  the data path: rerouted register outputs and a lookahead net couple 0.1 to 0.3 fF onto
+  two to four of the chain's nets, whose stages and the next ones are up to
+  1.2 ps slower (runs/eco2.rst, section The ECO step). It is a cost of routing
+  the changed nets beside the chain, and is left as it is.
 - The hand-off's timing model and the integration notes' second clock table
   take the router's extraction, on which the insertion delay reads 65 to
   75 ps earlier at SS than on sign-off's parasitics, since sign-off reads the
