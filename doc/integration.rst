@@ -12,18 +12,20 @@ drive (east) and the input link (west) see the same block in both.
 Release 1.1 adds two loop-health figures to the STATUS reply (fields 14 and
 15, below) by an ECO on the released top of each revision. Release 1.2 adds a
 pool of spare cells to the partition and the top of both revisions, so that a
-later change can be made in metal alone (section "Spare cells"). Neither
-changes the outline, the pins, the supply pins or any released cell's place,
-so your floorplan and pin planning need no change.
+later change can be made in metal alone (section "Spare cells"). Release 1.3
+makes field 14 saturate, in metal alone on those spares at the top (section
+"STATUS fields 14 and 15"). None of them changes the outline, the
+pins, the supply pins or any released cell's place, so your floorplan and
+pin planning need no change.
 
-``make handoff`` builds release 1.2's views for both revisions into
-``build/handoff/release-1.2/base`` and ``build/handoff/release-1.2/strip``:
+``make handoff`` builds release 1.3's views for both revisions into
+``build/handoff/release-1.3/base`` and ``build/handoff/release-1.3/strip``:
 the merged GDS, LEF abstracts, Liberty models at SS, TT and FF, netlists with
 and without supply pins, SPEF, the top's constraints for each mode, each
-level's list of spare cells and a manifest of checksums that names the
-release and the revision. ``make handoff HANDOFF_RELEASE=1.1`` and
-``HANDOFF_RELEASE=1.0`` build the earlier releases' views into
-``build/handoff/release-1.1`` and ``build/handoff/release-1.0``.
+level's list of spare cells left, the list of masks that release 1.3
+changes, and a manifest of checksums that names the release and the
+revision. ``make handoff HANDOFF_RELEASE=1.2``, ``1.1`` and ``1.0`` build the
+earlier releases' views into ``build/handoff/release-1.2`` and so on.
 The LEF is the reference for every shape given here, and the partition's
 abstract of release 1.2 equals release 1.0's byte for byte. Unless a table
 says otherwise, every figure comes from the release run of release 1.2 at
@@ -32,8 +34,9 @@ on the same, byte-identical layouts: the
 sign-off command's reports on the spared configurations, the project's own
 checks on sign-off's netlists and parasitics, and the hand-off's comparison
 of the top's model with flat timing. The pool moved the port figures by at
-most 1 ps and the clock figures by at most 0.1 ps. Releases 1.0 and 1.1's figures
-are in their run records.
+most 1 ps and the clock figures by at most 0.1 ps. Release 1.3's own figures
+are in the section "Release 1.3's figures", and releases 1.0 and 1.1's in
+their run records.
 
 Outline and pins
 ----------------
@@ -327,7 +330,7 @@ Scan
 The block has eight muxed-D chains: chain 0 on ``clk_link``, chains 1 to 3 on
 ``clk_core`` in the top, and chains 4 to 7 through the four partitions. Hold
 ``scan_en`` low in functional mode. The kit's scan flip-flop has an inverting
-output, so a chain may invert its data. Releases 1.1 and 1.2 keep the chains of
+output, so a chain may invert its data. Releases 1.1 to 1.3 keep the chains of
 release 1.0, so the released test patterns stand. Release 1.1's 104 new
 registers are on no chain, and scan does not reach their faults. The spare
 flip-flops of release 1.2 are on no chain either.
@@ -401,10 +404,13 @@ Release 1.3's figures
 Release 1.3 changes the top's wiring near the counter of STATUS field 14
 only, and its port slack and clock figures stay within 2 ps of release
 1.2's. The figures below come from release 1.3's hand-off views and own
-checks on the development build at commit d865379 (``make handoff``, ``make
-handoff-clock-tree`` and ``make own-checks-saturation``); the release run
-of release 1.3 is still to be made. The top's timing model agreed with flat
-timing within 5 ps at SS, TT and FF in both revisions.
+checks (``make handoff``, ``make handoff-clock-tree`` and ``make
+own-checks-saturation``), first on the development build at commit d865379
+and then in the release run at commit eb61460 (run record "Release 1.3"),
+which gave every figure of this section again: its hand-off files equal the
+development build's byte for byte, the GDS write dates aside. The top's
+timing model agreed with flat timing within 5 ps at SS, TT and FF in both
+revisions.
 
 .. list-table:: Slack at each port group, flat timing, func mode, setup / hold
    :header-rows: 1

@@ -303,7 +303,9 @@ and both final netlists. Each run took about 104 minutes, most of it in the
 deck's 516 and 492 windows beside the other's run.
 
 The release run of release 1.3, a clean ``make signoff`` with the release
-bars and ``make handoff``, has not been completed. A first attempt passed
+bars and ``make handoff``, ran on a clean checkout of eb61460 and passed at
+all four configurations (run record "Release 1.3"). Two attempts came
+before it. A first attempt passed
 the rebuild of releases 1.0 to 1.2 and the comparison of their 69 files with
 the checksums on a clean checkout of fc11bba, and then stopped, since it
 asked the sign-off command to record as well. A second, on a clean checkout
@@ -315,7 +317,8 @@ partitions at the release bars::
    SIGNOFF PASS polc_partition_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 It was stopped 61 minutes in, with the patched tops' sign-off runs under way
-(``frozen`` had passed in the base), since the session's time ran out.
+(``frozen`` had passed in the base), since the session's time ran out. The
+third, at eb61460, ran to the end in 108 minutes.
 
 Own checks
 ----------
@@ -417,5 +420,5 @@ What failed on the way
    * - A release run with ``--release --record``
      - Refused by the sign-off command, which records only in a run of its
        own
-     - The rows come from the development runs with ``--record``, so the
-       release run is still to be made.
+     - The rows come from the development runs with ``--record``; the
+       release run was made later with ``--release`` alone.

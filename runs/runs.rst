@@ -217,6 +217,24 @@ the table cover each run that decided something.
      - not recorded
      - 0
      - 532 and 533 cells added by the ECO, 250,927 and 240,685 die
+   * - Release 1.2: make signoff with the release bars on a clean checkout of fd7367a, both revisions, SIGNOFF PASS at the four spared configurations; make handoff on the same checkout
+     - all four spared
+     - sign-off, own checks and hand-off views
+     - partition +30.8 and +33.7 ps, top +26.6 and +47.7 ps
+     - 0
+     - partition +9.2 and +9.5 ps, top +10.0 and +9.1 ps
+     - not recorded
+     - 0
+     - 540 spare and tie cells added in each partition and 516 at each top, 250,927 and 240,685 die
+   * - Release 1.3: make signoff with the release bars on a clean checkout of eb61460, both revisions, SIGNOFF PASS at the two spared partitions and the two patched tops; make handoff on the same checkout
+     - spared partitions and patched tops
+     - sign-off, own checks and hand-off views
+     - partition +30.8 and +33.7 ps, patched top +23.2 and +43.4 ps
+     - 0
+     - partition +9.2 and +9.5 ps, patched top +10.0 and +9.1 ps
+     - not recorded
+     - 0
+     - no cell added at either level, 49 nets rerouted at each top, 250,927 and 240,685 die
 
 Records
 -------
@@ -274,3 +292,6 @@ Records
 - eco2.rst: release 1.3's saturating STATUS field 14 as a metal-only ECO on
   both revisions' release 1.2 tops, the masks that it changes, its
   development sign-off and own checks, and what failed on the way.
+- release-1.3.rst: release 1.3, make signoff with the release bars at the
+  two spared partitions and the two patched tops, and make handoff of
+  release 1.3's views on one clean checkout.

@@ -12,65 +12,57 @@ partition, `polc_partition`, with 61 SRAMs in all.
 
 <img src="doc/images/polc_top_spares.png" alt="Top level of release 1.2, the spare-cell pool in green" width="480">
 
-## Release 1.3 (built and signed off in development, release run to come)
+## Release 1.3
 
-Release 1.3 makes STATUS field 14 (`commands_saturated`) hold 65,535 from
-the command beat that would take it past 65,535, where releases 1.1 and 1.2
-wrap it at 2^16 (interface specification, STATUS fields). It is a metal-only
-change at the top of both revisions, made from release 1.2's spares: 21
-spares of four clusters near the counter are rewired, and no cell is added,
-removed, moved or resized at either level. The overflow is found by
-lookahead over the counter's upper bits, in parallel with its carry chain,
-which leaves only 7 ps at SS. The 49 changed nets are routed on M2 to M4
-with every other net held as released, and M7 and V6 and above stay as
-released. M5, M6, V4 and V5 lose the released wiring of the hold enable,
-which a strong spare now drives, and in the strip M5 and V4 also that of
-four nets that carry the counter's state only on M5 there. The partition is
-release 1.2's. The specification (section Saturating command count) gives
-the mapping, the masks and the size bound, and runs/eco2.rst records the
-ECO.
+**Release 1.3 is commit eb61460.** It makes STATUS field 14
+(`commands_saturated`) hold 65,535 from the command beat that would take it
+past 65,535, where releases 1.1 and 1.2 wrap it at 2^16 (interface
+specification, STATUS fields). It is a metal-only change at the top of both
+revisions, made from release 1.2's spares: 21 spares of four clusters near
+the counter are rewired, and no cell is added, removed, moved or resized at
+either level. The overflow is found by lookahead over the counter's upper
+bits, in parallel with its carry chain. The 49 changed nets are routed on
+M2 to M4 with every other net held as released, and M7 and V6 and above
+stay as released. M5, M6, V4 and V5 lose the released wiring of the hold
+enable, which a strong spare now drives, and in the strip M5 and V4 also
+that of four nets that carry the counter's state only on M5 there. The
+partition is release 1.2's. The specification (section Saturating command
+count) gives the mapping, the masks and the size bound, and runs/eco2.rst
+records the ECO.
 
 <img src="doc/images/polc_top_eco2.png" alt="Release 1.3 around the counter: taken spares in red, the counter's registers in orange, the changed wiring in blue, the remaining pool in green" width="480">
 
-Whole sign-off runs of `polc_top_eco2` and `polc_top_strip_eco2` on the
-development build at d865379 passed every check but `record`, which found no
-row for them yet. Their frozen checks found ports, pins, outline, placement,
-base layers, clock tree and the masks M7 and V6 as in release 1.2, with 49
-nets rerouted against the bound of 49. Top setup at SS is +23.2 ps in the
-base and +43.4 ps in the strip (+26.6 and +47.7 ps in release 1.2), and
-hold at FF, IR drop and power are release 1.2's. Every own check passed on
-both revisions, with the counter's next state checked over every input on
-the patched netlist (tests/saturation/cone_check.py), and both revisions'
-patches compared connection by connection (`make saturation-compare`).
-
-Whole runs with `--record` at 7d7c79c, which wrote the configurations'
-rows in `runs/signoff.csv`, then gave:
+`make signoff THREADS=4 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release` on a clean
+checkout of eb61460 rebuilt releases 1.0 to 1.2's layouts of both levels
+and revisions, found all 69 of their databases, netlists and views equal to
+the released ones (`spares/released.sha256`, GDS write dates aside), patched
+both tops, signed off the two spared partitions and the two patched tops at
+the release bars, ran the project's own checks on both revisions and
+compared the two revisions' patches connection by connection, and every one
+passed, in 108 minutes. `make handoff` on the same checkout then built
+release 1.3's views of both revisions with the list of spares left and of
+masks changed, with the top's timing model within 5 ps of flat timing at
+SS, TT and FF (runs/release-1.3.rst).
 
 ```
-SIGNOFF PASS polc_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
-SIGNOFF PASS polc_top_strip_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+release_checksums: PASS (69 files)
+SIGNOFF PASS polc_partition_strip_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS polc_partition_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS polc_top_strip_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+SIGNOFF PASS polc_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+patch_compare: PASS (21 spares and 4 moved pins alike in base, strip)
 ```
 
-A first release run on a clean checkout of fc11bba rebuilt releases 1.0 to
-1.2 and found all 69 of their files equal to the checksums, then stopped,
-since it had asked the sign-off command to record in a release run, which
-the command refuses. A second, `make signoff THREADS=4 SIGNOFF_JOBS=7
-SIGNOFF_FLAGS=--release` on a clean checkout of 397f730, found the 69 files
-equal again and signed off both spared partitions at the release bars
-(`SIGNOFF PASS polc_partition_spares` and `polc_partition_strip_spares`, 30
-passed each, `"release": true`), and was stopped 61 minutes in, while the
-patched tops' sign-off had more than an hour to go, since the session's time
-ran out. `make handoff` on the development build wrote release
-1.3's views of both revisions, with the top's model within 5 ps of flat
-timing at SS, TT and FF (doc/integration.rst, section Release 1.3's
-figures).
-
-Release 1.3 has no release commit yet. Its release run is `make signoff
-THREADS=4 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release` on a clean checkout, which
-rebuilds releases 1.0 to 1.2, checks 69 of their files against
-`spares/released.sha256`, patches both tops and signs off the spared
-partitions and the patched tops, then `make handoff`, which writes release
-1.3's views with the list of spares left and of masks changed.
+The frozen checks found ports, pins, outline, placement, base layers, clock
+tree and the masks M7 and V6 as in release 1.2, with 49 nets rerouted
+against the bound of 49. Top setup at SS is +23.2 ps in the base and +43.4
+ps in the strip (+26.6 and +47.7 ps in release 1.2); hold at FF, IR drop
+and power are release 1.2's. The counter's next state is checked over every
+input on the patched netlists (tests/saturation/cone_check.py). The later
+commits add the trace of the counter's carry path (`make
+saturation-trace`) and change documents only; `make signoff` at them builds
+the same release. `make handoff` writes release 1.3's views, and `make
+handoff HANDOFF_RELEASE=1.2` (or 1.1, 1.0) an earlier release's.
 
 ## Release 1.2
 
@@ -156,13 +148,14 @@ off both.
 ## Targets and results
 
 The RTL is frozen at commit b15f427 (see below). Every figure in the two
-tables is release 1.2's and comes from the release run at fd7367a
-(runs/release-1.2.rst): the sign-off command's report of the spared
-configuration named (`polc_partition_spares`, `polc_top_spares` and their
-strip twins), or the project's own checks on that run's final netlists and
-sign-off's parasitics. The development build's runs (runs/spares.rst) gave
-the same figures on byte-identical layouts. Releases 1.0 and 1.1's
-own figures are in runs/release-1.0.rst and runs/release-1.1.rst. The hold
+tables is release 1.3's and comes from the release run at eb61460
+(runs/release-1.3.rst): the sign-off command's report of the configuration
+named (`polc_partition_spares`, `polc_top_eco2` and their strip twins), or
+the project's own checks on that run's final netlists and sign-off's
+parasitics, unless the row names release 1.2's run at fd7367a
+(runs/release-1.2.rst). The development build's runs (runs/eco2.rst) gave
+the same figures on byte-identical layouts. Releases 1.0 to 1.2's
+own figures are in runs/release-1.0.rst to runs/release-1.2.rst. The hold
 buffers were counted on release 1.0's layouts in the clean run at 5da1942.
 
 | Target | Limit | Base | Strip |
@@ -173,7 +166,7 @@ buffers were counted on release 1.0's layouts in the clean run at 5da1942.
 | Partition hold, func, FF | slack at least 0 | +9.2 ps | +9.5 ps |
 | Partition static IR drop | at most 1.5% | 0.81% | 0.64% |
 | Partition utilization | 46%, and at most 54% in the strip | 45.69% | 47.74% |
-| Top setup, func, SS | slack at least 0 | +26.6 ps | +47.7 ps |
+| Top setup, func, SS | slack at least 0 | +23.2 ps | +43.4 ps |
 | Top hold, func, FF | slack at least 0 | +10.0 ps | +9.1 ps |
 | Top static IR drop | at most 1.5% | 1.40% | 1.29% |
 | DRC, LVS, routing rules, both levels | no error beyond a stock block's, no open | pass | pass |
@@ -181,17 +174,18 @@ buffers were counted on release 1.0's layouts in the clean run at 5da1942.
 | Flat hold across the hierarchy, func, SS and FF | slack at least 0 | +26.2 ps and +9.1 ps | +26.8 ps and +9.0 ps |
 | Flat timing in shift mode, setup at SS and hold at FF | slack at least 0 | +324.8 ps and +9.1 ps | +325.8 ps and +9.0 ps |
 | clk_core insertion delay, whole hierarchy, SRAM clock pins included, SS and FF | at most 595 ps | 550.5 ps and 421.5 ps | 527.0 ps and 401.9 ps |
-| clk_core skew, whole hierarchy, SS and FF | at most 100 ps | 85.8 ps and 73.3 ps | 65.2 ps and 70.3 ps |
+| clk_core skew, whole hierarchy, SS and FF | at most 100 ps | 85.8 ps and 73.3 ps | 65.2 ps and 70.2 ps |
 | SLVT share of cells | at most 35% | 12.8% of the block (top 19.2%, partition 11.2%) | 15.2% (top 30.2%, partition 11.5%) |
 | No control output unknown after reset, four-state, final netlists | none | pass | pass |
 | Scan shift through every chain | every chain | partition 4 of 4, top 8 of 8 | partition 4 of 4, top 8 of 8 |
 | Die | 1.4 wide over high in the base; at most 250,928 and 240,686 um2 (goals) | 592.704 by 423.36 um, 250,927 um2 | 592.704 by 406.08 um, 240,685 um2 |
 | North pins against the base | moved with the edge, the other edges' pins kept | not applicable | pass (`make revision-pins`) |
-| Spare ECO against the released layouts | ports, pins, outline, placement, clock tree and logic kept but the pool; the specification's size bounds | frozen check passes at both levels; partition 540 cells added, none moved, removed or resized, 146 nets rerouted (at most 540 and 500); top 516 and 194 (at most 516 and 460) | the same; partition 540 and 152; top 516 and 120 |
-| Spared netlists against the released logic | equivalent | equiv passes against the released references at both levels, rtl against the RTL (the patched RTL at the top) | the same |
-| Spare reach, 95th percentile and largest, general kinds and `fa`, `maj` | 25 and 60 um (top 25 and 80 um), 15 and 30 um | partition 19.2 and 39.3 um, 11.8 and 16.0 um; top 13.5 and 46.4 um, 12.0 and 18.8 um | partition 19.2 and 45.4 um, 12.3 and 16.8 um; top 13.1 and 42.2 um, 11.1 and 17.7 um |
-| Spares of both revisions | the same instances, cells and ties | pass at both levels (`make spare-compare-levels`) | |
-| Released databases rebuilt | byte for byte, GDS write dates aside | 41 of 41 files of both revisions (`make release-checksums`) | |
+| Spare ECO against the released layouts (release 1.2; the partition's figures are also the release 1.3 run's) | ports, pins, outline, placement, clock tree and logic kept but the pool; the specification's size bounds | frozen check passes at both levels; partition 540 cells added, none moved, removed or resized, 146 nets rerouted (at most 540 and 500); top 516 and 194 (at most 516 and 460) | the same; partition 540 and 152; top 516 and 120 |
+| Metal-only ECO against release 1.2's top (release 1.3) | ports, pins, outline, placement, base layers, clock tree, M7 and V6 and above kept; no cell added, removed, resized or moved; at most 49 nets rerouted | frozen check passes; 0, 0, 0, 0 cells; 49 nets rerouted | the same; 49 nets rerouted |
+| Final netlists against the logic | equivalent | partition: equiv passes against the released reference; top: equiv against release 1.1's reference with the same patch, rtl against the RTL with both releases' patches | the same |
+| Spare reach, 95th percentile and largest, general kinds and `fa`, `maj` | 25 and 60 um (top 25 and 80 um), 15 and 30 um | partition (release 1.2's run) 19.2 and 39.3 um, 11.8 and 16.0 um; top, the pool left after release 1.3, 16.7 and 46.4 um, 12.0 and 18.8 um | partition 19.2 and 45.4 um, 12.3 and 16.8 um; top 19.3 and 42.2 um, 11.1 and 17.7 um |
+| Spares of both revisions | the same instances, cells and ties, and the same patch | pass at both levels (`make spare-compare-levels`, release 1.2's run); release 1.3's 21 taken spares, 4 moved pins and 83 changed connections alike, 419 spares left at the top (`make saturation-compare`) | |
+| Released databases rebuilt | byte for byte, GDS write dates aside | 69 of 69 files of releases 1.0 to 1.2, both revisions (`make release-checksums`) | |
 | Power at the workload, top with its four partitions | none (estimate, see below) | 429.4 mW | 430.0 mW |
 | Testbench coverage | 90% of lines and branches | top 99.5% and 99.0%, partition 100% | the same |
 | Mutants caught, default draw, at the release (main bench only) | 26 of 30, 14 of 20 in control | top 30 and 16, partition 27 and 16 | the same |
@@ -307,6 +301,11 @@ Closed:
   both revisions' patches connection by connection (`make
   saturation-compare`), each new check seen to fail on bad copies (`make
   patch-checks-selftest`).
+- Release 1.3 at commit eb61460: sign-off of the two spared partitions and
+  the two patched tops at the release bars from one clean checkout, with
+  releases 1.0 to 1.2's 69 files rebuilt and found equal to the released
+  ones, the own checks and the patch comparison on both revisions and
+  release 1.3's hand-off views, from the same checkout (runs/release-1.3.rst).
 - `make signoff` builds release 1.3: releases 1.0 to 1.2 rebuilt and their
   69 files checked against `spares/released.sha256` (release 1.2's spared
   layouts and views added), both tops patched, the spared partitions and
@@ -317,12 +316,6 @@ Closed:
 
 Open:
 
-- Release 1.3's release run has not been made. The sign-off command records
-  a configuration's figures only in a run of its own, so the recording runs
-  of both patched tops came first, and the release run, about two hours and
-  a quarter on this machine, did not fit after them. Release 1.3's hand-off
-  views exist from the development build only, and runs/release-1.3.rst is
-  not written.
 - Release 1.3 reroutes the hold enable of the counter's bits 3 to 15, whose
   released wiring on M5 and M6 comes off, and in the strip four nets whose
   released wiring on M5 comes off, so only M7, V6 and above are held whole.
@@ -376,7 +369,12 @@ Open:
   multipliers resting on random runs as in release 1.0.
 - Field 15's lower bound is checked only on frames whose slope beats the
   bench paces, and its bounds are one cycle apart; the wrap of field 14
-  runs only as a one-off run outside the run list (runs/eco1-bench.rst).
+  runs only as a one-off run outside the run list (runs/eco1-bench.rst);
+  that wrap is release 1.1's and 1.2's behaviour, which release 1.3 replaces.
+- `make signoff-all`, which signs off releases 1.0 to 1.2's ten
+  configurations before release 1.3's four, was not run at release 1.3; the
+  release run rebuilt those releases' layouts and found them equal to the
+  checksums, and their own release runs signed them off.
 - CI runs the ECO configurations' lock, design and bench, not their coverage
   and mutants, which the sign-off runs judge, and the spare and patched
   configurations' lock and early checks on the released placement and
@@ -463,7 +461,9 @@ The test command is `make ci`, which `.ci/run` calls.
 | runs/handoff.rst | The hand-off views, their comparison with flat timing and the figures for integration |
 | runs/eco1.rst | Release 1.1's ECO: its edits, its sign-off and what failed on the way |
 | runs/eco1-bench.rst | STATUS fields 14 and 15 in the testbench |
-| runs/release-1.2.rst, runs/release-1.1.rst, runs/release-1.0.rst | The release runs |
+| runs/release-1.3.rst, runs/release-1.2.rst, runs/release-1.1.rst, runs/release-1.0.rst | The release runs |
 | runs/spares.rst | Release 1.2's spare-cell ECO, its sign-off and what failed on the way |
 | runs/spare-checks.rst | Release 1.2's spare-pool checks on synthetic pools and the release checksums |
+| runs/saturation-bench.rst | Release 1.3's saturating field 14 in the testbench, its faulty copies and sign-off runs |
+| runs/eco2.rst | Release 1.3's metal-only ECO on the spares: mapping, masks, timing and its trace, sign-off and what failed on the way |
 | tools/README.rst | The tools, their versions and which one runs each step |
