@@ -295,3 +295,7 @@ Records
 - release-1.3.rst: release 1.3, make signoff with the release bars at the
   two spared partitions and the two patched tops, and make handoff of
   release 1.3's views on one clean checkout.
+- latency-path.rst: the latency path of the RTL stage by stage in the
+  simulator, slope beats faster than the sensor rate, the frame behind a
+  frame cut short, STATUS and COV_READ between frames, and clocks slower than
+  rated.
