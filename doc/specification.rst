@@ -267,11 +267,16 @@ Latency path
 
 The latency runs from the moment a frame's last slope beat is taken on the
 input link to the moment its last command beat is sent. The bound holds for a
-frame whose first slope beat arrives after the previous prediction pass has
-ended, and which no configuration packet precedes within its frame period.
-Such a frame finds the lanes idle. R words and predictions are read ahead of
-the broadcast and of the residual beat, so the coefficient read path is not on
-this path.
+frame whose slope beats arrive at least 32 core cycles apart (the sensor
+rate), the first of them at least 32 core cycles after the previous slope
+beat and after the previous prediction pass has ended, and which no
+configuration packet (WRITE_D, WRITE_R, GAIN, SUBSET, COMMIT or COV_CONTROL;
+STATUS and COV_READ do not count) precedes within its frame period. Where the
+previous slope beat belongs to a frame cut short, the first slope beat must
+arrive at least 48 core cycles after it and at least 16 core cycles after the
+header that cut that frame. Such a frame finds the lanes idle. R words and
+predictions are read ahead of the broadcast and of the residual beat, so the
+coefficient read path is not on this path.
 
 .. list-table:: Latency path at 8 lanes, in core cycles
    :header-rows: 1
@@ -284,38 +289,78 @@ this path.
      - 3.4 to 4.4
    * - FIFO read and decode to the down bus
      - 2
-     - 1
+     - In the row above
    * - Down bus, prediction add and POL return
      - 3
-     - 2
+     - 3
    * - Gather and broadcast
      - 3
      - 1
+   * - Wait in the gather buffer for the four-cycle spacing
+     - 0
+     - 0 to 2
    * - R pass of the last eight slopes
      - 32
      - 32
    * - MAC pipeline
      - 3
-     - 3
+     - 2
    * - Drain of 128 sums, two a cycle, with its start
      - 64
      - 66
-   * - Update, multiply and output register
+   * - Update, multiply, output register and transfer
      - 4
-     - 4
+     - 5
    * - Total
      - 117
-     - 113
+     - 113 to 115
 
-The RTL column comes from the simulator with slope beats at the sensor rate,
-one every 32 core cycles. Beats that arrive faster than the R pass consumes
-them wait in the gather buffer, so the last slope is broadcast later and the
-latency grows by up to 12 cycles. The testbench's latency run measures the
-worst frame from the handshake of the last slope beat to that of the last
-command beat (FIGURE ``latency_cycles``), and the README gives its result.
-At 4 lanes the R pass of the last eight slopes takes 64 cycles, so the plan's
-total is 149 cycles against a bound of 160. Any register stage that the RTL
-places on this path must appear in the table.
+The RTL column comes from the simulator's trace of the latency run at the
+rated clock periods. Its slope beats follow a schedule of one every 32 core
+cycles, each offered from the first falling link edge after its time, so that
+they come 23 or 24 link cycles (31.6 or 33.0 core cycles) apart. The input
+path ends at the edge at which the decoder takes the beat into the down-bus
+register. The head of the input buffer is read ahead, so the FIFO read and the
+decode fall in the last cycle of that path, which takes 3.4 to 4.4 cycles with
+the phase of the two clocks. From that edge on, each row counts register
+stages: the partition's input register, the POL register and the gather's
+broadcast register; each partition's broadcast register; 32 issues of R words;
+the product and the accumulation, which also flags the pass's end; 64 releases
+of a pair of sums, the first in the cycle that sees the pass end, then the
+partition's drain register and its sum register; and the integrator's sum
+register, the product, the update, the output register and the cycle in which
+the receiver takes the beat. These rows add up to 109 cycles from the take,
+which STATUS field 15 (from release 1.1) reads. The gather sends slopes four
+cycles apart, so where an earlier beat of the frame reached the core later in
+its 32-cycle slot than the last one, the last beat's first slope waits in the
+gather buffer for its turn, by up to 2 cycles, and field 15 then reads up to
+111. The testbench's latency run measures the worst frame from the handshake
+of the last slope beat to that of the last command beat in whole cycles
+(FIGURE ``latency_cycles``), and the README gives its result. At 4 lanes the R
+pass of the last eight slopes takes 64 cycles, so the plan's total is 149
+cycles against a bound of 160. Any register stage that the RTL places on this
+path must appear in the table.
+
+A slope beat that arrives less than 32 core cycles after the one before it
+adds at most the difference. The R pass takes four cycles a slope, 32 a beat,
+so an early beat waits in the input buffer, and the wait carries on to the
+frame's last beat unless later beats come further apart.
+
+Behind a frame cut short, the lanes first broadcast the slopes already sent
+down, one every four cycles. The block takes the next FRAME header ten cycles
+after the header reaches the head of the input buffer or nine cycles after the
+last of those slopes is broadcast, whichever is later. A slope beat of the
+next frame that arrives before then waits behind its header, and the R pass
+makes up the wait only where later beats come further apart. Over the cases
+run, this raised the next frame's latency by up to 13 cycles at the rated
+clock periods and by up to 16 with a slower link clock. With its first slope
+beat 32 core cycles after the cut frame's last one the latency reached 128
+cycles, and with its first slope beat 1 core cycle after its header 129 (130
+with a 2,424 ps link clock). At the rated periods a link sender's beats at
+least 32 core cycles apart are at least 24 link cycles, 33 core cycles, apart,
+and the R pass then makes up the wait within the frame. The run record
+"Latency path in the simulator" gives these figures and the runs that made
+them.
 
 Order of requests
 -----------------
