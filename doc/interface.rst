@@ -80,9 +80,9 @@ Top-level ports
 
 A beat is transferred on a rising clock edge at which both valid and ready are
 high. Once ``cmd_valid`` is high, ``cmd_data`` and ``cmd_type`` hold until the
-beat is taken. The link sender may raise or drop ``link_valid`` in any cycle.
-``link_ready`` may fall in any cycle, and the sender must hold the beat until
-it is taken.
+beat is taken. ``link_ready`` may fall in any cycle. The sender may drop
+``link_valid`` before its beat is taken, and the beat that it offers next is a
+new beat. Either clock may run at its rated period or slower.
 
 Scan chains
 ~~~~~~~~~~~
@@ -231,8 +231,9 @@ entry e holds e.
 Output packets
 --------------
 
-Each frame produces one header beat and 16 command beats. Header bits that
-no field below uses are 0.
+Header bits that no field below uses are 0, in the frame's header and in the
+STATUS and COV_READ reply headers alike. Each frame produces one header beat
+and 16 command beats.
 
 .. list-table::
    :header-rows: 1
@@ -458,13 +459,15 @@ request. No rule makes the block wait for input that lies behind the request.
        before it.
    * - COV_CONTROL or COV_READ with four commands queued
      - Dropped and counted in ``cov_commands_dropped``. The run flag is not
-       changed.
+       changed. A command leaves the queue when the engine starts it.
    * - A frame completes while the run flag is set
      - Its subset is captured into the snapshot ring and accumulated in turn.
        If the ring is full the frame is skipped and counted in
        ``snapshots_skipped``.
    * - STATUS while no STATUS reply is pending
-     - One reply is queued and sent whole between other replies.
+     - One reply is queued and sent whole between other replies. A STATUS
+       reply is pending from the taking of its STATUS packet until its last
+       beat enters the output stage.
    * - STATUS while a STATUS reply is pending
      - Dropped and counted in ``status_dropped``.
    * - A reply while ``cmd_ready`` is low
@@ -505,6 +508,9 @@ gain g and commands c(k-1) of the previous frame:
      - sat32(floor((65536 - g) x_a(k-1) / 2^16) + floor(g (u_a >> 7) / 2^16))
    * - Command c_a(k)
      - sat16((x_a(k) + 128) >> 8), the sum formed in 33 bits
+   * - Covariance C(a, b)
+     - The sum, over the frames captured since the last clear, of s_t(a)
+       s_t(b), where t(e) is subset entry e; no mean is removed
 
 All shifts are arithmetic and all divisions round towards minus infinity.
 After a core reset every x_a and every prediction is 0. The gain is the
@@ -538,14 +544,17 @@ that it reaches. Every other register is reset synchronously.
        sides and drops any beats in it. The decoder's packet state is cleared.
        A frame in progress is abandoned and counted, and a packet in progress
        is cut and counted. Passes already running finish, and every stored
-       value and counter is kept.
+       value and counter is kept. A header that waits (FRAME, WRITE_D,
+       COMMIT) stays in the input buffer, so a link reset drops it uncounted.
    * - Both
      - The longer of the two
      - As ``rst_core_n``
 
-``link_ready`` stays low while the link side or the input buffer is in reset,
-and ``cmd_valid`` stays low while the core is in reset. A beat offered in the
-first cycle after a reset ends is taken as soon as ``link_ready`` is high.
+At power-up, hold ``rst_core_n``, alone or with ``rst_link_n``, for its
+minimum length. ``link_ready`` stays low while the link side or the input
+buffer is in reset, and ``cmd_valid`` stays low while the core is in reset. A
+beat offered in the first cycle after a reset ends is taken as soon as
+``link_ready`` is high.
 
 Partition ports
 ---------------
