@@ -239,7 +239,10 @@ a ``BUFx2_ASAP7_75t_R`` driving each input and a 10 fF load on each output.
    * - ``scan_*``, shift mode
      - both, 10 ns
      - 3.0 ns
-   * - ``scan_*``, functional mode
+   * - ``scan_in[0]`` and ``scan_out[0]``, functional mode
+     - ``clk_link``
+     - 560 ps
+   * - The other ``scan_*``, functional mode
      - ``clk_core``
      - 365 ps
 
@@ -545,8 +548,10 @@ Throughput and latency
 ----------------------
 
 With all eight lanes, a frame of 256 slopes takes 2,151 core cycles against
-the specification's 2,400, and the last command beat leaves 115 cycles after
-the last slope beat, against 128. The testbench measured both on the RTL and
+the specification's 2,400, and with slope beats at the sensor rate, one every
+32 core cycles, the last command beat leaves 115 cycles after the last slope
+beat, against 128 (the specification, section Latency path, gives the
+conditions). The testbench measured both on the RTL and
 on the final netlist of every level in both revisions, from four start
 states each (sign-off's gate-level runs, whose lines the project keeps as
 runs/netlist-figures.txt).

@@ -50,7 +50,9 @@ name = "shift"
 sdc = ["constraints/polc_top.shift.sdc"]
 
 # Port budgets beyond the specification's
-# The functional mode times the scan ports like the command link, and the shift mode times the links at the scan budget.
+# The functional mode times scan_in[0] and scan_out[0], the ends of the link-side chain 0, on clk_link with the
+# input link's 560 ps, and the other scan ports like the command link, with 365 ps; the entry below asks for at
+# least 365 ps of each. The shift mode times the links at the scan budget.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
