@@ -60,7 +60,8 @@ ps in the strip (+26.6 and +47.7 ps in release 1.2); hold at FF, IR drop
 and power are release 1.2's. The counter's next state is checked over every
 input on the patched netlists (tests/saturation/cone_check.py). The later
 commits add the trace of the counter's carry path (`make
-saturation-trace`) and change documents only; `make signoff` at them builds
+saturation-trace`) and the latency-path study (runs/latency-path.rst), and
+otherwise change documents and comments only; `make signoff` at them builds
 the same release. `make handoff` writes release 1.3's views, and `make
 handoff HANDOFF_RELEASE=1.2` (or 1.1, 1.0) an earlier release's.
 
@@ -314,6 +315,17 @@ Closed:
 - `make -n` no longer shows the base's scan netlists out of date: the place
   step writes its chain order before its database, and its files are now
   one group of targets.
+- The latency path measured stage by stage on releases 1.0 and 1.3's RTL
+  (runs/latency-path.rst, `python3 runs/latency-path/study.py`, on the RTL
+  of 1f1346d), and the specification's latency table and the bound's
+  conditions (section Latency path) set from it: the slope-beat rate, the
+  frame behind a frame cut short and the packets that count as
+  configuration. The interface specification states, as the RTL has them,
+  the link sender's withdrawn offers, the clocks' slower periods, when a
+  STATUS reply stops being pending, when a command leaves the covariance
+  queue, where a waiting header stays at a link reset, the zero bits of
+  every output header, the covariance's definition and the reset at
+  power-up; the integration notes give the link-side scan ports' budget.
 
 Open:
 
@@ -389,6 +401,14 @@ Open:
   (11 and 19 at the top), since the kinds are shared out in order.
 - The own clock tree and scan shift checks leave out flip-flops by their
   `spare_` names, so a register misnamed so would escape them.
+- Behind a frame cut short, a frame whose first slope beat comes soon after
+  its header waits for the header's take, 10 cycles after the header reaches
+  the input buffer's head, and with beats at the sensor rate it keeps that
+  wait: its latency reached 129 cycles at the rated clock periods and 130
+  with a 2,424 ps link clock (runs/latency-path.rst). The specification's
+  bound leaves such a frame out, as it does beats faster than the sensor
+  rate; the design does not prevent either. The bound's conditions rest on
+  sampled cases at three link periods, not on a proof.
 
 Weaknesses found by probes and left as they are: a second draw of mutants
 (`--seed 2`) catches 28 of 30 in the partition with the partition bench's
@@ -467,4 +487,5 @@ The test command is `make ci`, which `.ci/run` calls.
 | runs/spare-checks.rst | Release 1.2's spare-pool checks on synthetic pools and the release checksums |
 | runs/saturation-bench.rst | Release 1.3's saturating field 14 in the testbench, its faulty copies and sign-off runs |
 | runs/eco2.rst | Release 1.3's metal-only ECO on the spares: mapping, masks, timing and its trace, sign-off and what failed on the way |
+| runs/latency-path.rst | The latency path stage by stage in the simulator, and the bound's conditions: beat rate, frames behind a cut frame, replies, slower clocks |
 | tools/README.rst | The tools, their versions and which one runs each step |
