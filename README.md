@@ -287,8 +287,9 @@ Closed:
   checks, and the saturation self-test), and 21 of 21 passed on a clean
   clone of 18c125c with an empty home folder in 1,657 s, beside the two
   recording sign-off runs of release 1.3, in 1,066 s at 1c1b563 with
-  the machine to itself, and in 1,143 s at 552799d, after the release run
-  and the trace target, after which only this file changed.
+  the machine to itself, in 1,143 s at 552799d, after the release run
+  and the trace target, and in 796 s at d1c886c, after the latency-path
+  study and its documents, after which only this file changed.
 
 - Release 1.3's saturating field 14 (runs/eco2.rst, runs/saturation-bench.rst):
   the interface rule at the boundary, the RTL, model and bench patches in
