@@ -11,6 +11,9 @@ probe.sv, runs the cases below at fixed seeds and prints the figures that the ru
            over the cut frame's length k, the next frame's first slope beat s core cycles after the cut frame's last
            one and f core cycles after the header that cut it, at three link periods
   strict   the same pairs with every slope beat 24 link cycles (33 core cycles) apart, at the rated periods
+  burst    a frame cut short whose own slope beats came early (back to back on the link, or evenly spaced less than
+           32 core cycles apart), then the next frame with beats 24 link cycles apart, against 128 cycles plus the
+           cut frame's shortfalls from 32 core cycles
   replies  frames every 2,400 cycles with STATUS and COV_READ packets between them
   slow     the bench's own runs at core and link periods above the rated ones
 
@@ -36,6 +39,9 @@ GRID_F = (1, 4, 8, 12, 16, 20, 24, 32)
 RATES = (("32 core cycles", 29088), ("24 link cycles", 30000), ("23 link cycles", 28750), ("31 core cycles", 28179),
          ("30 core cycles", 27270), ("28 core cycles", 25452), ("24 core cycles", 21816), ("16 core cycles", 14544),
          ("8 core cycles", 7272))
+BURSTS = (("back to back", 1250), ("8 core cycles", 7272), ("16 core cycles", 14544), ("24 core cycles", 21816),
+          ("28 core cycles", 25452), ("31 core cycles", 28179), ("23 link cycles", 28750), ("32 core cycles", 29088),
+          ("24 link cycles", 30000))
 SLOW = ("test=rules,period_ns=2.0,link_period_ns=5.0", "test=workload,period_ns=2.0,link_period_ns=5.0",
         "test=resets,period_ns=2.0,link_period_ns=5.0", "test=replies,period_ns=2.0,link_period_ns=1.25",
         "test=rules,period_ns=0.909,link_period_ns=5.0")
@@ -76,7 +82,7 @@ def prepare(out, release):
     if text.count(anchor_class) != 1 or text.count(anchor_case) != 1:
         raise StudyError("the bench of release %s lacks the places where the study's sequences go" % release)
     text = text.replace(anchor_class, open(os.path.join(HERE, "study.sv")).read() + "\n" + anchor_class)
-    cases = "".join('      "study_%s": steps.test_study_%s();\n' % (n, n) for n in ("rate", "pair", "replies"))
+    cases = "".join('      "study_%s": steps.test_study_%s();\n' % (n, n) for n in ("rate", "pair", "burst", "replies"))
     text = text.replace(anchor_case, anchor_case + cases)
     open(bench, "w").write(text)
     design = []
@@ -154,6 +160,35 @@ def header_takes(lines):
     return found
 
 
+def bursts(lines):
+    """Per case of test=study_burst: the latency, the cut frame's beats, their shortfalls from 32 core cycles, and the
+    next frame's first slope beat after the cut frame's last one (s) and after the header that cut it (f), from the
+    link handshakes of the probe."""
+    accepts = []
+    for line in lines:
+        part = line.split()
+        if line.startswith("EL ") and part[2] == "link_accept":
+            accepts.append((float(part[1]) * 1000, int(part[3].split("=")[1])))
+    cases = []
+    rows = study_lines(lines, "burst")
+    for i, row in enumerate(rows):
+        t0 = int(row["t0"])
+        end = int(rows[i + 1]["t0"]) if i + 1 < len(rows) else float("inf")
+        case = [(t, kind) for t, kind in accepts if t0 <= t < end]
+        heads = [t for t, kind in case if kind == 1]
+        if len(heads) != 2:
+            raise StudyError("burst case at t0=%d: %d headers taken, not 2" % (t0, len(heads)))
+        cut = [t for t, kind in case if kind == 0 and t < heads[1]]
+        new = [t for t, kind in case if kind == 0 and t > heads[1]]
+        if len(cut) != int(row["k"]) or len(new) != 32:
+            raise StudyError("burst case at t0=%d: %d and %d slope beats taken" % (t0, len(cut), len(new)))
+        gaps = [(b - a) / CORE_PS for a, b in zip(cut, cut[1:])]
+        cases.append({"k": int(row["k"]), "latency": int(row["latency"]),
+                      "shortfall": sum(max(0.0, 32 - g) for g in gaps), "gap_min": min(gaps) if gaps else None,
+                      "s": (new[0] - cut[-1]) / CORE_PS, "f": (new[0] - heads[1]) / CORE_PS})
+    return cases
+
+
 def path_edges(frame):
     """Edges of one frame's path, relative to the core's take of its last slope beat."""
     t = frame["edge"]
@@ -202,6 +237,10 @@ def main():
                     jobs.append(("grid-%s-%d-%d" % (link, s, f), p13, "test=study_pair,hmin=%d,hmax=%d,s_ps=%d,"
                                  "link_period_ns=%s" % (h, h, s * CORE_PS, link)))
     jobs.append(("strict", p13, "test=study_pair,hmin=0,hmax=32,spacing_ps=30000,s_ps=30000"))
+    jobs.append(("burst-1.3", p13, "test=study_burst,kmin=1,kmax=31,phases=8,burst_ps=1250"))
+    jobs.append(("burst-1.0", programs["1.0"], "test=study_burst,kmin=1,kmax=31,phases=8,burst_ps=1250"))
+    jobs += [("burst-%d" % ps, p13, "test=study_burst,kmin=1,kmax=31,phases=4,burst_ps=%d,head_gap=48" % ps)
+             for _, ps in BURSTS[1:]]
     jobs.append(("replies", p13, "test=study_replies"))
     jobs += [("slow-" + a.replace(",", "-").replace("=", "_"), p13, a) for a in SLOW]
 
@@ -269,6 +308,32 @@ def main():
         "alone %d to %d, most added %+d" % (min(int(r["cut"]) for r in rows), max(int(r["cut"]) for r in rows),
                                             min(int(r["alone"]) for r in rows), max(int(r["alone"]) for r in rows),
                                             max(int(r["cut"]) - int(r["alone"]) for r in rows)))
+    say()
+    sets = [("burst-1.3", "1.3", "back to back", 1250), ("burst-1.0", "1.0", "back to back", 1250)]
+    sets += [("burst-%d" % ps, "1.3", text, ps) for text, ps in BURSTS[1:]]
+    found = {name: bursts(logs[name]) for name, _, _, _ in sets}
+    say("burst, a frame cut after k slope beats (k 1 to 31), the next frame's beats 24 link cycles apart; s and f of "
+        "its first slope beat; latency within 128 plus the cut frame's shortfalls from 32 core cycles, and the least "
+        "margin:")
+    for name, release, text, ps in sets:
+        cases = found[name]
+        say("  release %s, cut frame's beats %-15s (%5d ps): %3d cases, latency %3d to %3d, s %5.1f to %5.1f, "
+            "f %.1f to %.1f, within %d, margin %.1f" % (
+                release, text, ps, len(cases), min(c["latency"] for c in cases), max(c["latency"] for c in cases),
+                min(c["s"] for c in cases), max(c["s"] for c in cases), min(c["f"] for c in cases),
+                max(c["f"] for c in cases), sum(1 for c in cases if c["latency"] <= 128 + c["shortfall"]),
+                min(128 + c["shortfall"] - c["latency"] for c in cases)))
+    for name, release, text, ps in sets:
+        say("burst by k, release %s, cut frame's beats %s (%d ps):" % (release, text, ps))
+        cases = found[name]
+        for k in sorted(set(c["k"] for c in cases)):
+            group = [c for c in cases if c["k"] == k]
+            gaps = [c["gap_min"] for c in group if c["gap_min"] is not None]
+            say("  k=%-2d latency %3d to %3d  shortfalls %5.1f to %5.1f  closest beats %s  margin %.1f" % (
+                k, min(c["latency"] for c in group), max(c["latency"] for c in group),
+                min(c["shortfall"] for c in group), max(c["shortfall"] for c in group),
+                "%4.1f" % min(gaps) if gaps else "   -", min(128 + c["shortfall"] - c["latency"] for c in group)))
+    say()
     rows = study_lines(logs["replies"], "replies")
     statuses = sum(1 for l in logs["replies"] if l.startswith("EV ") and l.endswith("take_header op=9"))
     reads = sum(1 for l in logs["replies"] if l.startswith("EV ") and l.endswith("take_header op=8"))

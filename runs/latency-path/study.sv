@@ -75,6 +75,47 @@
       end
     endtask
 
+    // Each case: a FRAME header at t0 and k slope beats of it, burst_ps apart from t0 on (at the link period, back
+    // to back on consecutive link cycles); the next FRAME header, which cuts that frame, at t0 + head_cy core cycles
+    // or head_gap core cycles after the cut frame's last slope beat, whichever is later; that frame's first slope
+    // beat first_cy - head_cy core cycles after its header and its others spacing_ps apart. Each case starts at its
+    // own phase of both clocks, behind an idle block.
+    task test_study_burst();
+      int kmin, kmax, phases, burst_ps, head_cy, head_gap, first_cy, spacing_ps, n;
+      longint cy, lcm, base, t0, head;
+      if (!$value$plusargs("kmin=%d", kmin)) kmin = 1;
+      if (!$value$plusargs("kmax=%d", kmax)) kmax = 31;
+      if (!$value$plusargs("phases=%d", phases)) phases = 8;
+      if (!$value$plusargs("burst_ps=%d", burst_ps)) burst_ps = 1250;
+      if (!$value$plusargs("head_cy=%d", head_cy)) head_cy = 96;
+      if (!$value$plusargs("head_gap=%d", head_gap)) head_gap = 48;
+      if (!$value$plusargs("first_cy=%d", first_cy)) first_cy = 128;
+      if (!$value$plusargs("spacing_ps=%d", spacing_ps)) spacing_ps = 30000;
+      cycle_limit = 1000000000;
+      cy = longint'(core_period * 1000.0);
+      lcm = cy / study_gcd(cy, longint'(link_period * 1000.0)) * longint'(link_period * 1000.0);
+      reset_start();
+      load_matrices(1'b1, 1'b1, 16'h4000);
+      wait_quiet(2400);
+      n = 0;
+      for (int k = kmin; k <= kmax; k++) begin
+        for (int p = 0; p < phases; p++) begin
+          base = ((now_ps() + 200 * cy) / lcm + 1) * lcm;
+          t0 = base + (n * 7919) % lcm;
+          offer(frame_header(new_tag()), 0, t0);
+          for (int b = 0; b < k; b++) offer(data_beat(TYPE_DATA, slope_word(b)), 0, t0 + (b + 1) * burst_ps);
+          head = t0 + head_cy * cy;
+          if (t0 + k * burst_ps + head_gap * cy > head) head = t0 + k * burst_ps + head_gap * cy;
+          offer(frame_header(new_tag()), 0, head);
+          for (int b = 0; b < 32; b++)
+            offer(data_beat(TYPE_DATA, slope_word(b)), 0, head + (first_cy - head_cy) * cy + b * spacing_ps);
+          wait_quiet(2400);
+          $display("STUDY burst k=%0d phase=%0d t0=%0d latency=%0d", k, p, t0, frame_latency[frame_latency.size() - 1]);
+          n++;
+        end
+      end
+    endtask
+
     // Frames every 2,400 core cycles at the latency run's schedule, with STATUS and COV_READ packets between them.
     // STATUS samples its fields at once, so only the timing is judged here.
     task test_study_replies();
