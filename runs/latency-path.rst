@@ -4,8 +4,9 @@ Latency path in the simulator
 This record measures the latency path of the RTL stage by stage and the
 conditions under which the specification's bound of 128 core cycles holds
 (specification, section Latency path): slope beats faster than the sensor
-rate, a frame behind a frame cut short, STATUS and COV_READ traffic between
-frames, and clocks slower than rated. It backs the latency table and the
+rate, a frame behind a frame cut short, a frame cut short whose own slope
+beats came early, STATUS and COV_READ traffic between frames, and clocks
+slower than rated. It backs the latency table and the
 conditions of that section, and the rate condition of the integration notes
 (section Throughput and latency).
 
@@ -15,7 +16,11 @@ How it was run
 ``python3 runs/latency-path/study.py --jobs 12`` on the RTL and bench of
 commit 1f1346d, which the later commits leave unchanged, took 3 minutes and
 wrote its report to ``build/latency-path/report.txt``; the excerpts below
-are from it. The script copies the RTL, model, bench, tests and
+are from it. The section on the cut frame's own slope beats comes from the
+script of commit 295af2a, which adds that section's sequence. Clean
+clones of 295af2a and of the commit before it, run side by side with
+``--jobs 6``, gave reports that differ only in that section and a blank
+line before it. The script copies the RTL, model, bench, tests and
 constraints, applies the ECO patches of releases 1.1 and 1.3 to one copy
 (release 1.3) and none to the other (release 1.0), inserts the sequences of
 ``runs/latency-path/study.sv`` into each copy's bench class, binds the event
@@ -183,6 +188,61 @@ header 0 to 32 cycles after the cut frame's last beat):
 
   strict, beats 24 link cycles apart at 909 / 1,250 ps, k 1 to 31, h 0 to 32: behind the cut 113 to 114, alone 113 to 114, most added +1
 
+A frame cut short whose own slope beats came early
+--------------------------------------------------
+
+``test=study_burst``: a FRAME header and k of its slope beats (k from 1 to
+31), then the next FRAME header, which cuts that frame, 96 core cycles after
+the first header or 48 after the cut frame's last slope beat, whichever is
+later, and the next frame's first slope beat 32 core cycles after its
+header, its other beats 24 link cycles (33 core cycles) apart. The cut
+frame's beats come back to back on consecutive link cycles (1.4 core cycles
+apart), on releases 1.3 and 1.0 at 8 phases of the two clocks for each k,
+or evenly spaced from 8 core cycles to 24 link cycles apart, on release 1.3
+at 4 phases. The first slope beat of the frame behind the cut comes s core
+cycles after the cut frame's last one and f after its header, so that the
+frame meets the other parts of the specification's condition. A beat's
+shortfall is 32 core cycles less its distance from the slope beat before it
+where that is less than 32, from the link handshakes; the margin is 128 plus
+the sum of the cut frame's shortfalls, less the latency of the frame behind
+the cut, at its least:
+
+::
+
+  release 1.3, cut frame's beats back to back    ( 1250 ps): 248 cases, latency 113 to 959, s  83.9 to 127.9, f 31.6 to 33.0, within 248, margin 14.0
+  release 1.0, cut frame's beats back to back    ( 1250 ps): 248 cases, latency 113 to 959, s  83.9 to 127.9, f 31.6 to 33.0, within 248, margin 14.0
+  release 1.3, cut frame's beats 8 core cycles   ( 7272 ps): 124 cases, latency 113 to 765, s  78.4 to 121.0, f 31.6 to 33.0, within 124, margin 14.0
+  release 1.3, cut frame's beats 16 core cycles  (14544 ps): 124 cases, latency 113 to 525, s  78.4 to 112.8, f 31.6 to 33.0, within 124, margin 14.0
+  release 1.3, cut frame's beats 24 core cycles  (21816 ps): 124 cases, latency 113 to 284, s  78.4 to 104.5, f 31.6 to 33.0, within 124, margin 14.0
+  release 1.3, cut frame's beats 28 core cycles  (25452 ps): 124 cases, latency 113 to 165, s  78.4 to 100.4, f 31.6 to 33.0, within 124, margin 14.0
+  release 1.3, cut frame's beats 31 core cycles  (28179 ps): 124 cases, latency 113 to 114, s  78.4 to  99.0, f 31.6 to 33.0, within 124, margin 14.0
+  release 1.3, cut frame's beats 23 link cycles  (28750 ps): 124 cases, latency 113 to 114, s  78.4 to  97.6, f 31.6 to 33.0, within 124, margin 14.0
+  release 1.3, cut frame's beats 32 core cycles  (29088 ps): 124 cases, latency 113 to 114, s  78.4 to  97.6, f 31.6 to 33.0, within 124, margin 14.0
+  release 1.3, cut frame's beats 24 link cycles  (30000 ps): 124 cases, latency 113 to 114, s  78.4 to  96.3, f 31.6 to 33.0, within 124, margin 14.0
+
+In all 1,488 cases the frame behind the cut took no more than 128 cycles
+plus the cut frame's shortfalls, and in each case at least 14 cycles less.
+With the cut frame's beats 24 link cycles apart it took at most 114. The
+report also lists each k; with the beats back to back on release 1.3
+(release 1.0 gives the same lines):
+
+::
+
+  k=1  latency 113 to 114  shortfalls   0.0 to   0.0  closest beats    -  margin 14.0
+  k=2  latency 113 to 114  shortfalls  30.6 to  30.6  closest beats  1.4  margin 44.6
+  k=4  latency 113 to 114  shortfalls  90.5 to  91.9  closest beats  1.4  margin 104.5
+  k=5  latency 128 to 130  shortfalls 121.1 to 122.5  closest beats  1.4  margin 120.5
+  k=6  latency 160 to 162  shortfalls 151.7 to 153.1  closest beats  1.4  margin 118.7
+  k=12 latency 349 to 351  shortfalls 335.5 to 336.9  closest beats  1.4  margin 113.5
+  k=29 latency 893 to 895  shortfalls 856.1 to 857.5  closest beats  1.4  margin 90.5
+  k=31 latency 957 to 959  shortfalls 917.4 to 918.7  closest beats  1.4  margin 87.4
+
+The cut frame's beats wait in the input buffer behind its R pass, 32 core
+cycles a beat, and the header that cuts the frame reaches the buffer's head
+behind them (the rule of the section above: taken 10 cycles after reaching
+the head or 9 after the last slope's broadcast). From k = 5 on, each beat
+more adds about 32 cycles to the frame behind the cut.
+
 STATUS and COV_READ between frames
 ----------------------------------
 
@@ -221,5 +281,12 @@ What this record does not cover
   sign-off's (runs/netlist-figures.txt).
 - The bench's value checks were off in the STATUS and COV_READ run.
 - A frame whose first slope beat comes soon after its header, behind a frame
-  cut short, can exceed the bound (129 cycles at the rated periods). The
-  specification's condition excludes it; the design does not prevent it.
+  cut short, can exceed the bound: 129 cycles at the rated periods with
+  beats 23 or 24 link cycles apart, 129 and 130 with link periods of 1,818
+  and 2,424 ps and beats exactly 32 core cycles apart. So can a frame behind
+  a frame cut short whose own beats came less than 32 core cycles apart.
+  The specification's condition excludes both; the design prevents neither.
+- The cut frame's early beats were run with the next frame's header at one
+  distance (96 core cycles after the cut frame's header or 48 after its last
+  beat) and its first slope beat 32 cycles after that header, at the rated
+  periods only.

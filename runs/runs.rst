@@ -297,5 +297,5 @@ Records
   release 1.3's views on one clean checkout.
 - latency-path.rst: the latency path of the RTL stage by stage in the
   simulator, slope beats faster than the sensor rate, the frame behind a
-  frame cut short, STATUS and COV_READ between frames, and clocks slower than
-  rated.
+  frame cut short, a frame cut short whose own slope beats came early,
+  STATUS and COV_READ between frames, and clocks slower than rated.
