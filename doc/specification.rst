@@ -274,9 +274,12 @@ configuration packet (WRITE_D, WRITE_R, GAIN, SUBSET, COMMIT or COV_CONTROL;
 STATUS and COV_READ do not count) precedes within its frame period. Where the
 previous slope beat belongs to a frame cut short, the first slope beat must
 arrive at least 48 core cycles after it and at least 16 core cycles after the
-header that cut that frame. Such a frame finds the lanes idle. R words and
-predictions are read ahead of the broadcast and of the residual beat, so the
-coefficient read path is not on this path.
+header that cut that frame, and the cut frame's own slope beats must have
+arrived at least 32 core cycles apart. Each of them that arrived less than 32
+core cycles after the one before adds at most the difference to the latency of
+the frame behind it. A frame that meets the condition finds the lanes idle.
+R words and predictions are read ahead of the broadcast and of the residual
+beat, so the coefficient read path is not on this path.
 
 .. list-table:: Latency path at 8 lanes, in core cycles
    :header-rows: 1
@@ -344,7 +347,9 @@ path must appear in the table.
 A slope beat that arrives less than 32 core cycles after the one before it
 adds at most the difference. The R pass takes four cycles a slope, 32 a beat,
 so an early beat waits in the input buffer, and the wait carries on to the
-frame's last beat unless later beats come further apart.
+frame's last beat unless later beats come further apart. In a frame cut short
+it carries on to the header that cuts the frame, which waits behind that
+frame's beats, and so to the frame behind it.
 
 Behind a frame cut short, the lanes first broadcast the slopes already sent
 down, one every four cycles. The block takes the next FRAME header ten cycles
