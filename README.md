@@ -320,13 +320,14 @@ Closed:
   (runs/latency-path.rst, `python3 runs/latency-path/study.py`, on the RTL
   of 1f1346d), and the specification's latency table and the bound's
   conditions (section Latency path) set from it: the slope-beat rate, the
-  frame behind a frame cut short and the packets that count as
-  configuration. The interface specification states, as the RTL has them,
-  the link sender's withdrawn offers, the clocks' slower periods, when a
-  STATUS reply stops being pending, when a command leaves the covariance
-  queue, where a waiting header stays at a link reset, the zero bits of
-  every output header, the covariance's definition and the reset at
-  power-up; the integration notes give the link-side scan ports' budget.
+  frame behind a frame cut short and the cut frame's own slope beats, and
+  the packets that count as configuration. The interface specification
+  states, as the RTL has them, the link sender's withdrawn offers, the
+  clocks' slower periods, when a STATUS reply stops being pending, when a
+  command leaves the covariance queue, where a waiting header stays at a
+  link reset, the zero bits of every output header, the covariance's
+  definition and the reset at power-up; the integration notes give the
+  link-side scan ports' budget.
 
 Open:
 
@@ -404,12 +405,17 @@ Open:
   `spare_` names, so a register misnamed so would escape them.
 - Behind a frame cut short, a frame whose first slope beat comes soon after
   its header waits for the header's take, 10 cycles after the header reaches
-  the input buffer's head, and with beats at the sensor rate it keeps that
-  wait: its latency reached 129 cycles at the rated clock periods and 130
-  with a 2,424 ps link clock (runs/latency-path.rst). The specification's
-  bound leaves such a frame out, as it does beats faster than the sensor
-  rate; the design does not prevent either. The bound's conditions rest on
-  sampled cases at three link periods, not on a proof.
+  the input buffer's head, and keeps that wait where its beats come 23 or 24
+  link cycles apart at the rated clock periods (129 cycles) or exactly 32
+  core cycles apart with a slower link clock (129 cycles with 1,818 ps, 130
+  with 2,424 ps); with every beat 24 link cycles apart at the rated periods
+  it took at most 114. Slope beats of the cut frame itself that came less
+  than 32 core cycles apart add at most their shortfall to the frame behind
+  it, which took up to 959 cycles behind 31 beats sent back to back
+  (runs/latency-path.rst). The specification's bound leaves such frames out,
+  as it does beats faster than the sensor rate; the design does not prevent
+  either. The bound's conditions rest on sampled cases at three link
+  periods, not on a proof.
 
 Weaknesses found by probes and left as they are: a second draw of mutants
 (`--seed 2`) catches 28 of 30 in the partition with the partition bench's
@@ -488,5 +494,5 @@ The test command is `make ci`, which `.ci/run` calls.
 | runs/spare-checks.rst | Release 1.2's spare-pool checks on synthetic pools and the release checksums |
 | runs/saturation-bench.rst | Release 1.3's saturating field 14 in the testbench, its faulty copies and sign-off runs |
 | runs/eco2.rst | Release 1.3's metal-only ECO on the spares: mapping, masks, timing and its trace, sign-off and what failed on the way |
-| runs/latency-path.rst | The latency path stage by stage in the simulator, and the bound's conditions: beat rate, frames behind a cut frame, replies, slower clocks |
+| runs/latency-path.rst | The latency path stage by stage in the simulator, and the bound's conditions: beat rate, frames behind a cut frame and the cut frame's own beats, replies, slower clocks |
 | tools/README.rst | The tools, their versions and which one runs each step |
