@@ -289,7 +289,9 @@ Closed:
   recording sign-off runs of release 1.3, in 1,066 s at 1c1b563 with
   the machine to itself, in 1,143 s at 552799d, after the release run
   and the trace target, and in 796 s at d1c886c, after the latency-path
-  study and its documents, after which only this file changed.
+  study and its documents, and in 803 s at 5089b30, after its section on a
+  cut frame's own slope beats and their documents, after which only this
+  file changed.
 
 - Release 1.3's saturating field 14 (runs/eco2.rst, runs/saturation-bench.rst):
   the interface rule at the boundary, the RTL, model and bench patches in
